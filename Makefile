@@ -1,0 +1,52 @@
+# -----------------------------------------------------------------------------
+# Makefile  Build, flow, checks and sign-off of Okushiri-RF
+# -----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+THREADS      ?= 4
+SIGNOFF      ?= signoff
+BUILD        := build
+
+export TMPDIR := /tmp
+
+.PHONY: help test test-function test-flow test-early model xcheck signoff clean
+
+help:
+	@echo "make test        the CI checks (bench, mutants, flow to placement, early sign-off, floorplan check)"
+	@echo "make model       the Murphi models (outside CI)"
+	@echo "make xcheck      four-state reset run of the cluster (Icarus)"
+	@echo "make signoff     every level to GDS and the full sign-off run (hours)"
+
+# -----------------------------------------------------------------------------
+# Flow
+# -----------------------------------------------------------------------------
+
+-include flow/flow.mk
+-include flow/rf_cluster/rf_cluster.mk
+
+# -----------------------------------------------------------------------------
+# Function: bench, mutants
+# -----------------------------------------------------------------------------
+
+test-function:
+	$(SIGNOFF) run signoff/rf_part.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_rf_part_function
+	$(SIGNOFF) run signoff/rf_cluster.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_rf_cluster_function
+
+# -----------------------------------------------------------------------------
+# Models and own simulations
+# -----------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C murphi
+
+xcheck:
+	bash tb/xcheck/run.sh
+
+# -----------------------------------------------------------------------------
+# CI
+# -----------------------------------------------------------------------------
+
+test: test-function test-flow test-early
+
+clean:
+	rm -rf $(BUILD)/*

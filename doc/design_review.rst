@@ -1,0 +1,149 @@
+===============================
+Okushiri-RF Design Review Table
+===============================
+
+.. sectnum::
+
+The plan was reviewed before design work by readers who saw only the requirements and the plan, and a second
+reading of the plan against the requirements followed. Each finding below names its failing case, its
+severity, the fix that the design carries, and the test or run that covers it. A row stays open until that
+test or run exists and passes. Run names refer to the benches' plusargs (``test=NAME``) and to the records in
+``runs/``.
+
+First review
+============
+
+The findings of the first review are numbered R1 to R11.
+
+.. list-table:: Findings of the first review
+   :header-rows: 1
+   :widths: 5 8 32 30 20 8
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - high
+     - A write-back to one register of a bank word and a read of the other register of that word meet at edge 2.
+       A memory model that gives X on the whole word returns X for a register that nobody wrote. A pull of a
+       write-transfer word in the cycle it is half-written meets the same way.
+     - The SRAM models give X only on bits under ``wmask_in``. A pull read of the word written at the same edge
+       waits one cycle.
+     - partition bench ``test=hazards``
+     - open
+   * - R2
+     - high
+     - Credits held by the sender and reset only by the bus reset overran the fill buffer after a bus reset, and a
+       core reset alone stopped push for good.
+     - Receiver-granted credits at every hop, counters restart at zero, and the link between the top and each
+       partition is reset as one unit by the link reset.
+     - message model; benches ``test=core_reset`` and ``test=bus_reset`` at both levels
+     - open
+   * - R3
+     - medium
+     - Per-bus credits split the fill buffer in two halves, so a burst on one bus was only half absorbed.
+     - One pool of ``FILL_ENTRIES`` credits per partition, one counter shared by both buses.
+     - partition bench ``test=fills``
+     - open
+   * - R4
+     - medium
+     - A beat needs two writes into each single-port copy, so a partition sinks at most 0.75 beat per bus cycle
+       with idle ports, and push throughput falls when reads keep the copies busy.
+     - The specification states the sustained drain rule; the peak workload follows it.
+     - cluster bench ``test=workload`` (``push_beats_per_bus_cycle``); partition bench ``test=fills``
+     - open
+   * - R5
+     - medium
+     - The kit's model of ``fakeram7_256x32`` ORs each write into the word, so March C- and rewrites with fewer
+       ones fail.
+     - The project's own models of both SRAMs replace the kit's.
+     - partition bench ``test=hazards``; BIST runs ``test=mbist``
+     - open
+   * - R6
+     - medium
+     - A chained reset pipeline let columns accept their first transfer at different edges.
+     - Reset pipelines of equal depth to every column; every port accepts from one stated edge.
+     - cluster bench ``test=core_reset`` and ``test=bus_reset`` on partitions 0 and 7
+     - open
+   * - R7
+     - medium
+     - With synchronous resets only, the test access port is unknown while ``trst_n`` is low and ``tck`` stops.
+     - The test access port uses flip-flops with ``trst_n`` as an asynchronous reset, out of scan.
+     - four-state Icarus run ``make xcheck``
+     - open
+   * - R8
+     - high
+     - The skew budget left no room for on-chip variation on the unshared clock paths.
+     - Budget of 20 ps at the top, 40 ps in the partition and 35 ps for variation, judged flat with derates.
+     - own insertion and skew script at SS (not written yet)
+     - open
+   * - R9
+     - medium
+     - The east-west clock trunk cannot run on M7 and was too slow on M6 with RVT repeaters.
+     - Trunk north on M7 and east on M6 in LVT ``BUFx12f`` repeaters on a double-width rule.
+     - clock tree stage of the top (not run yet)
+     - open
+   * - R10
+     - high
+     - The top grid could not hold 2.0% drop with point feeds at the bumps.
+     - Split of 0.4% partition and 2.0% top at workload power, feeds over the bump pads, at least 15% of M8 and M9
+       per rail, and an early IR run on estimated currents.
+     - ``signoff`` ir at both levels and the own flat IR figure (not run yet)
+     - open
+   * - R11
+     - medium
+     - ``u_wtf`` did not fit above the east column, and SRAM inputs need hold buffers at every corner.
+     - ``u_wtf`` is placed inboard in the northeast, 6 um clear of ``u_rtf_b``; hold buffers are counted in the
+       area.
+     - floorplan check ``make check-floorplan``; hold at FF after routing (not run yet)
+     - open
+
+Second review
+=============
+
+A second reading found four more cases, each of which held for the plan. They are numbered R12 to R15.
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+   :widths: 5 8 32 30 20 8
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R12
+     - high
+     - After a short core reset, the top saw the reset later than the partition, which granted its credits while old
+       beats were still in the spine; up to ten extra beats met a full grant and overflowed the fill buffer.
+     - The top's link logic and each partition's bus side are reset by one link reset through pipelines of equal
+       depth, so beats and credits in flight are cleared at the same edge on both sides.
+     - message model; cluster bench ``test=core_reset``
+     - open
+   * - R13
+     - high
+     - After a core reset alone, the tail of a request whose first beats were dropped still carried ``last`` and woke
+       its thread, although half of its registers were never written.
+     - The top discards the remaining beats of every request that was open at the link reset, up to its last beat,
+       and returns their credits without a wake.
+     - message model; cluster bench ``test=core_reset``
+     - open
+   * - R14
+     - medium
+     - Pull beats from a near and a far partition reached the arbiter out of request order, with nothing to tell them
+       apart.
+     - Every pull request carries a tag that its beat returns; replies may come in any order.
+     - cluster bench ``test=pull_order``
+     - open
+   * - R15
+     - medium
+     - The plan's two peak-load figures (two thirds of reads on the read-transfer file, buses spread over at least
+       three partitions) allowed traffic that cut each push bus to 0.375 beat per cycle.
+     - One sustained rule per copy: the share of cycles in which it is read plus twice the partition's incoming beats
+       per core cycle must not exceed 1.
+     - specification, section on the drain limit; cluster bench ``test=workload``
+     - open
