@@ -286,8 +286,9 @@ consumer must not hold two requests with the same tag outstanding.
    top's pull port
    write-back accepted after that                                the pull returns the old or the new
                                                                  value
-   pull read of the word written at the same core edge           the read waits one cycle and returns
-                                                                 the new value
+   pull read of the word written at the same core edge           the read waits for an edge without a
+                                                                 write to that word, and returns the
+                                                                 new value
    ============================================================= ======================================
 
 Credit links
