@@ -357,43 +357,43 @@ counted. The SRAM input count is taken from the LEF pins less the clocks. A regi
 (``addr_in`` 8, ``ce_in``, ``we_in``, ``wd_in`` 32), so a partition has 3 x 142 + 2 x 42 = 510 SRAM inputs. Each
 needs about five hold buffers, taken as ``BUFx2_ASAP7_75t_R`` (0.27 x 0.27 um).
 
-The average standard-cell area is an estimate to be replaced by the first synthesis. It was measured by
-synthesizing a model of the fill buffer and operand select with Yosys and ABC on the RVT SS libraries, which
-gave 11,858 cells with 17% flip-flops and an average of 0.1192 um2 per cell with every flip-flop counted as the
-scan cell ``SDFHx1_ASAP7_75t_R``. 10% is added for resizing and repair buffers.
+The standard-cell area is taken from the first synthesis of the full RTL with ``FILL_ENTRIES`` at 24 (commit
+0ba431d, ``make synth``), which gave 24,375 standard cells. After the swap of every flip-flop to the scan cell
+``SDFHx1_ASAP7_75t_R`` they cover 3,532.7 um2, an average of 0.145 um2 a cell. 10% is added for resizing and
+repair buffers. The floorplan stage repeats this arithmetic from the netlist and writes it to its outline report.
 
-.. table:: Partition area (estimate)
+.. table:: Partition area
 
    =================================================== ============================== ==============
    Item                                                Arithmetic                     Area
    =================================================== ============================== ==============
    register-file macros                                3 x 8.36 x 28.0 um             702.2 um2
    RAM macros                                          2 x 8.36 x 42.0 um             702.2 um2
-   SRAM hold buffers                                   510 x 5 x 0.0729 um2           185.9 um2
-   standard cells                                      24,000 x 0.1192 x 1.10 um2     3,146.9 um2
-   total placed area                                                                  4,737.3 um2
-   core area at 52%                                    4,737.3 / 0.52                 9,110 um2
+   SRAM hold buffers (estimate)                        510 x 5 x 0.0729 um2           185.9 um2
+   standard cells after the scan swap                  3,532.7 x 1.10 um2             3,886.0 um2
+   total placed area                                                                  5,476.3 um2
+   core area at 52%                                    5,476.3 / 0.52                 10,531 um2
    =================================================== ============================== ==============
 
 The core is kept near square so that the die, and the clock trunk along it, stay short. Its sides are whole
 rows and sites of the ASAP7 standard-cell site (0.054 x 0.27 um), and a margin of four rows (1.08 um) is kept on
-every side for the pins. The figures below replace the first estimate of about 105 x 96 um.
+every side for the pins. The figures below replace the plan's estimate of about 105 x 96 um.
 
-.. table:: Partition outline (estimate)
+.. table:: Partition outline
 
    ====================== ===================================== =====================
    Item                   Arithmetic                            Value
    ====================== ===================================== =====================
-   core box               1840 sites x 340 rows                 99.36 x 91.80 um
-   core area              99.36 x 91.80                         9,121 um2
-   utilization            4,737.3 / 9,121                       51.9%
-   outline                core plus 1.08 um on every side       101.52 x 93.96 um
+   core box               1974 sites x 366 rows                 106.596 x 98.820 um
+   core area              106.596 x 98.820                      10,534 um2
+   utilization            5,476.3 / 10,534                      52.0%
+   outline                core plus 1.08 um on every side       108.756 x 100.980 um
    ====================== ===================================== =====================
 
 Each macro has a halo of 2 um (estimate) in which no standard cell is placed, and ``u_wtf`` is kept 6 um clear
 of ``u_rtf_b`` so that the west-facing pins of ``u_rtf_b`` have a routing channel. The halos block at most
-919 um2 and the channel another 56 um2, which leaves 6,742 um2 for 3,333 um2 of standard cells and hold buffers,
-a local density of 49%.
+919 um2 and the channel another 56 um2, which leaves 9,559 um2 for 4,072 um2 of standard cells and hold buffers,
+a local density of 43%.
 
 Partition regions
 -----------------
@@ -408,9 +408,9 @@ The regions are listed in the following table, with planned macro positions in o
    ================================== ==================================================================
    west edge                          ``u_gpr_a`` at (1.08, 12.0), ``u_rtf_a`` above it at (1.08, 42.0),
                                       both mirrored (MY) so that their pins face east
-   east edge                          ``u_gpr_b`` at (92.08, 12.0), ``u_rtf_b`` above it at
-                                      (92.08, 42.0), both R0 with pins facing west
-   inboard, northeast                 ``u_wtf`` at (77.72, 56.0) in R0, 6 um west of ``u_rtf_b``, pins
+   east edge                          ``u_gpr_b`` at (99.316, 12.0), ``u_rtf_b`` above it at
+                                      (99.316, 42.0), both R0 with pins facing west
+   inboard, northeast                 ``u_wtf`` at (84.956, 55.968) in R0, 6 um west of ``u_rtf_b``, pins
                                       facing the pull logic
    north strip along the spine edge   push capture, crossing FIFOs, credits, pull logic
    centre north                       fill buffer and its search
@@ -424,7 +424,7 @@ Partition pins
 --------------
 
 Pins on the north and south edges are on M5, whose pitch is 0.048 um in the kit's tech LEF, and are spaced at
-least two tracks (0.096 um) apart. An edge of 101.52 um then has 1,057 pin positions. The pin counts per edge
+least two tracks (0.096 um) apart. An edge of 108.756 um then has 1,132 pin positions. The pin counts per edge
 are derived from the partition's ports in the following table.
 
 .. table:: Partition pins per edge
@@ -433,13 +433,13 @@ are derived from the partition's ports in the following table.
    Edge     Port group                                           Pins     Length per pin    M5 tracks
                                                                                             per pin
    ======== ==================================================== ======== ================= ===========
-   south    engine reads A and B (2 x 10 in, 2 x 32 out),        134      0.758 um          15.8
+   south    engine reads A and B (2 x 10 in, 2 x 32 out),        134      0.812 um          16.9
             write-back (42 in) and ready (8 out)
    north    push0 and push1 (2 x 73 in), ``push_credit``,        233
             pull requests (14), pull beats (72)
    north    ``event_wake`` 8, BIST 3                             11
    north    clocks 2, resets 2, test 2, scan 4                   10
-   north    total, on the middle 78 um clear of the macro        254      0.307 um          6.4
+   north    total, on the middle 86 um clear of the macro        254      0.338 um          7.0
             columns
    ======== ==================================================== ======== ================= ===========
 

@@ -40,3 +40,25 @@ model = ["macros/fakeregfile_64x64.sv"]
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.sv"]
+
+# -----------------------------------------------------------------------------
+# Port budgets, from the specification's partition port budgets
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 3
+
+[[timing.port]]
+name      = ["eng*"]
+input_ns  = [0.0, 0.440]
+output_ns = [0.0, 0.440]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.000]
+output_ns = [0.0, 3.000]

@@ -1,0 +1,115 @@
+# -----------------------------------------------------------------------------
+# rf_cluster.mk  Cluster top flow stages
+# -----------------------------------------------------------------------------
+
+RFC_FLOW    := flow/rf_cluster
+RFC_OUT     := build/rf_cluster
+RFC_LOGS    := $(RFC_OUT)/logs
+RFC_VIEWS   := $(RFC_OUT)/views
+RFC_THREADS ?= 4
+
+# Partition views are written here from its placed database, unless the
+# partition's own views are named on the command line
+RFC_PART_ODB ?= build/rf_part/4_place.odb
+RFC_PART_SDC ?= constraints/rf_part.sdc
+RFC_VIEW_LEF := $(RFC_VIEWS)/rf_part.lef
+RFC_VIEW_SS  := $(RFC_VIEWS)/rf_part_ss.lib
+RFC_VIEW_FF  := $(RFC_VIEWS)/rf_part_ff.lib
+RFC_PART_LEF ?= $(RFC_VIEW_LEF)
+RFC_PART_LIB ?= $(RFC_VIEW_SS)
+
+RFC_SETTINGS := $(RFC_FLOW)/settings.tcl
+RFC_MODES    := func mbist shift
+RFC_TIMING   := $(foreach mode,$(RFC_MODES),$(RFC_OUT)/reports/4_place_timing_$(mode).txt)
+RFC_RTL       = $(sort $(wildcard rtl/common/*.sv rtl/part/*.sv rtl/cluster/*.sv))
+
+RFC_ENV = SETTINGS=$(RFC_SETTINGS) LEVEL_BUILD=$(RFC_OUT) THREADS=$(RFC_THREADS) \
+          PART_LEF=$(RFC_PART_LEF) PART_LIB=$(RFC_PART_LIB) TMPDIR=/tmp
+RFC_OPENROAD = openroad -no_init -no_splash -threads $(RFC_THREADS) -exit
+
+.PHONY: rf_cluster-synth rf_cluster-views rf_cluster-floorplan rf_cluster-pdn \
+        rf_cluster-place rf_cluster-ir rf_cluster-bumps rf_cluster-clean FORCE
+
+rf_cluster-synth:     $(RFC_OUT)/1_synth.v
+rf_cluster-views:     $(RFC_VIEW_LEF) $(RFC_VIEW_SS) $(RFC_VIEW_FF)
+rf_cluster-floorplan: $(RFC_OUT)/2_floorplan.odb
+rf_cluster-pdn:       $(RFC_OUT)/3_pdn.odb
+rf_cluster-place:     $(RFC_OUT)/4_place.odb $(RFC_TIMING)
+rf_cluster-ir:        $(RFC_OUT)/reports/ir.txt
+rf_cluster-bumps:     $(RFC_FLOW)/bumps.csv
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on a change of content and not of time.
+define rfc_stamp
+	@mkdir -p $(RFC_LOGS)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one stage with its log and wall time
+define rfc_run
+	@mkdir -p $(RFC_LOGS) $(RFC_OUT)/reports
+	@echo "rf_cluster: $(1)"
+	@start=$$(date +%s); \
+	$(2) > $(RFC_LOGS)/$(1).log 2>&1; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" >> $(RFC_LOGS)/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(RFC_LOGS)/$(1).log; exit $$status; fi
+endef
+
+$(RFC_OUT)/1_synth.sha: FORCE
+	$(call rfc_stamp,$(RFC_RTL) $(RFC_FLOW)/synth.tcl flow/scripts/libraries.tcl $(RFC_SETTINGS))
+
+$(RFC_OUT)/views.sha: FORCE
+	$(call rfc_stamp,$(RFC_PART_ODB) $(RFC_PART_SDC) $(RFC_FLOW)/part_views.tcl $(RFC_SETTINGS))
+
+$(RFC_OUT)/2_floorplan.sha: $(RFC_OUT)/1_synth.v $(RFC_PART_LEF) FORCE
+	$(call rfc_stamp,$(RFC_OUT)/1_synth.v $(RFC_PART_LEF) $(RFC_FLOW)/floorplan.tcl $(RFC_SETTINGS))
+
+$(RFC_OUT)/3_pdn.sha: $(RFC_OUT)/2_floorplan.odb FORCE
+	$(call rfc_stamp,$(RFC_OUT)/2_floorplan.odb $(RFC_FLOW)/pdn.tcl $(RFC_SETTINGS))
+
+$(RFC_OUT)/4_place.sha: $(RFC_OUT)/3_pdn.odb $(RFC_PART_LIB) FORCE
+	$(call rfc_stamp,$(RFC_OUT)/3_pdn.odb $(RFC_PART_LIB) constraints/rf_cluster.sdc \
+	  $(RFC_FLOW)/place.tcl $(RFC_SETTINGS))
+
+$(RFC_OUT)/ir.sha: $(RFC_OUT)/4_place.odb FORCE
+	$(call rfc_stamp,$(RFC_OUT)/4_place.odb $(RFC_FLOW)/bumps.csv $(RFC_FLOW)/ir.tcl $(RFC_SETTINGS))
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+$(RFC_FLOW)/bumps.csv: $(RFC_FLOW)/make_bumps.tcl $(RFC_SETTINGS)
+	tclsh $(RFC_FLOW)/make_bumps.tcl $@
+
+$(RFC_OUT)/1_synth.v: $(RFC_OUT)/1_synth.sha
+	$(call rfc_run,1_synth,$(RFC_ENV) yosys -c $(RFC_FLOW)/synth.tcl)
+
+# Partition views from its placed database, one session for each corner
+$(RFC_VIEW_LEF) $(RFC_VIEW_SS) $(RFC_VIEW_FF) &: $(RFC_OUT)/views.sha
+	$(call rfc_run,views_ss,$(RFC_ENV) CORNER=SS VIEW_DIR=$(RFC_VIEWS) PART_ODB=$(RFC_PART_ODB) \
+	  PART_SDC=$(RFC_PART_SDC) $(RFC_OPENROAD) $(RFC_FLOW)/part_views.tcl)
+	$(call rfc_run,views_ff,$(RFC_ENV) CORNER=FF VIEW_DIR=$(RFC_VIEWS) PART_ODB=$(RFC_PART_ODB) \
+	  PART_SDC=$(RFC_PART_SDC) $(RFC_OPENROAD) $(RFC_FLOW)/part_views.tcl)
+
+$(RFC_OUT)/2_floorplan.odb: $(RFC_OUT)/2_floorplan.sha
+	$(call rfc_run,2_floorplan,$(RFC_ENV) $(RFC_OPENROAD) $(RFC_FLOW)/floorplan.tcl)
+
+$(RFC_OUT)/3_pdn.odb: $(RFC_OUT)/3_pdn.sha
+	$(call rfc_run,3_pdn,$(RFC_ENV) $(RFC_OPENROAD) $(RFC_FLOW)/pdn.tcl)
+
+$(RFC_OUT)/4_place.odb: $(RFC_OUT)/4_place.sha
+	$(call rfc_run,4_place,$(RFC_ENV) $(RFC_OPENROAD) $(RFC_FLOW)/place.tcl)
+
+$(RFC_OUT)/reports/4_place_timing_%.txt: $(RFC_OUT)/4_place.odb $(RFC_FLOW)/timing.tcl constraints/rf_cluster.sdc
+	$(call rfc_run,timing_$*,$(RFC_ENV) MODE=$* $(RFC_OPENROAD) $(RFC_FLOW)/timing.tcl)
+
+$(RFC_OUT)/reports/ir.txt: $(RFC_OUT)/ir.sha
+	$(call rfc_run,ir,$(RFC_ENV) $(RFC_OPENROAD) $(RFC_FLOW)/ir.tcl)
+
+rf_cluster-clean:
+	rm -rf $(RFC_OUT)/*

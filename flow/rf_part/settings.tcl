@@ -1,0 +1,125 @@
+# -----------------------------------------------------------------------------
+# settings.tcl  Partition flow settings by stage
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+set top          rf_part
+set rtl_files    [lsort [glob -nocomplain rtl/common/*.sv rtl/part/*.sv]]
+set sdc_file     constraints/rf_part.sdc
+set platform_dir [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms asap7]
+
+# Flavours loaded for placement and timing. RVT is there for the RTL's clock
+# gates and the ports' driving cell. SLVT is left out, because it is held to
+# 25% of the instances.
+set flavours {L R}
+set corner   SS
+
+set sram_masters {fakeregfile_64x64 fakeram7_256x32}
+
+# Flip-flops other than DFFHQNx1 are kept out, so that every register has the
+# scan twin SDFHx1 (DFFHQx4 has Q and no twin). Clock gates come from the RTL.
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+  DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* DFFASRHQNx1* DHL* DLL*
+}
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# Cells are mapped in LVT alone. Adders stay generic logic for ABC (no FAx1 or
+# HAxp5 map), which maps for delay against the core period.
+set synth_flavours  {L}
+set synth_target_ps 1000
+set synth_driver    BUFx2_ASAP7_75t_L
+set synth_load_ff   3.898
+set tie_high        {TIEHIx1_ASAP7_75t_L H}
+set tie_low         {TIELOx1_ASAP7_75t_L L}
+set synth_buffer    {BUFx2_ASAP7_75t_L A Y}
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+set site          asap7sc7p5t
+set utilization   0.52
+set aspect        1.08
+set core_margin   1.08
+
+# Allowances that the outline carries beyond the synthesized cells: repair
+# and resizing, and five hold buffers on every SRAM input.
+set repair_allowance  0.10
+set hold_buffer_cell  BUFx2_ASAP7_75t_L
+set hold_buffers      5
+
+# Macros by instance: the west column mirrored (MY) so that the pins face
+# east, the east column in R0 with the pins facing west, both flush with the
+# core edge. u_gpr sits gpr_offset above the core's south edge and u_rtf above
+# it. u_wtf is inboard, 6 um clear of u_rtf_b and level with its top.
+set macro_halo     2.0
+set gpr_offset     10.92
+set column_gap     2.0
+set wtf_clearance  6.0
+set macro_places {
+  *u_gpr_a*  west  gpr  MY
+  *u_rtf_a*  west  rtf  MY
+  *u_gpr_b*  east  gpr  R0
+  *u_rtf_b*  east  rtf  R0
+  *u_wtf*    inner wtf  R0
+}
+
+# Rows narrower than this beside a macro get no tap, so they are cut
+set row_min_width 14.0
+
+set tap_cell   TAPCELL_ASAP7_75t_L
+set tap_pitch  25
+
+# Pins: north and south on M5, at least two tracks apart
+set pin_layer    M5
+set pin_min_step 0.096
+set pin_depth    0.192
+
+# Edge groups, west to east, each spread over its share of the span between
+# the macro columns. Every port must fall in exactly one group.
+set south_pins {
+  port_a    0.40 {eng_rd_a_*}
+  middle    0.20 {eng_wb_* eng_ready*}
+  port_b    0.40 {eng_rd_b_*}
+}
+set north_pins {
+  push      0.44 {push*}
+  control_w 0.05 {event_wake* mbist_*}
+  clocks    0.02 {core_clk bus_clk}
+  control_e 0.05 {core_rst_n bus_rst_n test_mode scan_en scan_in* scan_out*}
+  pull      0.44 {pull*}
+}
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+# width, spacing, pitch, offset
+set rail_width 0.018
+set strap_m5   {0.12  0.072 5.4 0.300}
+set strap_m6   {0.288 0.096 5.4 0.513}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density    0.60
+set min_signal_layer M2
+set top_signal_layer M5
+set min_clock_layer  M4
+
+# Scan chains by clock, chain number as in the scan ports
+set scan_chains {
+  0 core_clk
+  1 bus_clk
+}
+
+# Timing modes reported at placement; the first is the one the flow repairs
+set timing_modes {func mbist shift}
