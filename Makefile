@@ -48,5 +48,14 @@ xcheck:
 
 test: test-function test-flow test-early
 
+# -----------------------------------------------------------------------------
+# Early sign-off: constraints and taps of the placed partition and of the
+# synthesized top
+# -----------------------------------------------------------------------------
+
+test-early: build/rf_part/4_place.odb build/rf_cluster/1_synth.v
+	$(SIGNOFF) run signoff/rf_part.toml -j $(THREADS) --early build/rf_part/4_place.odb --out $(BUILD)/signoff/ci_rf_part_early
+	$(SIGNOFF) run signoff/rf_cluster.toml -j $(THREADS) --early build/rf_cluster/1_synth.v --out $(BUILD)/signoff/ci_rf_cluster_early
+
 clean:
 	rm -rf $(BUILD)/*

@@ -310,7 +310,8 @@ credits; the top grants ``PULL_BEAT_DEPTH`` beat credits.
 Resets
 ======
 
-``core_rst_n`` and ``bus_rst_n`` are separate inputs of the top. Each is synchronized to its clock by two
+``core_rst_n`` and ``bus_rst_n`` are separate inputs of the top. Each must stay low for at least 16 cycles of
+``bus_clk`` (24 ns), so that both clock domains and the link reset see it. Each is synchronized to its clock by two
 registers and passes a pipeline of four stages of the same depth to every partition and to the top's own
 logic, which register it once more. A third reset, the link reset, is the bus reset or the core reset
 synchronized into the bus clock domain, and passes the bus pipeline to each partition's ``bus_rst_n``.
@@ -321,8 +322,9 @@ synchronized into the bus clock domain, and passes the bus pipeline to each part
    Reset                Effect
    ==================== =========================================================================================
    ``core_rst_n`` alone engine ports, read pipelines, fill buffers, ready vectors, event router, BIST sequencer and
-                        controllers, and the core side of every crossing are reset; the link reset is asserted
-                        too, so all partition links restart from zero. The push and pull ingress queues, the
+                        controllers are reset, and the core side of every crossing stops. The link reset is
+                        asserted too, so all partition links restart from zero, and the crossings' pointers
+                        clear with it on both sides. The push and pull ingress queues, the
                         configuration registers and the credits held by senders and the consumer are kept.
    ``bus_rst_n`` alone  the ingress queues, configuration registers, spine, pull arbiter and every partition
                         link are reset, with the bus side of every crossing and the core side of its FIFOs. The

@@ -624,6 +624,8 @@ rail, and the two orthogonal layers together about 1.33 ohm/sq. Spreading from a
 the edge of its 40 um radius share, with the load spread evenly, gives 1.33 / 2 pi x (ln 4 - 0.47) = 0.19 ohm.
 The top grid is checked with an IR run on estimated currents before the outline is frozen.
 
+.. include:: model_checking.rst
+
 Verification and sign-off
 =========================
 
