@@ -23,6 +23,7 @@ help:
 
 -include flow/flow.mk
 -include flow/rf_cluster/rf_cluster.mk
+-include flow/scan.mk
 
 # -----------------------------------------------------------------------------
 # Function: bench, mutants

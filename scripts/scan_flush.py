@@ -1,0 +1,191 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# scan_flush.py  Scan chain trace and shift simulation of one level
+# -----------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+CELL_DIR = FLOW_HOME / "platforms/asap7/verilog/stdcell"
+
+# Kit models that Verilator reads as they are
+KIT_CELLS = [
+    "asap7sc7p5t_AO_RVT_TT_201020.v",
+    "asap7sc7p5t_OA_RVT_TT_201020.v",
+    "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
+    "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
+    "empty.v",
+]
+SEQUENTIAL_CELLS = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
+
+# Sequential cells that take the bench's own models
+MODELS = {"SDFHx1": "SDFHx1_model", "ICGx1": "ICGx1_model"}
+
+VERILATOR_WARNINGS = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-PINMISSING"]
+
+
+def run(command, log, **options):
+    with open(log, "w") as stream:
+        return subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, **options).returncode
+
+
+def tail(log, lines=20):
+    text = Path(log).read_text(errors="replace").splitlines()
+    print("\n".join(text[-lines:]))
+
+
+def settings_chains(level):
+    script = f"source flow/{level}/settings.tcl; puts [join $scan_chains]"
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, cwd=ROOT)
+    if result.returncode != 0 or not result.stdout.split():
+        sys.exit(f"Scan flush: FAIL  no scan_chains in flow/{level}/settings.tcl\n{result.stderr}")
+    return result.stdout.strip()
+
+
+# -----------------------------------------------------------------------------
+# Steps
+# -----------------------------------------------------------------------------
+
+def check_cells(out, threads):
+    build = out / "cell_check"
+    command = ["verilator", "--binary", "--timing", *VERILATOR_WARNINGS, "-j", str(threads),
+               "--Mdir", str(build), "--top-module", "cell_check_tb",
+               str(ROOT / "tb/scan/cell_check_tb.sv"), str(ROOT / "tb/scan/scan_cells.sv"),
+               str(CELL_DIR / SEQUENTIAL_CELLS)]
+    log = out / "cell_check_build.log"
+    if run(command, log) != 0:
+        tail(log)
+        return False
+    log = out / "cell_check.log"
+    run([str(build / "Vcell_check_tb")], log)
+    lines = [line for line in Path(log).read_text().splitlines() if line.startswith("CELLS ")]
+    print(lines[-1] if lines else "CELLS FAIL  no result line")
+    return bool(lines) and lines[-1].startswith("CELLS PASS")
+
+
+def trace(database, out, chains, override):
+    environment = dict(os.environ, DATABASE=str(database), SCAN_DIR=str(out), SCAN_CHAINS=chains,
+                       SCAN_OVERRIDE=str(override or ""))
+    log = out / "trace.log"
+    status = run(["openroad", "-exit", "-no_init", "-no_splash", str(ROOT / "scripts/scan_flush.tcl")],
+                 log, env=environment)
+    for line in Path(log).read_text(errors="replace").splitlines():
+        if re.match(r"(Override|Scan flip-flops|Chain |FAIL |Trace:)", line):
+            print(line)
+    if status != 0:
+        return None
+    found = []
+    for line in (out / "chains.txt").read_text().splitlines():
+        if line.startswith("#"):
+            continue
+        chain, clock, length, inversions = line.split()[:4]
+        found.append((int(chain), clock, int(length), int(inversions)))
+    return found
+
+
+# Every flavour maps to the kit's RVT model of the same cell
+def simulation_netlist(out):
+    text = (out / "netlist.v").read_text()
+    cell = re.compile(r"^(\s*)(\w+?)_ASAP7_75t_(?:SL|L|R)\b", re.M)
+    unknown = set()
+
+    def rename(match):
+        indent, base = match.groups()
+        if base in MODELS:
+            return indent + MODELS[base]
+        if base.startswith(("SDF", "DFF", "ICG", "DHL", "DLL")):
+            unknown.add(base)
+        return f"{indent}{base}_ASAP7_75t_R"
+
+    text = cell.sub(rename, text)
+    if unknown:
+        print(f"FAIL  no scan model for {', '.join(sorted(unknown))}")
+        return None
+    path = out / "netlist_sim.v"
+    path.write_text(text)
+    return path
+
+
+def build_bench(out, netlist, top, chain_count, threads):
+    build = out / "obj"
+    sources = [str(CELL_DIR / name) for name in KIT_CELLS]
+    sources += sorted(str(path) for path in (ROOT / "macros").glob("*.sv"))
+    sources += [str(ROOT / "tb/scan/scan_cells.sv"), str(netlist), str(ROOT / "tb/scan/scan_flush_tb.sv")]
+    command = ["verilator", "--binary", "--timing", *VERILATOR_WARNINGS, "-j", str(threads),
+               "--Mdir", str(build), "--top-module", "scan_flush_tb",
+               f"+define+SCAN_TOP={top}", f"+define+SCAN_CHAINS={chain_count}",
+               "-CFLAGS", "-O1", *sources]
+    log = out / "bench_build.log"
+    if run(command, log) != 0:
+        tail(log)
+        return None
+    return build / "Vscan_flush_tb"
+
+
+def flush(bench, out, chain, clock, length, inversions):
+    log = out / f"flush_{chain}.log"
+    run([str(bench), f"+chain={chain}", f"+length={length}", f"+inversions={inversions}", f"+clock={clock}"], log)
+    lines = Path(log).read_text(errors="replace").splitlines()
+    for line in lines:
+        if line.startswith(("Chain ", "FLUSH ")):
+            print(line)
+    results = [line for line in lines if line.startswith("FLUSH ")]
+    if not results:
+        print(f"FLUSH FAIL  chain {chain}: no result line")
+        tail(log)
+        return False
+    return results[-1].startswith("FLUSH PASS")
+
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Scan chain trace and shift simulation")
+    parser.add_argument("--database", required=True, type=Path)
+    parser.add_argument("--level", default="rf_part")
+    parser.add_argument("--out", type=Path)
+    parser.add_argument("--override", type=Path, help="Tcl sourced after the database is read")
+    parser.add_argument("--threads", type=int, default=4)
+    arguments = parser.parse_args()
+
+    out = (arguments.out or ROOT / "build/scan" / arguments.level).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    for stale in ["chains.txt", "netlist.v", "netlist_sim.v"]:
+        (out / stale).unlink(missing_ok=True)
+    if not arguments.database.is_file():
+        print(f"Scan flush: FAIL  no database {arguments.database}")
+        return 1
+    start = time.monotonic()
+
+    if not check_cells(out, arguments.threads):
+        print("Scan flush: FAIL  scan cell models differ from the kit")
+        return 1
+
+    chains = settings_chains(arguments.level)
+    found = trace(arguments.database.resolve(), out, chains, arguments.override and arguments.override.resolve())
+    if not found:
+        print("Scan flush: FAIL  chain trace")
+        return 1
+
+    netlist = simulation_netlist(out)
+    bench = netlist and build_bench(out, netlist, arguments.level, len(chains.split()) // 2, arguments.threads)
+    if not bench:
+        print("Scan flush: FAIL  bench build")
+        return 1
+
+    passed = all([flush(bench, out, *entry) for entry in found])
+    print(f"Scan flush: {'PASS' if passed else 'FAIL'}  {len(found)} chains, {time.monotonic() - start:.0f} s")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
