@@ -20,21 +20,29 @@ TIMED        = /usr/bin/time -f "$(1) %e s, %M kB" -a -o $(LOGS)/times.txt
 LOGGED       = > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 OPENROAD     := env THREADS=$(FLOW_THREADS) openroad -exit -no_init -no_splash
 
-RTL_FILES    := $(call SETTING,rtl_files)
-SDC_FILE     := $(call SETTING,sdc_file)
-TIMING_MODES := $(call SETTING,timing_modes)
+RTL_FILES      := $(call SETTING,rtl_files)
+SDC_FILE       := $(call SETTING,sdc_file)
+TIMING_MODES   := $(call SETTING,timing_modes)
+REPAIR_CORNERS := $(call SETTING,repair_corners)
+VIEW_CORNERS   := $(call SETTING,view_corners)
+TOP            := $(call SETTING,top)
 
 # Results repeat exactly at one thread count, so the count is pinned here and
 # not taken from the caller's THREADS
 export LEVEL SETTINGS LEVEL_BUILD FLOW_HOME PYTHON_EXE
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place reports check-floorplan check-floorplan-bad test-flow FORCE
+.PHONY: synth floorplan pdn place cts grt route final views reports stage-reports \
+  check-floorplan check-floorplan-bad test-flow FORCE
 
 synth:     $(LEVEL_BUILD)/1_synth.v
 floorplan: $(LEVEL_BUILD)/2_floorplan.odb
 pdn:       $(LEVEL_BUILD)/3_pdn.odb
 place:     $(LEVEL_BUILD)/4_place.odb reports
+cts:       $(LEVEL_BUILD)/5_cts.odb
+grt:       $(LEVEL_BUILD)/6_grt.odb
+route:     $(LEVEL_BUILD)/7_route.odb
+final:     $(LEVEL_BUILD)/8_final.gds stage-reports
 
 # -----------------------------------------------------------------------------
 # Stage keys
@@ -51,6 +59,7 @@ endef
 
 YOSYS_VERSION    := yosys -V
 OPENROAD_VERSION := openroad -version 2>/dev/null | head -1
+KLAYOUT_VERSION  := $(PYTHON_EXE) -c 'import klayout; print("klayout", klayout.__version__)'
 
 COMMON_SCRIPTS := $(FLOW_SCRIPTS)/common.tcl $(FLOW_SCRIPTS)/libraries.tcl
 
@@ -65,6 +74,21 @@ $(KEYS)/3_pdn.key: $(LEVEL_BUILD)/2_floorplan.odb FORCE
 
 $(KEYS)/4_place.key: $(LEVEL_BUILD)/3_pdn.odb FORCE
 	$(call stage_key,Design$(comma)Placement,$(FLOW_SCRIPTS)/place.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $<,$(OPENROAD_VERSION))
+
+$(KEYS)/5_cts.key: $(LEVEL_BUILD)/4_place.odb FORCE
+	$(call stage_key,Design$(comma)Placement$(comma)Clock tree,$(FLOW_SCRIPTS)/cts.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $<,$(OPENROAD_VERSION))
+
+$(KEYS)/6_grt.key: $(LEVEL_BUILD)/5_cts.odb FORCE
+	$(call stage_key,Design$(comma)Placement$(comma)Clock tree$(comma)Global route,$(FLOW_SCRIPTS)/grt.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $<,$(OPENROAD_VERSION))
+
+$(KEYS)/7_route.key: $(LEVEL_BUILD)/6_grt.odb FORCE
+	$(call stage_key,Design$(comma)Placement$(comma)Detailed route,$(FLOW_SCRIPTS)/route.tcl $(COMMON_SCRIPTS) $<,$(OPENROAD_VERSION))
+
+$(KEYS)/8_final.key: $(LEVEL_BUILD)/7_route.odb FORCE
+	$(call stage_key,Design$(comma)Final,$(FLOW_SCRIPTS)/final.tcl $(COMMON_SCRIPTS) $<,$(OPENROAD_VERSION))
+
+$(KEYS)/8_final_gds.key: $(LEVEL_BUILD)/8_final.odb FORCE
+	$(call stage_key,Design$(comma)Final,$(FLOW_SCRIPTS)/gds.tcl $(FLOW_SCRIPTS)/gds.py $(FLOW_SCRIPTS)/libraries.tcl $<,$(OPENROAD_VERSION); $(KLAYOUT_VERSION))
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -86,6 +110,27 @@ $(LEVEL_BUILD)/4_place.odb: $(KEYS)/4_place.key
 	@mkdir -p $(LOGS)
 	$(call TIMED,4_place) $(OPENROAD) $(FLOW_SCRIPTS)/place.tcl $(call LOGGED,4_place)
 
+$(LEVEL_BUILD)/5_cts.odb: $(KEYS)/5_cts.key
+	@mkdir -p $(LOGS)
+	$(call TIMED,5_cts) env CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) $(FLOW_SCRIPTS)/cts.tcl $(call LOGGED,5_cts)
+
+$(LEVEL_BUILD)/6_grt.odb: $(KEYS)/6_grt.key
+	@mkdir -p $(LOGS)
+	$(call TIMED,6_grt) env CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) $(FLOW_SCRIPTS)/grt.tcl $(call LOGGED,6_grt)
+
+$(LEVEL_BUILD)/7_route.odb: $(KEYS)/7_route.key
+	@mkdir -p $(LOGS)
+	$(call TIMED,7_route) $(OPENROAD) $(FLOW_SCRIPTS)/route.tcl $(call LOGGED,7_route)
+
+$(LEVEL_BUILD)/8_final.odb: $(KEYS)/8_final.key
+	@mkdir -p $(LOGS)
+	$(call TIMED,8_final) $(OPENROAD) $(FLOW_SCRIPTS)/final.tcl $(call LOGGED,8_final)
+
+# The SRAMs have no layout in the kit and stay empty cells in the GDS
+$(LEVEL_BUILD)/8_final.gds: $(KEYS)/8_final_gds.key
+	@mkdir -p $(LOGS)
+	$(call TIMED,8_final_gds) $(OPENROAD) $(FLOW_SCRIPTS)/gds.tcl $(call LOGGED,8_final_gds)
+
 # -----------------------------------------------------------------------------
 # Reports at placement
 # -----------------------------------------------------------------------------
@@ -101,6 +146,50 @@ $(REPORTS)/4_place_timing_%.txt: $(LEVEL_BUILD)/4_place.odb $(FLOW_SCRIPTS)/repo
 $(REPORTS)/4_place.png: $(LEVEL_BUILD)/4_place.odb $(FLOW_SCRIPTS)/image.tcl $(FLOW_SCRIPTS)/image.py
 	@mkdir -p $(LOGS)
 	$(OPENROAD) $(FLOW_SCRIPTS)/image.tcl $(call LOGGED,4_place_image)
+
+# -----------------------------------------------------------------------------
+# Reports after the tree, at each repair corner
+# -----------------------------------------------------------------------------
+
+REPORT_STAGES := 5_cts 6_grt 7_route 8_final
+STAGE_REPORTS := $(foreach stage,$(REPORT_STAGES),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(REPAIR_CORNERS), \
+  $(REPORTS)/$(stage)_timing_$(mode)_$(corner).txt))) $(REPORTS)/8_final.png
+
+stage-reports: $(STAGE_REPORTS)
+
+define stage_report
+$(REPORTS)/$(1)_timing_%_$(2).txt: $(LEVEL_BUILD)/$(1).odb $(FLOW_SCRIPTS)/report.tcl $(SDC_FILE)
+	@mkdir -p $(LOGS)
+	$$(call TIMED,report_$(1)_$$*_$(2)) env STAGE=$(1) MODE=$$* CORNERS=$(2) $(OPENROAD) $(FLOW_SCRIPTS)/report.tcl \
+	  $$(call LOGGED,$(1)_timing_$$*_$(2))
+endef
+$(foreach stage,$(REPORT_STAGES),$(foreach corner,$(REPAIR_CORNERS),$(eval $(call stage_report,$(stage),$(corner)))))
+
+$(REPORTS)/8_final.png: $(LEVEL_BUILD)/8_final.odb $(FLOW_SCRIPTS)/image.tcl $(FLOW_SCRIPTS)/image.py
+	@mkdir -p $(LOGS)
+	env STAGE=8_final $(OPENROAD) $(FLOW_SCRIPTS)/image.tcl $(call LOGGED,8_final_image)
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+VIEWS      := $(LEVEL_BUILD)/views
+VIEW_FILES := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) \
+  $(foreach mode,$(TIMING_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef &: $(LEVEL_BUILD)/8_final.odb $(FLOW_SCRIPTS)/views.tcl
+	@mkdir -p $(LOGS)
+	$(call TIMED,views_abstract) env VIEW=abstract $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl $(call LOGGED,views_abstract)
+
+# One session a corner, so that no view takes another corner's delays
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef $(FLOW_SCRIPTS)/views.tcl $(SDC_FILE)
+	$(call TIMED,views_liberty_$*) env VIEW=liberty CORNERS=$* $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl $(call LOGGED,views_liberty_$*)
+
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP).spef $(FLOW_SCRIPTS)/views.tcl $(SDC_FILE)
+	$(call TIMED,views_sdc_$*) env VIEW=sdc MODE=$* $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl $(call LOGGED,views_sdc_$*)
 
 # -----------------------------------------------------------------------------
 # Floorplan check

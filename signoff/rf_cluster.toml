@@ -43,6 +43,50 @@ model = ["macros/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "rf_part"
-lef  = "build/rf_part/views/rf_part.lef"
+lef  = "build/rf_cluster/views/rf_part.lef"
 gds  = "build/rf_part/8_final.gds"
-lib  = { slow = "build/rf_part/views/rf_part_SS.lib", fast = "build/rf_part/views/rf_part_FF.lib" }
+lib  = { slow = "build/rf_cluster/views/rf_part_ss.lib", typical = "build/rf_cluster/views/rf_part_tt.lib", fast = "build/rf_cluster/views/rf_part_ff.lib" }
+
+# -----------------------------------------------------------------------------
+# Port budgets beyond the specification's engine and bus budgets
+# -----------------------------------------------------------------------------
+
+# Shift mode keeps the functional budgets on the functional ports
+[[timing.port]]
+name      = ["eng*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["push*", "pull*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.825]
+output_ns = [0.0, 0.825]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.000]
+output_ns = [0.0, 3.000]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+
+# The tester drives tms and tdi half a tck period ahead and samples tdo a
+# quarter period after the falling edge
+[[timing.port]]
+name      = ["tms", "tdi"]
+input_ns  = [0.0, 10.000]
+
+[[timing.port]]
+name      = ["tdo"]
+output_ns = [0.0, 5.000]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 3

@@ -58,6 +58,7 @@ foreach name $partitions {
   } else {
     place_macro -macro_name $name -location [list $x $north_y] -orientation MX
   }
+  [[block] findInst $name] setPlacementStatus FIRM
 }
 
 # -----------------------------------------------------------------------------

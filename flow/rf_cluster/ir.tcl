@@ -35,8 +35,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend top_cells [$inst getName]
   }
 }
-set top_mw   [expr {$cluster_power_mw - [llength $partitions] * $part_power_mw}]
-set cell_mw  [expr {$top_mw / [llength $top_cells]}]
+set top_mw  [expr {$cluster_power_mw - [llength $partitions] * $part_power_mw}]
+set cell_mw [expr {$top_mw / [llength $top_cells]}]
 foreach name $partitions {
   set_pdnsim_inst_power -inst $name -power [expr {$part_power_mw * 1e-3}]
 }
@@ -102,17 +102,23 @@ foreach net {VDD VSS} {
   set_pdnsim_net_voltage -net $net -voltage $voltage
   analyze_power_grid -net $net -vsrc $build/ir_$net.vsrc \
     -voltage_file $reports/ir_$net.csv -error_file $reports/ir_$net.rpt
-  set worst 0.0
+
+  # Worst at the partitions' pins, which the top's share of the limit
+  # covers, and at the top's own cells
+  set worst [dict create partitions 0.0 cells 0.0]
   set channel [open $reports/ir_$net.csv r]
   while {[gets $channel line] >= 0} {
     set fields [split $line ,]
-    set voltage [lindex $fields end]
-    if {![string is double -strict $voltage]} continue
-    set drop [expr {$net eq "VDD" ? $supply_voltage - $voltage : $voltage}]
-    set worst [expr {max($worst, $drop)}]
+    set level  [lindex $fields end]
+    if {![string is double -strict $level]} continue
+    set drop  [expr {$net eq "VDD" ? $supply_voltage - $level : $level}]
+    set group [expr {[lindex $fields 0] in $partitions ? "partitions" : "cells"}]
+    dict set worst $group [expr {max([dict get $worst $group], $drop)}]
   }
   close $channel
-  puts $report [format "%-4s sources %3d  worst drop %6.2f mV  %5.2f %%" \
-    $net $sources [expr {$worst * 1e3}] [expr {100.0 * $worst / $supply_voltage}]]
+  dict for {group drop} $worst {
+    puts $report [format "%-4s sources %3d  %-10s worst drop %6.2f mV  %5.2f %%" \
+      $net $sources $group [expr {$drop * 1e3}] [expr {100.0 * $drop / $supply_voltage}]]
+  }
 }
 close $report

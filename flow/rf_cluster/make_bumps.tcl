@@ -8,9 +8,10 @@ source [file join $here settings.tcl]
 
 set output [expr {[llength $argv] ? [lindex $argv 0] : $bump_file}]
 
-# Array centred on the die, rails alternating in both directions
-set columns_b [expr {int(floor($die_width / $bump_pitch))}]
-set rows_b    [expr {int(floor($die_height / $bump_pitch))}]
+# As many pads as fit inside the die, centred, rails alternating in both
+# directions
+set columns_b [expr {int(floor(($die_width - $bump_size) / $bump_pitch)) + 1}]
+set rows_b    [expr {int(floor(($die_height - $bump_size) / $bump_pitch)) + 1}]
 set x0 [expr {($die_width - ($columns_b - 1) * $bump_pitch) / 2.0}]
 set y0 [expr {($die_height - ($rows_b - 1) * $bump_pitch) / 2.0}]
 

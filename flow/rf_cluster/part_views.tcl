@@ -9,27 +9,13 @@ set corner   $::env(CORNER)
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
-# The kit holds two SIMPLE_RVT_FF libraries. The one dated like every other
-# library of the kit is taken, where corner_libs stops on the pair.
-proc view_libs {corner vts} {
-  global platform_dir
-  set libs {}
-  foreach vt $vts {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      set found [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
-      lappend libs [lindex $found 0]
-    }
-  }
-  return $libs
-}
-
 # -----------------------------------------------------------------------------
 # Partition database, one corner only
 # -----------------------------------------------------------------------------
 
 # With several corners loaded, every view gets the slow clock-to-output, which
 # hides hold at the top.
-foreach lib [concat [view_libs $corner {LVT RVT SLVT}] [sram_libs]] {
+foreach lib [concat [corner_libs $corner {L R SL}] [sram_libs]] {
   read_liberty $lib
 }
 read_db $::env(PART_ODB)

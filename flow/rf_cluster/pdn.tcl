@@ -28,12 +28,14 @@ proc strap {layer values args} {
     -pitch $pitch -offset $offset {*}$args
 }
 
+# The M9 straps are the supply pins, where the bumps land
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 
-# M5 and M6 serve the spine and strip cells only; the partitions block them
+# M5 and M6 serve the cells of the spine, strip and margins, since the
+# partitions block both layers
 strap M5 $strap_m5
 strap M6 $strap_m6
 

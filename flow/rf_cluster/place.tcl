@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# place.tcl  Cluster top placement and timing against partition views
+# place.tcl  Cluster top placement, repair and picture
 # -----------------------------------------------------------------------------
 
 source $::env(SETTINGS)
@@ -38,6 +38,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports
 repair_design
+global_connect
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
@@ -47,7 +48,19 @@ estimate_parasitics -placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-estimate_parasitics -placement
+
+# Every supply pin, of repair buffers too, must sit on a net
+set open {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $open]} {
+  error "place: [llength $open] unconnected supply pins, first [lrange $open 0 4]"
+}
 
 write_db $build/4_place.odb
 

@@ -14,6 +14,7 @@ RFC_PART_ODB ?= build/rf_part/4_place.odb
 RFC_PART_SDC ?= constraints/rf_part.sdc
 RFC_VIEW_LEF := $(RFC_VIEWS)/rf_part.lef
 RFC_VIEW_SS  := $(RFC_VIEWS)/rf_part_ss.lib
+RFC_VIEW_TT  := $(RFC_VIEWS)/rf_part_tt.lib
 RFC_VIEW_FF  := $(RFC_VIEWS)/rf_part_ff.lib
 RFC_PART_LEF ?= $(RFC_VIEW_LEF)
 RFC_PART_LIB ?= $(RFC_VIEW_SS)
@@ -31,7 +32,7 @@ RFC_OPENROAD = openroad -no_init -no_splash -threads $(RFC_THREADS) -exit
         rf_cluster-place rf_cluster-ir rf_cluster-bumps rf_cluster-clean FORCE
 
 rf_cluster-synth:     $(RFC_OUT)/1_synth.v
-rf_cluster-views:     $(RFC_VIEW_LEF) $(RFC_VIEW_SS) $(RFC_VIEW_FF)
+rf_cluster-views:     $(RFC_VIEW_LEF) $(RFC_VIEW_SS) $(RFC_VIEW_TT) $(RFC_VIEW_FF)
 rf_cluster-floorplan: $(RFC_OUT)/2_floorplan.odb
 rf_cluster-pdn:       $(RFC_OUT)/3_pdn.odb
 rf_cluster-place:     $(RFC_OUT)/4_place.odb $(RFC_TIMING)
@@ -90,8 +91,10 @@ $(RFC_OUT)/1_synth.v: $(RFC_OUT)/1_synth.sha
 	$(call rfc_run,1_synth,$(RFC_ENV) yosys -c $(RFC_FLOW)/synth.tcl)
 
 # Partition views from its placed database, one session for each corner
-$(RFC_VIEW_LEF) $(RFC_VIEW_SS) $(RFC_VIEW_FF) &: $(RFC_OUT)/views.sha
+$(RFC_VIEW_LEF) $(RFC_VIEW_SS) $(RFC_VIEW_TT) $(RFC_VIEW_FF) &: $(RFC_OUT)/views.sha
 	$(call rfc_run,views_ss,$(RFC_ENV) CORNER=SS VIEW_DIR=$(RFC_VIEWS) PART_ODB=$(RFC_PART_ODB) \
+	  PART_SDC=$(RFC_PART_SDC) $(RFC_OPENROAD) $(RFC_FLOW)/part_views.tcl)
+	$(call rfc_run,views_tt,$(RFC_ENV) CORNER=TT VIEW_DIR=$(RFC_VIEWS) PART_ODB=$(RFC_PART_ODB) \
 	  PART_SDC=$(RFC_PART_SDC) $(RFC_OPENROAD) $(RFC_FLOW)/part_views.tcl)
 	$(call rfc_run,views_ff,$(RFC_ENV) CORNER=FF VIEW_DIR=$(RFC_VIEWS) PART_ODB=$(RFC_PART_ODB) \
 	  PART_SDC=$(RFC_PART_SDC) $(RFC_OPENROAD) $(RFC_FLOW)/part_views.tcl)
@@ -105,7 +108,8 @@ $(RFC_OUT)/3_pdn.odb: $(RFC_OUT)/3_pdn.sha
 $(RFC_OUT)/4_place.odb: $(RFC_OUT)/4_place.sha
 	$(call rfc_run,4_place,$(RFC_ENV) $(RFC_OPENROAD) $(RFC_FLOW)/place.tcl)
 
-$(RFC_OUT)/reports/4_place_timing_%.txt: $(RFC_OUT)/4_place.odb $(RFC_FLOW)/timing.tcl constraints/rf_cluster.sdc
+$(RFC_OUT)/reports/4_place_timing_%.txt: $(RFC_OUT)/4_place.odb $(RFC_PART_LIB) $(RFC_FLOW)/timing.tcl \
+  constraints/rf_cluster.sdc $(RFC_SETTINGS)
 	$(call rfc_run,timing_$*,$(RFC_ENV) MODE=$* $(RFC_OPENROAD) $(RFC_FLOW)/timing.tcl)
 
 $(RFC_OUT)/reports/ir.txt: $(RFC_OUT)/ir.sha

@@ -88,8 +88,8 @@ set rail_pitch 0.54
 set strap_m5   {0.12  5.4  0.300}
 set strap_m6   {0.288 5.4  0.513}
 set strap_m7   {0.544 5.4  2.0}
-set strap_m8   {2.0   8.0  2.0}
-set strap_m9   {2.0   8.0  2.0}
+set strap_m8   {2.0   6.0  2.0}
+set strap_m9   {2.0   6.0  2.0}
 set min_share  15.0
 
 # Core straps stop this far from a partition. It is under the row halo, so

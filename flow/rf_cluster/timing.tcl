@@ -66,8 +66,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $reports/4_place_electrical_$mode.txt
 check_setup -verbose > $reports/4_place_check_setup_$mode.txt
 if {$mode eq "func"} {
-  report_design_area > $reports/4_place_area.txt
   sta::redirect_file_begin $reports/4_place_cells.txt
+  report_design_area
   report_cell_usage
   sta::redirect_file_end
 }

@@ -123,3 +123,67 @@ set scan_chains {
 
 # Timing modes reported at placement; the first is the one the flow repairs
 set timing_modes {func mbist shift}
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Clock wires are estimated on M5 (19 ohm/um), where the platform default
+# assumes 51 ohm/um and overbuilds the tree
+set clock_wire_layer  M5
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+
+# SRAM clock pins leave the net during tree synthesis and join the tree
+# after it, each SRAM through a buffer of its own
+set sram_clock_pins   {clk wclk rclk}
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Repair runs at both corners with the mode ports free, so that the func,
+# mbist and shift paths are repaired together. Hold keeps a margin for flat
+# timing at the top, which reads hold inside a block a few ps worse.
+set repair_corners    {SS FF}
+set repair_free_ports {test_mode scan_en}
+set setup_margin      0
+set hold_margin       10
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+# Share of each layer's tracks held back from the global router. With the
+# platform's 0.25 on every layer, M2 and M3 carried 44% of their derated
+# tracks and M4 and M5 only 28% and 14%, while M2 also takes the cell pin
+# access beside the rails. Holding back more of M2 and M3 moves a quarter of
+# the M2 demand onto M4 and M5 for 2% more wire, with no overflow.
+set route_adjustments {
+  M2 0.50
+  M3 0.35
+  M4 0.20
+  M5 0.15
+}
+set congestion_iterations 30
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+set route_iterations 64
+
+# -----------------------------------------------------------------------------
+# Final
+# -----------------------------------------------------------------------------
+
+# Fillers of each flavour in use, so that the implant beside a cell is its own
+set fill_cells {
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+}
+set gds_allow_empty {fake.*}
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+
+set view_corners {SS TT FF}
+set view_mode    func

@@ -19,8 +19,23 @@ source $platform_dir/liberty_suppressions.tcl
 foreach lef [kit_lefs $flavours] {
   read_lef $lef
 }
-foreach lib [concat [corner_libs $corner $flavours] [sram_libs]] {
-  read_liberty $lib
+
+# The settings' corner, or the kit corners that CORNERS names, each then a
+# timing corner of its own (repair at SS and FF in one session)
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+} else {
+  set corners [list $corner]
+}
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach kit_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $kit_corner] : {}}]
+  foreach lib [concat [corner_libs $kit_corner $flavours] [sram_libs]] {
+    read_liberty {*}$corner_option $lib
+  }
 }
 
 proc open_design {file} {
@@ -51,6 +66,15 @@ proc read_constraints {mode} {
   global sdc_file
   set ::MODE $mode
   read_sdc $sdc_file
+}
+
+# Repair sessions time the paths of every mode at once, so the ports that
+# the SDC holds by case analysis are freed again after it is read
+proc free_mode_ports {} {
+  global repair_free_ports
+  foreach port $repair_free_ports {
+    unset_case_analysis [get_ports $port]
+  }
 }
 
 # -----------------------------------------------------------------------------
@@ -122,6 +146,20 @@ proc check_macros {} {
     lappend boxes [$inst getName] $box
   }
   puts "Macros: [expr {[llength $boxes] / 2}] placed inside the core, on the grid, apart"
+}
+
+# Worst setup and hold slack at each corner of the session, in ps
+proc report_corner_slack {label} {
+  global corners
+  foreach kit_corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -scenes $kit_corner] : {}}]
+    set slacks {}
+    foreach delay {max min} {
+      set ends [find_timing_paths {*}$scene -path_delay $delay -group_path_count 1 -sort_by_slack]
+      lappend slacks [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]]
+    }
+    puts [format "%s, %s: setup %s ps, hold %s ps" $label $kit_corner {*}$slacks]
+  }
 }
 
 # Every endpoint constrained, every port delayed, every register clocked

@@ -1,13 +1,15 @@
 # -----------------------------------------------------------------------------
-# image.py  Placement picture from a DEF with KLayout
+# image.py  Placement or routing picture from a DEF with KLayout
 # -----------------------------------------------------------------------------
 
+import os
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
 def_file, png_file, *lef_files = sys.argv[1:]
+routed = os.environ.get("IMAGE_ROUTES") == "1"
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lef_files
@@ -28,6 +30,17 @@ kinds = {
     "macros": ("#e39a3b", "#a8641a", 0),
     "pins": ("#d62728", "#d62728", 0),
 }
+
+# Signal wires by layer, drawn over the cells
+wire_layers = {
+    "M2": ("#4a78c2", "#4a78c2", 0),
+    "M3": ("#3fa34d", "#3fa34d", 0),
+    "M4": ("#d9822b", "#d9822b", 0),
+    "M5": ("#9b4fb0", "#9b4fb0", 0),
+}
+if routed:
+    kinds = {**{kind: kinds[kind] for kind in ("die", "logic", "flops", "macros")}, **wire_layers, "pins": kinds["pins"]}
+    kinds["flops"] = kinds["logic"]
 picture = db.Layout()
 picture.dbu = placed.dbu
 canvas = picture.create_cell(top.name)
@@ -46,6 +59,12 @@ for instance in top.each_inst():
     else:
         kind = "logic"
     canvas.shapes(layers[kind]).insert(box)
+
+if routed:
+    for index in placed.layer_indexes():
+        name = placed.get_info(index).name
+        if name in wire_layers:
+            canvas.shapes(layers[name]).insert(top.shapes(index))
 
 # Signal pins only: supply pins are straps, far longer than a pin
 largest_pin = round(2.0 / placed.dbu)

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# image.tcl  Placement picture of the placed database
+# image.tcl  Picture of a placed or routed database
 # -----------------------------------------------------------------------------
 
 source $::env(SETTINGS)
@@ -10,9 +10,11 @@ set reports $build/reports
 
 # The GUI cannot save images without a display here, so KLayout draws the
 # picture from a DEF.
-read_db $build/4_place.odb
-write_def $build/4_place.def
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "4_place"}]
+read_db $build/$stage.odb
+write_def $build/$stage.def
 
+set ::env(IMAGE_ROUTES) [expr {[scan $stage %d] >= 7}]
 exec $::env(PYTHON_EXE) [file join [file dirname [info script]] image.py] \
-  $build/4_place.def $reports/4_place.png {*}[kit_lefs $flavours] >@ stdout 2>@ stderr
-file delete $build/4_place.def
+  $build/$stage.def $reports/$stage.png {*}[kit_lefs $flavours] >@ stdout 2>@ stderr
+file delete $build/$stage.def

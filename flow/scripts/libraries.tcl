@@ -14,9 +14,13 @@ proc corner_libs {corner flavours} {
     set vt [dict get {L LVT R RVT SL SLVT} $flavour]
     foreach group {AO INVBUF OA SIMPLE SEQ} {
       set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
-      if {[llength $found] != 1} {
-        error "corner_libs: expected one $group $vt $corner library, found [llength $found]"
+      if {![llength $found]} {
+        error "corner_libs: no $group $vt $corner library"
       }
+
+      # The kit ships SIMPLE RVT FF twice, dated 211120 and 250407, with the
+      # same content. The earlier release is taken, as for every other group.
+      set found [lrange $found 0 0]
       set lib [lindex $found 0]
       if {[file extension $lib] eq ".gz"} {
         set unpacked $kit_dir/[file rootname [file tail $lib]]

@@ -1,41 +1,92 @@
 # -----------------------------------------------------------------------------
-# report.tcl  Timing and area of the placed design in one mode
+# report.tcl  Timing and area of one stage in one mode
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
 
-set mode $::env(MODE)
-open_design $build/4_place.odb
+set mode  $::env(MODE)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "4_place"}]
+set built [expr {[scan $stage %d] >= 5}]
+open_design $build/$stage.odb
+set ::clock_tree_built $built
 read_constraints $mode
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set_wire_rc -clock -layer $clock_wire_layer
 
-set out $reports/4_place_timing_$mode.txt
+# Placement estimates up to the tree, the global routes after it, and
+# extracted wires once the design is routed
+switch -- $stage {
+  4_place - 5_cts {
+    set parasitics "estimated parasitics"
+    estimate_parasitics -placement
+  }
+  6_grt {
+    set parasitics "global-route parasitics"
+    estimate_parasitics -global_routing
+  }
+  default {
+    set parasitics "extracted parasitics"
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  }
+}
+
+set suffix [expr {[info exists ::env(CORNERS)] ? "_$corner" : ""}]
+set out $reports/${stage}_timing_$mode$suffix.txt
 set channel [open $out w]
-puts $channel "Placed $top, mode $mode, corner $corner, estimated parasitics"
+puts $channel "$top at $stage, mode $mode, corner $corner, $parasitics"
 puts $channel ""
 
 # -----------------------------------------------------------------------------
 # Slack by clock
 # -----------------------------------------------------------------------------
 
-puts $channel [format "%-10s %10s %12s %10s %10s" clock "WNS (ps)" "TNS (ps)" endpoints failing]
-foreach clock [all_clocks] {
-  set ends [find_timing_paths -path_delay max -to $clock -group_path_count 1000000 -endpoint_path_count 1]
-  set worst 1e30
-  set total 0.0
-  set failing 0
-  foreach end $ends {
-    set slack [sta::time_sta_ui [$end slack]]
-    set worst [expr {min($worst, $slack)}]
-    if {$slack < 0} {
-      set total [expr {$total + $slack}]
-      incr failing
+foreach {delay title} {max Setup min Hold} {
+  puts $channel $title
+  puts $channel [format "%-10s %10s %12s %10s %10s" clock "WNS (ps)" "TNS (ps)" endpoints failing]
+  foreach clock [all_clocks] {
+    set ends [find_timing_paths -path_delay $delay -to $clock -group_path_count 1000000 -endpoint_path_count 1]
+    set worst 1e30
+    set total 0.0
+    set failing 0
+    foreach end $ends {
+      set slack [sta::time_sta_ui [$end slack]]
+      set worst [expr {min($worst, $slack)}]
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
     }
+    puts $channel [format "%-10s %10.1f %12.1f %10d %10d" [get_name $clock] $worst $total [llength $ends] $failing]
   }
-  puts $channel [format "%-10s %10.1f %12.1f %10d %10d" [get_name $clock] $worst $total [llength $ends] $failing]
+  puts $channel ""
 }
-puts $channel ""
+
+# -----------------------------------------------------------------------------
+# Clock insertion at the flip-flops
+# -----------------------------------------------------------------------------
+
+# Late arrival of the rising edge, derated, at every flip-flop clock pin.
+# SRAM clock pins and clock gates are left out, as in the skew budget.
+if {$built} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    dict lappend arrivals [get_name [lindex [get_property $pin clocks] 0]] [sta::time_sta_ui [$path arrival]]
+  }
+  puts $channel "Clock insertion at flip-flops, late, derated"
+  puts $channel [format "%-10s %8s %10s %10s %10s %10s" clock sinks "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
+  dict for {clock times} $arrivals {
+    set low  [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts $channel [format "%-10s %8d %10.1f %10.1f %10.1f %10.1f" $clock [llength $times] $low \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $high [expr {$high - $low}]]
+  }
+  puts $channel ""
+}
 
 # -----------------------------------------------------------------------------
 # Worst paths
@@ -51,6 +102,14 @@ foreach end $ends {
   }
   if {[llength $pins] > 1 && [sta::is_clock_src [lindex $pins 0]]} {
     set pins [lrange $pins 1 end]
+  }
+
+  # With the tree built, the path opens with the clock network
+  foreach pin $pins {
+    if {[get_property $pin is_register_clock]} {
+      set pins [lrange $pins [lsearch -exact $pins $pin] end]
+      break
+    }
   }
   set start [lindex $pins 0]
   set cells {}
@@ -97,6 +156,11 @@ puts $channel [format "macros %.1f um2, core %.1f um2, utilization %.1f%%" $macr
 puts $channel ""
 close $channel
 
+if {$built} {
+  report_clock_latency -digits 1 >> $out
+  report_clock_skew -setup -digits 1 >> $out
+  report_clock_skew -hold -digits 1 >> $out
+}
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $out
 report_checks -path_delay min -group_path_count 1 -digits 1 >> $out
 report_tns -digits 1 >> $out
