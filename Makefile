@@ -9,7 +9,7 @@ BUILD        := build
 
 export TMPDIR := /tmp
 
-.PHONY: help test test-function test-flow test-early model xcheck signoff clean
+.PHONY: help test test-function test-flow test-early model xcheck xcheck-bad signoff clean
 
 help:
 	@echo "make test        the CI checks (bench, mutants, flow to placement, early sign-off, floorplan check)"
@@ -43,11 +43,16 @@ model:
 xcheck:
 	bash tb/xcheck/run.sh
 
+# Without trst_n the test access port stays unknown, so this run must fail
+xcheck-bad:
+	! bash tb/xcheck/run.sh +no_trst > $(BUILD)/xcheck_bad.log 2>&1
+	grep -q "XCHECK FAIL" $(BUILD)/xcheck_bad.log
+
 # -----------------------------------------------------------------------------
 # CI
 # -----------------------------------------------------------------------------
 
-test: test-function test-flow test-early
+test: test-function xcheck xcheck-bad test-flow test-early
 
 # -----------------------------------------------------------------------------
 # Early sign-off: constraints and taps of the placed partition and of the

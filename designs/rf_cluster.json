@@ -74,22 +74,19 @@
       "tb/cluster/rf_cluster_bench_pkg.sv",
       "tb/cluster/rf_cluster_tb.sv"
     ],
-    "inc": [
-      "tb/cluster"
-    ],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
+    "inc": [],
+    "data": [],
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=core_reset",
+      "+test=core_reset +seed=6",
       "+test=bus_reset",
       "+test=pull_order",
       "+test=config_events",
       "+test=hazards",
       "+test=mbist",
-      "+test=mbist_fault",
+      "+test=mbist_fault +mbist_fault=u_part5.u_rtf_b.u_ram",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -180,8 +180,8 @@ exception of the events below, which the top routes.
    ``pull_req_tag[5:0]``      in    tag, returned with the beat
    ``pull_req_credit``        out   one request credit (depth ``INGRESS_DEPTH``)
    ``pull_valid``             out   beat
-   ``pull_data[63:0]``        out   data; configuration read-back in bits 31:0, the rest 0
-   ``pull_tag[5:0]``          out   the request's tag
+   ``pull_data[63:0]``        out   data; configuration read-back in bits 31:0, the rest 0; 0 without a beat
+   ``pull_tag[5:0]``          out   the request's tag; 0 without a beat
    ``pull_credit``            in    one beat credit from the consumer
    ========================== ===== ================================================================
 
@@ -376,7 +376,7 @@ its ingress queue. A read-back is a pull request with target 8, whose word field
    Address Name             Access Reset        Function
    ======= ================ ====== ============ ===========================================================
    0       ``ID``           RO     0x0052_4601  identification
-   1       ``EVENT_ENABLE`` RW     0x0000_00FF  bit k: events from engine k are routed
+   1       ``EVENT_ENABLE`` RW     0x0000_00FF  bit k: events from engine k are routed; bits 31:8 read 0
    2       ``BIST_STATUS``  RO     0            bits 7:0 done, bits 15:8 fail of each partition
    3 to 7  reserved         RO     0            writes are ignored
    ======= ================ ====== ============ ===========================================================
