@@ -31,12 +31,19 @@ The design has two levels, whose names are used unchanged by the sign-off limits
 .. table:: Levels
 
    ============== ======================== ====================== ====================================
-   Level          Instances                Cells (estimate)       Delivered as
+   Level          Instances                Cells                  Delivered as
    ============== ======================== ====================== ====================================
    ``rf_part``    ``u_part0`` to           24,000                 one GDS and LEF, placed eight times
                   ``u_part7``
-   ``rf_cluster`` top                      11,000 of its own      top level
+   ``rf_cluster`` top                      30,000 of its own      top level
    ============== ======================== ====================== ====================================
+
+The planned sizes are corrected by the first synthesis of each level (commit 2ab0807 for the partition and
+8d1c5c8 for the top). The partition gave 24,380 cells with ``FILL_ENTRIES`` at 24, within 2% of its plan, so
+the parameter stays at 24. The top's own logic gave 30,334 cells with 6,579 flip-flops against the first
+estimate of 11,000. The difference is storage that the estimate left out: the eight pull collection queues
+(2,240 flip-flops), the pull beat return pipelines of one stage a column (1,400) and the push ingress queues
+and spine lanes (2,112). No logic was added to reach a size, and none was cut.
 
 Clocks
 ------
@@ -453,16 +460,17 @@ Partitions 0 to 3 form the south row from west to east in orientation R0, and pa
 MX, so that every spine edge faces the spine. The die is derived from the partition outline in the following
 table.
 
-.. table:: Die outline (estimate)
+.. table:: Die outline
 
    ============ =================================================================== ===========
    Side         Arithmetic                                                          Value
    ============ =================================================================== ===========
-   width        west strip 15 + 4 x 101.52 + 3 channels x 10 + east margin 5        456.08 um
-   height       south margin 5 + 93.96 + spine 30 + 93.96 + north margin 5          227.92 um
+   width        west strip 15 + 4 x 108.756 + 3 channels x 10 + east margin 5       485.024 um
+   height       south margin 5 + 100.98 + spine 30 + 100.98 + north margin 5        241.960 um
    ============ =================================================================== ===========
 
-Channels between partitions are 10 um, within the limit of 12 um. The top's regions are listed in the following
+Channels between partitions are 9.996 um after the partitions are placed on the track grid, within the limit
+of 12 um. The top's regions are listed in the following
 table.
 
 .. table:: Top regions
@@ -595,15 +603,15 @@ resistance from its M6 pins to its cells below 2.8 mV / 42.9 mA = 65 mohm.
 Bumps and top grid
 ------------------
 
-VDD and VSS bumps alternate on a 50 um pitch over the whole outline. On a die of 456 x 228 um (estimate) the
-array is 9 columns by 4 rows, 36 bumps with 18 on each rail, and the bump map is a committed file of the
-project. The top grid runs M7 straps down onto the partitions' M6 pins and M8 and M9 meshes up to the bumps.
+VDD and VSS bumps alternate on a 50 um pitch over the whole outline. On the die of 485.024 x 241.960 um the
+array is 10 columns by 5 rows, 50 bumps with 25 on each rail and 20 um pads, and the bump map is a committed
+file of the project, written by its generator in the top's flow settings. The top grid runs M7 straps down onto the partitions' M6 pins and M8 and M9 meshes up to the bumps.
 Each bump feeds the mesh over its whole pad, and the M8 and M9 straps take at least 15% of each layer for each
 rail.
 
 The current per VDD bump is taken over a partition, where the density is highest. A VDD bump serves two pitch
 cells, 2 x 50 x 50 = 5,000 um2, which draw 3.15 W/mm2 x 5,000 um2 = 15.7 mW, or 22.5 mA at 0.7 V. The average
-over the die is 371 mA / 18 = 20.6 mA. The top's 14.0 mV then allow 14.0 mV / 22.5 mA = 0.62 ohm from a bump
+over the die is 371 mA / 25 = 14.8 mA. The top's 14.0 mV then allow 14.0 mV / 22.5 mA = 0.62 ohm from a bump
 to the partition pins it feeds, shared as in the following table.
 
 .. table:: Top grid resistance budget for one VDD bump (estimate)
@@ -658,15 +666,15 @@ Open points and estimates
 
 The following figures are estimates and are replaced as the flow measures them:
 
-* the cell counts of both levels and the average cell area of 0.1192 um2 with 10% for repair, which set the
-  partition outline, the die outline and the channel widths
+* the 10% allowance for repair on the measured cell area, which sets the partition outline, the die outline
+  and the channel widths
 * the macro halo of 2 um and the planned macro positions
 * the five hold buffers on each SRAM input, which rest on the typical-only SRAM view
 * the credit round trip of about 20 bus cycles
 * the top route allowance of 40 ps and the spine budgets of 300 ps
 * the clock insertion split (290 ps and 240 ps) and the unshared path length of 350 ps
 * the cell power of 0.875 uW per cell, the top's 20 mW and the SRAM powers, on which every IR figure rests
-* the sheet resistance of M8 and M9, the pad size and the bump array of 9 by 4
+* the sheet resistance of M8 and M9 and the pad size of 20 um
 
 The peak workload places *r* exactly at the drain limit of two thirds, so the fill buffers have no sustained
 margin and absorb only the short-term variation of the read pattern. If ``push_beats_per_bus_cycle`` falls
