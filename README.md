@@ -1,0 +1,103 @@
+# Okushiri-RF
+
+Okushiri-RF is the register-file cluster of eight packet engines, built in ASAP7 for a 1.0 GHz core clock.
+The top level, `rf_cluster`, places eight copies of the hardened partition `rf_part`, one per engine, and
+carries two 64-bit push buses and a 64-bit pull bus on a 667 MHz bus clock between the memory engines and the
+partitions. Each partition holds an engine's general-purpose, read-transfer and write-transfer files in five
+SRAM macros, serves two operand reads and one write-back every core cycle, and merges push fills through a
+24-entry fill buffer. The top adds the push spine and pull arbiter, in-band configuration, event routing, a
+test access port and the memory BIST sequencer.
+
+![rf_part placed](runs/img/rf_part_place.png)
+
+*rf_part placed at commit 2ab0807 (108.8 x 101.0 um): read-transfer and bank SRAMs on the west and east
+edges, the write-transfer file inboard in the northeast, engine pins south, bus pins north.*
+
+The design is not signed off. The trial netlist of both levels is placed and timed; routing, GDS and the full
+sign-off run are the next work (see Status).
+
+## Targets and measured results
+
+Figures come from the runs recorded in `runs/`, at the commit given. Placed timing uses estimated parasitics
+and ideal clocks, so it is an estimate of routed timing.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | rf_part WNS +175.2 ps (placed, func) | rf_part_place, 2ab0807 |
+| Bus clock | 667 MHz at SS, 45 ps setup uncertainty | rf_part WNS +714.9 ps (placed, func) | rf_part_place, 2ab0807 |
+| Top timing | same clocks, tck 50 MHz | core +297.9 ps, bus +256.5 ps, tck +4632.5 ps (placed, against the placed partition's model) | rf_cluster_place, 8d1c5c8 |
+| Hold at SS and FF | 8 ps uncertainty | not measured on a routed database | open |
+| Operand reads per cycle | at least 2.0 | 2.000 (both benches) | bench workload, see Status |
+| Write-backs per cycle | at least 1.0 | 1.000 (both benches) | bench workload |
+| Read latency | at most 4 core cycles | 4 | bench workload |
+| Push beats per bus cycle | at least 1.0 | 1.000 (cluster) | bench workload |
+| Fill returned to a read issued the next core cycle | yes | checked by the benches' fill runs | bench fills, hazards |
+| Core clock insertion / skew | 595 ps / 100 ps through both levels | not measured (no top clock tree yet) | open |
+| SLVT share | at most 25% of instances | 0.00% (placed partition) | scan and Vt check, a1ad274 |
+| Partition utilization at RTL freeze | 52% | 46.5% after placement (outline sized for 52% with repair and hold buffers) | rf_part_place, 2ab0807 |
+| Channels between partitions | at most 12 um | 9.996 um | rf_cluster_place, 8d1c5c8 |
+| Static IR drop per rail | 3% at 1.25 x peak (0.4% partition, 2.0% top at workload power) | top, early estimate: 1.58% VDD and 1.45% VSS at the partition pins, 12.8% and 13.9% at the worst top cell | rf_cluster_place, 8d1c5c8 |
+| Cells | rf_part 24,000; top 11,000 (estimate) | rf_part 24,380; top 30,334 (plan corrected in the specification) | first synthesis |
+
+## Status
+
+Closed:
+
+- Specification, interface specification and review table in `doc/`.
+- Murphi models of the credit links and the read pipeline (`make model`), with their counterexamples replayed
+  as bench cases.
+- RTL of both levels at full size, with the project's own SRAM models.
+- Self-checking benches of both levels on one reference model (`tb/model/rf_model_pkg.sv`); the four-state
+  reset run (`make xcheck`).
+- Partition flow through placement, and the top through placement against the partition's placed views.
+- Scan flush simulation and the SLVT share check on the placed partition.
+
+Open:
+
+- Clock trees, routing, GDS and hand-off views of both levels; the full `signoff run` at each level.
+- Hold at FF, core clock insertion and skew through both levels, and the flat timing and IR scripts.
+- The top's own cells see up to 13.9% drop in the early IR estimate, in the west spine; the grid below M9 there
+  needs work.
+- The partition's `scan_en` net is not buffered in the placed partition, because case analysis holds it.
+- RTL freeze is not declared.
+
+## Tools
+
+The project needs the installed `signoff` command (the project's sign-off; `signoff help`), Yosys with
+`read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout, and the ASAP7 platform of OpenROAD-flow-scripts
+at `$FLOW_HOME/platforms/asap7`, used where it lies. `make model` needs Rumur (Debian package `rumur`).
+
+## Use
+
+`make test` is the test command; CI runs it through `.ci/run`. It runs, for both levels, `signoff run --only
+lock,design,bench,mutants`, the four-state reset run and its failing case, the partition flow through
+placement with its floorplan check and that check's bad cases, and `signoff run --early` on the placed
+partition and the synthesized top.
+
+| Command | What it does |
+|---|---|
+| `make synth floorplan pdn place` | partition stages, each with a checkpoint database in `build/rf_part/` |
+| `make rf_cluster-place` | top stages through placement in `build/rf_cluster/` |
+| `make check-floorplan` | floorplan and scan targets of the placed partition |
+| `make scan-flush DATABASE=...` | shifts a pattern through every chain of a partition database |
+| `make vt-share DATABASE=...` | SLVT share of a database |
+| `make xcheck` | four-state reset run of the cluster in Icarus |
+| `make model` | the Murphi models (outside CI) |
+
+`build/` holds every generated file; a stage reruns when the content of its inputs changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | `common/` wrappers, `part/` the partition, `cluster/` the top |
+| `macros/` | simulation models of `fakeregfile_64x64` and `fakeram7_256x32` |
+| `tb/` | reference model, benches of both levels, four-state run, scan flush bench |
+| `constraints/` | one SDC per level for the modes func, shift and mbist |
+| `flow/` | Yosys and OpenROAD stage scripts and settings by level |
+| `scripts/` | floorplan, scan and Vt checks |
+| `murphi/` | the two Murphi models |
+| `designs/`, `signoff/` | design descriptions and sign-off configurations with the locked limits |
+| `doc/` | specification, interface, review table, model checking |
+| `runs/` | table of runs and a record of each run that decided something |
+| `tests/cases/` | bench cases and bad inputs of the project's own checks |
