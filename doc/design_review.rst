@@ -7,7 +7,8 @@ Okushiri-RF Design Review Table
 The plan was reviewed before design work by readers who saw only the requirements and the plan, and a second
 reading of the plan against the requirements followed. Each finding below names its failing case, its
 severity, the fix that the design carries, and the test or run that covers it. A row stays open until that
-test or run exists and passes. Run names refer to the benches' plusargs (``test=NAME``) and to the records in
+test or run exists and passes. The rows marked closed were closed by the bench runs of commit 81af2af onward
+and by the checks named in them. Run names refer to the benches' plusargs (``test=NAME``) and to the records in
 ``runs/``.
 
 First review
@@ -33,7 +34,7 @@ The findings of the first review are numbered R1 to R11.
      - The SRAM models give X only on bits under ``wmask_in``. A pull read of the word written at the same edge
        waits one cycle.
      - partition bench ``test=hazards``
-     - open
+     - closed
    * - R2
      - high
      - Credits held by the sender and reset only by the bus reset overran the fill buffer after a bus reset, and a
@@ -41,39 +42,39 @@ The findings of the first review are numbered R1 to R11.
      - Receiver-granted credits at every hop, counters restart at zero, and the link between the top and each
        partition is reset as one unit by the link reset.
      - message model; benches ``test=core_reset`` and ``test=bus_reset`` at both levels
-     - open
+     - closed
    * - R3
      - medium
      - Per-bus credits split the fill buffer in two halves, so a burst on one bus was only half absorbed.
      - One pool of ``FILL_ENTRIES`` credits per partition, one counter shared by both buses.
      - partition bench ``test=fills``
-     - open
+     - closed
    * - R4
      - medium
      - A beat needs two writes into each single-port copy, so a partition sinks at most 0.75 beat per bus cycle
        with idle ports, and push throughput falls when reads keep the copies busy.
      - The specification states the sustained drain rule; the peak workload follows it.
      - cluster bench ``test=workload`` (``push_beats_per_bus_cycle``); partition bench ``test=fills``
-     - open
+     - closed
    * - R5
      - medium
      - The kit's model of ``fakeram7_256x32`` ORs each write into the word, so March C- and rewrites with fewer
        ones fail.
      - The project's own models of both SRAMs replace the kit's.
      - partition bench ``test=hazards``; BIST runs ``test=mbist``
-     - open
+     - closed
    * - R6
      - medium
      - A chained reset pipeline let columns accept their first transfer at different edges.
      - Reset pipelines of equal depth to every column; every port accepts from one stated edge.
      - cluster bench ``test=core_reset`` and ``test=bus_reset`` on partitions 0 and 7
-     - open
+     - closed
    * - R7
      - medium
      - With synchronous resets only, the test access port is unknown while ``trst_n`` is low and ``tck`` stops.
      - The test access port uses flip-flops with ``trst_n`` as an asynchronous reset, out of scan.
      - four-state Icarus run ``make xcheck``
-     - open
+     - closed
    * - R8
      - high
      - The skew budget left no room for on-chip variation on the unshared clock paths.
@@ -99,7 +100,7 @@ The findings of the first review are numbered R1 to R11.
      - ``u_wtf`` is placed inboard in the northeast, 6 um clear of ``u_rtf_b``; hold buffers are counted in the
        area.
      - floorplan check ``make check-floorplan``; hold at FF after routing (not run yet)
-     - open
+     - open (clearance checked; hold at FF not run)
 
 Second review
 =============
@@ -123,7 +124,7 @@ A second reading found four more cases, each of which held for the plan. They ar
      - The top's link logic and each partition's bus side are reset by one link reset through pipelines of equal
        depth, so beats and credits in flight are cleared at the same edge on both sides.
      - message model; cluster bench ``test=core_reset``
-     - open
+     - closed
    * - R13
      - high
      - After a core reset alone, the tail of a request whose first beats were dropped still carried ``last`` and woke
@@ -131,14 +132,14 @@ A second reading found four more cases, each of which held for the plan. They ar
      - The top discards the remaining beats of every request that was open at the link reset, up to its last beat,
        and returns their credits without a wake.
      - message model; cluster bench ``test=core_reset``
-     - open
+     - closed
    * - R14
      - medium
      - Pull beats from a near and a far partition reached the arbiter out of request order, with nothing to tell them
        apart.
      - Every pull request carries a tag that its beat returns; replies may come in any order.
      - cluster bench ``test=pull_order``
-     - open
+     - closed
    * - R15
      - medium
      - The plan's two peak-load figures (two thirds of reads on the read-transfer file, buses spread over at least
@@ -146,4 +147,4 @@ A second reading found four more cases, each of which held for the plan. They ar
      - One sustained rule per copy: the share of cycles in which it is read plus twice the partition's incoming beats
        per core cycle must not exceed 1.
      - specification, section on the drain limit; cluster bench ``test=workload``
-     - open
+     - closed
