@@ -90,3 +90,43 @@ output_ns = [0.0, 5.000]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 3
+
+# -----------------------------------------------------------------------------
+# Crossings between core_clk, bus_clk and tck, and asynchronous inputs
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["start_acknowledge", "u_cfg_regs.g_status_sync[*].u_sync.d", "u_event_router.g_enable_sync[*].u_sync.d", "u_jtag_tap.u_request.g_bit[0].g_clear.u_cell"]
+reason = "BIST start request and acknowledge between tck and core_clk, BIST status into bus_clk and EVENT_ENABLE into core_clk, each bit a quasi-static level through cdc_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_reset_ctrl.u_core_in_bus_sync.meta", "u_reset_ctrl.u_core_sync.meta"]
+modes  = ["func", "shift", "mbist"]
+reason = "outside reset pin, synchronized into core_clk and into bus_clk for the link reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["bus_rst_n"]
+to     = ["u_reset_ctrl.u_bus_sync.meta"]
+modes  = ["func", "shift", "mbist"]
+reason = "outside reset pin, synchronized into bus_clk"
+
+# IEEE 1149.1 resets the test access port asynchronously; the tester releases
+# trst_n with tck stopped, so no synchronizer is needed
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "asynchronous reset of the test access port's flip-flops, released while tck is stopped"
+
+# -----------------------------------------------------------------------------
+# Scan, stitched after placement
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped to scan cells and stitched into chains by location after placement"
