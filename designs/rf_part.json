@@ -62,12 +62,12 @@
       "+test=core_reset",
       "+test=bus_reset",
       "+test=mbist",
-      "+test=mbist_fault +mbist_fault=u_rtf_b.u_ram",
+      "+test=mbist_fault +mbist_fault=u_rtf_b.u_ram:last",
+      "+test=mbist_fault +mbist_fault=u_gpr_b.u_ram",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=case +case=tests/cases/part_murphi_core_reset_push_credit.txt",
-      "+test=case +case=tests/cases/part_murphi_core_reset_pull_reply.txt"
+      "+test=case +case=tests/cases/part_murphi_core_reset_push_credit.txt,tests/cases/part_murphi_core_reset_pull_reply.txt"
     ]
   },
   "spec": "doc/spec.rst",
