@@ -40,7 +40,7 @@ The design has two levels, whose names are used unchanged by the sign-off limits
 
 The planned sizes are corrected by the first synthesis of each level (commit 2ab0807 for the partition and
 8d1c5c8 for the top). The partition gave 24,380 cells with ``FILL_ENTRIES`` at 24, within 2% of its plan, so
-the parameter stays at 24. The top's own logic gave 30,334 cells with 6,579 flip-flops against the first
+the parameter stays at 24 (24,050 after the fixes of commit 81af2af). The top's own logic gave 30,334 cells with 6,579 flip-flops against the first
 estimate of 11,000. The difference is storage that the estimate left out: the eight pull collection queues
 (2,240 flip-flops), the pull beat return pipelines of one stage a column (1,400) and the push ingress queues
 and spine lanes (2,112). No logic was added to reach a size, and none was cut.
@@ -364,9 +364,9 @@ counted. The SRAM input count is taken from the LEF pins less the clocks. A regi
 (``addr_in`` 8, ``ce_in``, ``we_in``, ``wd_in`` 32), so a partition has 3 x 142 + 2 x 42 = 510 SRAM inputs. Each
 needs about five hold buffers, taken as ``BUFx2_ASAP7_75t_R`` (0.27 x 0.27 um).
 
-The standard-cell area is taken from the first synthesis of the full RTL with ``FILL_ENTRIES`` at 24 (commit
-0ba431d, ``make synth``), which gave 24,375 standard cells. After the swap of every flip-flop to the scan cell
-``SDFHx1_ASAP7_75t_R`` they cover 3,532.7 um2, an average of 0.145 um2 a cell. 10% is added for resizing and
+The standard-cell area is taken from the synthesis of the full RTL with ``FILL_ENTRIES`` at 24 (commit 81af2af,
+``make synth``), which gave 24,045 standard cells. After the swap of every flip-flop to the scan cell
+``SDFHx1_ASAP7_75t_R`` they cover 3,521.1 um2, an average of 0.146 um2 a cell. 10% is added for resizing and
 repair buffers. The floorplan stage repeats this arithmetic from the netlist and writes it to its outline report.
 
 .. table:: Partition area
@@ -377,9 +377,9 @@ repair buffers. The floorplan stage repeats this arithmetic from the netlist and
    register-file macros                                3 x 8.36 x 28.0 um             702.2 um2
    RAM macros                                          2 x 8.36 x 42.0 um             702.2 um2
    SRAM hold buffers (estimate)                        510 x 5 x 0.0729 um2           185.9 um2
-   standard cells after the scan swap                  3,532.7 x 1.10 um2             3,886.0 um2
-   total placed area                                                                  5,476.3 um2
-   core area at 52%                                    5,476.3 / 0.52                 10,531 um2
+   standard cells after the scan swap                  3,521.1 x 1.10 um2             3,873.2 um2
+   total placed area                                                                  5,463.6 um2
+   core area at 52%                                    5,463.6 / 0.52                 10,507 um2
    =================================================== ============================== ==============
 
 The core is kept near square so that the die, and the clock trunk along it, stay short. Its sides are whole
@@ -391,10 +391,10 @@ every side for the pins. The figures below replace the plan's estimate of about 
    ====================== ===================================== =====================
    Item                   Arithmetic                            Value
    ====================== ===================================== =====================
-   core box               1974 sites x 366 rows                 106.596 x 98.820 um
-   core area              106.596 x 98.820                      10,534 um2
-   utilization            5,476.3 / 10,534                      52.0%
-   outline                core plus 1.08 um on every side       108.756 x 100.980 um
+   core box               1969 sites x 366 rows                 106.326 x 98.820 um
+   core area              106.326 x 98.820                      10,507 um2
+   utilization            5,463.6 / 10,507                      52.0%
+   outline                core plus 1.08 um on every side       108.486 x 100.980 um
    ====================== ===================================== =====================
 
 Each macro has a halo of 2 um (estimate) in which no standard cell is placed, and ``u_wtf`` is kept 6 um clear
@@ -415,9 +415,9 @@ The regions are listed in the following table, with planned macro positions in o
    ================================== ==================================================================
    west edge                          ``u_gpr_a`` at (1.08, 12.0), ``u_rtf_a`` above it at (1.08, 42.0),
                                       both mirrored (MY) so that their pins face east
-   east edge                          ``u_gpr_b`` at (99.316, 12.0), ``u_rtf_b`` above it at
-                                      (99.316, 42.0), both R0 with pins facing west
-   inboard, northeast                 ``u_wtf`` at (84.956, 55.968) in R0, 6 um west of ``u_rtf_b``, pins
+   east edge                          ``u_gpr_b`` at (99.046, 12.0), ``u_rtf_b`` above it at
+                                      (99.046, 42.0), both R0 with pins facing west
+   inboard, northeast                 ``u_wtf`` at (84.686, 55.968) in R0, 6 um west of ``u_rtf_b``, pins
                                       facing the pull logic
    north strip along the spine edge   push capture, crossing FIFOs, credits, pull logic
    centre north                       fill buffer and its search
@@ -431,7 +431,7 @@ Partition pins
 --------------
 
 Pins on the north and south edges are on M5, whose pitch is 0.048 um in the kit's tech LEF, and are spaced at
-least two tracks (0.096 um) apart. An edge of 108.756 um then has 1,132 pin positions. The pin counts per edge
+least two tracks (0.096 um) apart. An edge of 108.486 um then has 1,130 pin positions. The pin counts per edge
 are derived from the partition's ports in the following table.
 
 .. table:: Partition pins per edge
@@ -465,7 +465,7 @@ table.
    ============ =================================================================== ===========
    Side         Arithmetic                                                          Value
    ============ =================================================================== ===========
-   width        west strip 15 + 4 x 108.756 + 3 channels x 10 + east margin 5       485.024 um
+   width        west strip 15 + 4 x 108.486 + 3 channels x 10 + east margin 5       483.944 um
    height       south margin 5 + 100.98 + spine 30 + 100.98 + north margin 5        241.960 um
    ============ =================================================================== ===========
 
@@ -603,7 +603,7 @@ resistance from its M6 pins to its cells below 2.8 mV / 42.9 mA = 65 mohm.
 Bumps and top grid
 ------------------
 
-VDD and VSS bumps alternate on a 50 um pitch over the whole outline. On the die of 485.024 x 241.960 um the
+VDD and VSS bumps alternate on a 50 um pitch over the whole outline. On the die of 483.944 x 241.960 um the
 array is 10 columns by 5 rows, 50 bumps with 25 on each rail and 20 um pads, and the bump map is a committed
 file of the project, written by its generator in the top's flow settings. The top grid runs M7 straps down onto the partitions' M6 pins and M8 and M9 meshes up to the bumps.
 Each bump feeds the mesh over its whole pad, and the M8 and M9 straps take at least 15% of each layer for each

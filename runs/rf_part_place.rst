@@ -38,6 +38,11 @@ The worst path is the fill-buffer search of port B, eight cells deep. No RTL cha
 Shift mode gives +696.8 ps (core) and +754.2 ps (bus), and mbist equals func. Utilization after placement is
 46.5% (cells, taps and macros over the core), LVT 94.1%, RVT 5.9%, SLVT 0%.
 
+The same flow on the RTL of commit 81af2af, whose crossing-FIFO fix changed the netlist, was run in a clean
+clone at commit 8355ad2 (the CI command): 24,050 cells, outline 108.486 x 100.980 um, utilization 46.6% after
+placement, core_clk +195.4 ps and bus_clk +702.7 ps in func at SS. The worst path then ran from the BIST
+controller's expected value to its error flag, ten cells deep. The picture is of that run.
+
 .. image:: img/rf_part_place.png
    :width: 400
 

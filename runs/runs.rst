@@ -29,6 +29,16 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
      - not run
      - not run
      - 3,494.7
+   * - rf_part_place (RTL fixes)
+     - 8355ad2
+     - rf_part
+     - placement
+     - +195.4 / +702.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,521.1 (synthesis, scan cells)
    * - rf_cluster_place
      - 8d1c5c8
      - rf_cluster

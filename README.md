@@ -10,7 +10,7 @@ test access port and the memory BIST sequencer.
 
 ![rf_part placed](runs/img/rf_part_place.png)
 
-*rf_part placed at commit 2ab0807 (108.8 x 101.0 um): read-transfer and bank SRAMs on the west and east
+*rf_part placed at commit 8355ad2 (108.5 x 101.0 um): read-transfer and bank SRAMs on the west and east
 edges, the write-transfer file inboard in the northeast, engine pins south, bus pins north.*
 
 The design is not signed off. The trial netlist of both levels is placed and timed; routing, GDS and the full
@@ -23,8 +23,8 @@ and ideal clocks, so it is an estimate of routed timing.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | rf_part WNS +175.2 ps (placed, func) | rf_part_place, 2ab0807 |
-| Bus clock | 667 MHz at SS, 45 ps setup uncertainty | rf_part WNS +714.9 ps (placed, func) | rf_part_place, 2ab0807 |
+| Core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | rf_part WNS +195.4 ps (placed, func) | rf_part_place, 8355ad2 |
+| Bus clock | 667 MHz at SS, 45 ps setup uncertainty | rf_part WNS +702.7 ps (placed, func) | rf_part_place, 8355ad2 |
 | Top timing | same clocks, tck 50 MHz | core +297.9 ps, bus +256.5 ps, tck +4632.5 ps (placed, against the placed partition's model) | rf_cluster_place, 8d1c5c8 |
 | Hold at SS and FF | 8 ps uncertainty | not measured on a routed database | open |
 | Operand reads per cycle | at least 2.0 | 2.000 (both benches) | bench workload, see Status |
@@ -34,10 +34,10 @@ and ideal clocks, so it is an estimate of routed timing.
 | Fill returned to a read issued the next core cycle | yes | checked by the benches' fill runs | bench fills, hazards |
 | Core clock insertion / skew | 595 ps / 100 ps through both levels | not measured (no top clock tree yet) | open |
 | SLVT share | at most 25% of instances | 0.00% (placed partition) | scan and Vt check, a1ad274 |
-| Partition utilization at RTL freeze | 52% | 46.5% after placement (outline sized for 52% with repair and hold buffers) | rf_part_place, 2ab0807 |
+| Partition utilization at RTL freeze | 52% | 46.6% after placement (outline sized for 52% with repair and hold buffers) | rf_part_place, 8355ad2 |
 | Channels between partitions | at most 12 um | 9.996 um | rf_cluster_place, 8d1c5c8 |
 | Static IR drop per rail | 3% at 1.25 x peak (0.4% partition, 2.0% top at workload power) | top, early estimate: 1.58% VDD and 1.45% VSS at the partition pins, 12.8% and 13.9% at the worst top cell | rf_cluster_place, 8d1c5c8 |
-| Cells | rf_part 24,000; top 11,000 (estimate) | rf_part 24,380; top 30,334 (plan corrected in the specification) | first synthesis |
+| Cells | rf_part 24,000; top 11,000 (estimate) | rf_part 24,050 (8355ad2); top 30,334 (8d1c5c8; plan corrected in the specification) | synthesis |
 
 ## Status
 
