@@ -30,6 +30,9 @@ read_db $::env(PART_ODB)
 rename set_driving_cell set_driving_cell_ignored
 proc set_driving_cell {args} {}
 
+# A database with a built tree gives its latency and the tree's input pin to
+# the view. Without one, the clock pin carries every flip-flop's load.
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
 set ::MODE func
 source $::env(PART_SDC)
 

@@ -117,3 +117,82 @@ $(RFC_OUT)/reports/ir.txt: $(RFC_OUT)/ir.sha
 
 rf_cluster-clean:
 	rm -rf $(RFC_OUT)/*
+
+# -----------------------------------------------------------------------------
+# Clock trees to GDS
+# -----------------------------------------------------------------------------
+
+# The late stages repair at SS and FF, so they take the partition's fast view
+# as well. The partition's GDS is merged when it exists.
+RFC_PART_LIB_FF ?= $(RFC_VIEW_FF)
+RFC_PART_GDS    ?= build/rf_part/8_final.gds
+RFC_LATE_THREADS ?= 6
+RFC_LATE_ENV = $(RFC_ENV) THREADS=$(RFC_LATE_THREADS) PART_LIB_FF=$(RFC_PART_LIB_FF) PYTHON_EXE=$(or $(PYTHON_EXE),python3)
+RFC_LATE_OPENROAD = openroad -no_init -no_splash -threads $(RFC_LATE_THREADS) -exit
+RFC_SESSION = $(RFC_FLOW)/session.tcl $(RFC_FLOW)/backend.tcl $(RFC_SETTINGS) flow/scripts/libraries.tcl
+
+.PHONY: rf_cluster-cts rf_cluster-grt rf_cluster-route rf_cluster-final rf_cluster-insertion \
+        rf_cluster-insertion-bad
+
+rf_cluster-cts:   $(RFC_OUT)/5_cts.odb
+rf_cluster-grt:   $(RFC_OUT)/6_grt.odb
+rf_cluster-route: $(RFC_OUT)/7_route.odb
+rf_cluster-final: $(RFC_OUT)/8_final.gds
+
+$(RFC_OUT)/5_cts.sha: $(RFC_OUT)/4_place.odb $(RFC_PART_LIB) $(RFC_PART_LIB_FF) FORCE
+	$(call rfc_stamp,$(RFC_OUT)/4_place.odb $(RFC_PART_LIB) $(RFC_PART_LIB_FF) constraints/rf_cluster.sdc \
+	  $(RFC_FLOW)/cts.tcl $(RFC_SESSION))
+
+$(RFC_OUT)/6_grt.sha: $(RFC_OUT)/5_cts.odb FORCE
+	$(call rfc_stamp,$(RFC_OUT)/5_cts.odb $(RFC_PART_LIB) $(RFC_PART_LIB_FF) constraints/rf_cluster.sdc \
+	  $(RFC_FLOW)/grt.tcl $(RFC_SESSION))
+
+$(RFC_OUT)/7_route.sha: $(RFC_OUT)/6_grt.odb FORCE
+	$(call rfc_stamp,$(RFC_OUT)/6_grt.odb $(RFC_FLOW)/route.tcl $(RFC_SESSION))
+
+$(RFC_OUT)/8_final.sha: $(RFC_OUT)/7_route.odb FORCE
+	$(call rfc_stamp,$(RFC_OUT)/7_route.odb $(RFC_PART_LIB) $(RFC_PART_LIB_FF) constraints/rf_cluster.sdc \
+	  $(RFC_FLOW)/final.tcl $(RFC_SESSION))
+
+$(RFC_OUT)/8_final_gds.sha: $(RFC_OUT)/8_final.odb FORCE
+	$(call rfc_stamp,$(RFC_OUT)/8_final.odb $(RFC_PART_LEF) $(wildcard $(RFC_PART_GDS)) $(RFC_FLOW)/gds.tcl \
+	  flow/scripts/gds.py $(RFC_FLOW)/image.py $(RFC_SETTINGS))
+
+$(RFC_OUT)/5_cts.odb: $(RFC_OUT)/5_cts.sha
+	$(call rfc_run,5_cts,$(RFC_LATE_ENV) $(RFC_LATE_OPENROAD) $(RFC_FLOW)/cts.tcl)
+
+$(RFC_OUT)/6_grt.odb: $(RFC_OUT)/6_grt.sha
+	$(call rfc_run,6_grt,$(RFC_LATE_ENV) $(RFC_LATE_OPENROAD) $(RFC_FLOW)/grt.tcl)
+
+$(RFC_OUT)/7_route.odb: $(RFC_OUT)/7_route.sha
+	$(call rfc_run,7_route,$(RFC_LATE_ENV) $(RFC_LATE_OPENROAD) $(RFC_FLOW)/route.tcl)
+
+$(RFC_OUT)/8_final.odb: $(RFC_OUT)/8_final.sha
+	$(call rfc_run,8_final,$(RFC_LATE_ENV) $(RFC_LATE_OPENROAD) $(RFC_FLOW)/final.tcl)
+
+$(RFC_OUT)/8_final.gds: $(RFC_OUT)/8_final_gds.sha
+	$(call rfc_run,8_final_gds,$(RFC_LATE_ENV) PART_GDS=$(RFC_PART_GDS) $(RFC_LATE_OPENROAD) $(RFC_FLOW)/gds.tcl)
+
+# -----------------------------------------------------------------------------
+# Core clock insertion and skew from the corner pin
+# -----------------------------------------------------------------------------
+
+# Measured on the latest database of the top, against the specification's
+# limits. The bad run sets the insertion limit below any real tree and must
+# fail.
+RFC_INSERTION_ODB ?= $(firstword $(wildcard $(RFC_OUT)/8_final.odb $(RFC_OUT)/7_route.odb \
+                       $(RFC_OUT)/6_grt.odb) $(RFC_OUT)/5_cts.odb)
+RFC_INSERTION_LIMIT_PS ?= 595
+RFC_SKEW_LIMIT_PS      ?= 100
+RFC_INSERTION = $(RFC_LATE_ENV) ODB=$(RFC_INSERTION_ODB) SKEW_LIMIT_PS=$(RFC_SKEW_LIMIT_PS)
+
+rf_cluster-insertion: $(RFC_INSERTION_ODB) $(RFC_PART_LIB)
+	$(call rfc_run,insertion,$(RFC_INSERTION) INSERTION_LIMIT_PS=$(RFC_INSERTION_LIMIT_PS) \
+	  REPORT=$(RFC_OUT)/reports/clock_insertion.txt $(RFC_LATE_OPENROAD) scripts/clock_insertion.tcl)
+	@tail -3 $(RFC_OUT)/reports/clock_insertion.txt
+
+rf_cluster-insertion-bad: $(RFC_INSERTION_ODB) $(RFC_PART_LIB)
+	@mkdir -p $(RFC_LOGS) $(RFC_OUT)/reports
+	! $(RFC_INSERTION) INSERTION_LIMIT_PS=100 REPORT=$(RFC_OUT)/reports/clock_insertion_bad.txt \
+	  $(RFC_LATE_OPENROAD) scripts/clock_insertion.tcl > $(RFC_LOGS)/insertion_bad.log 2>&1
+	grep -q "CLOCK INSERTION FAIL" $(RFC_LOGS)/insertion_bad.log

@@ -31,7 +31,7 @@ set dont_use {
 # The outline that the top is planned for. The floorplan stops if the
 # partition's abstract differs, because the die and the bump map follow it.
 set part_cell   rf_part
-set part_width  108.756
+set part_width  108.486
 set part_height 100.98
 
 # -----------------------------------------------------------------------------

@@ -1,0 +1,83 @@
+# -----------------------------------------------------------------------------
+# backend.tcl  Cluster top settings from clock tree to GDS
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Corners
+# -----------------------------------------------------------------------------
+
+# Setup is repaired at SS and hold at SS and FF in one session
+set repair_corners    {SS FF}
+set repair_free_ports {test_mode scan_en}
+set setup_margin      0
+set hold_margin       10
+
+# -----------------------------------------------------------------------------
+# Clock trunks
+# -----------------------------------------------------------------------------
+
+# Each trunk runs north in the west strip at x_north, turns at y_east in the
+# spine and runs east to the middle of the partition clock pins, where a
+# binary tree splits it to the four columns. Repeaters stand at most
+# trunk_step apart.
+set trunk_buffer  BUFx12f_ASAP7_75t_L
+set trunk_step    60.0
+set trunk_ndr     clock_trunk
+set trunk_width   *2
+set trunk_spacing *2
+set trunk_layers  {north M7 east M6}
+
+#              clock     x_north y_east
+set trunks {
+               core_clk  4.0     117.0
+               bus_clk   9.0     125.0
+}
+
+# The top's flip-flops hang on one tap net a column, fed through a chain of
+# delay buffers that brings them level with the partitions' flip-flops. The
+# script places the delay cells itself, so the flow's ban on *xp* cells does
+# not reach them.
+set tap_buffer        BUFx4_ASAP7_75t_L
+set delay_buffer      HB4xp67_ASAP7_75t_L
+set fine_delay_buffer BUFx2_ASAP7_75t_L
+set max_delay_stages  24
+
+# -----------------------------------------------------------------------------
+# Clock tree synthesis
+# -----------------------------------------------------------------------------
+
+# Clock wires are estimated on M5 (19 ohm/um) instead of the platform's
+# 51 ohm/um
+set clock_wire_layer  M5
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set min_clock_layer   M4
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+set route_adjustments {
+  M2 0.50
+  M3 0.35
+  M4 0.20
+  M5 0.15
+  M6 0.15
+  M7 0.15
+}
+set congestion_iterations 30
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+set route_iterations 64
+
+# -----------------------------------------------------------------------------
+# Final
+# -----------------------------------------------------------------------------
+
+set fill_cells {
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+}

@@ -1,0 +1,50 @@
+# -----------------------------------------------------------------------------
+# final.tcl  Cluster top fill, extraction, final timing and database
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] session.tcl]
+
+open_stage $build/7_route.odb
+set ::clock_tree_built 1
+read_constraints
+file delete $reports/8_final_timing.txt
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supply_pins
+
+# -----------------------------------------------------------------------------
+# Extracted timing
+# -----------------------------------------------------------------------------
+
+# The kit has one set of extraction rules. The SPEF is read back for each
+# corner, because one annotation shared by both left fast-corner hold off.
+source $platform_dir/setRC.tcl
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/8_final.spef
+foreach kit_corner $repair_corners {
+  read_spef -corner $kit_corner $build/8_final.spef
+}
+report_clock_slack "routed" $reports/8_final_timing.txt
+
+sta::redirect_file_begin $reports/8_final_paths.txt
+foreach kit_corner $repair_corners {
+  report_checks -scenes $kit_corner -path_delay max -group_path_count 3 -fields {slew cap fanout}
+  report_checks -scenes $kit_corner -path_delay min -group_path_count 3
+  report_clock_latency -scenes $kit_corner -include_internal_latency
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+
+# -----------------------------------------------------------------------------
+# Checkpoint
+# -----------------------------------------------------------------------------
+
+report_design_area
+write_verilog $build/8_final.v
+checkpoint 8_final
