@@ -13,8 +13,8 @@ test access port and the memory BIST sequencer.
 *rf_part placed at commit 8355ad2 (108.5 x 101.0 um): read-transfer and bank SRAMs on the west and east
 edges, the write-transfer file inboard in the northeast, engine pins south, bus pins north.*
 
-The design is not signed off. The trial netlist of both levels is placed and timed; routing, GDS and the full
-sign-off run are the next work (see Status).
+The design is not signed off. The trial netlist of both levels is placed and timed, and the top has its clock
+trunk, trees and global route; detailed routing, GDS and the full sign-off run are the next work (see Status).
 
 ## Targets and measured results
 
@@ -25,14 +25,14 @@ and ideal clocks, so it is an estimate of routed timing.
 |---|---|---|---|
 | Core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | rf_part WNS +195.4 ps (placed, func) | rf_part_place, 8355ad2 |
 | Bus clock | 667 MHz at SS, 45 ps setup uncertainty | rf_part WNS +702.7 ps (placed, func) | rf_part_place, 8355ad2 |
-| Top timing | same clocks, tck 50 MHz | core +297.9 ps, bus +256.5 ps, tck +4632.5 ps (placed, against the placed partition's model) | rf_cluster_place, 8d1c5c8 |
+| Top timing | same clocks, tck 50 MHz | after clock trees and global route at SS: core +51.3 ps, bus +123.5 ps, tck +4632.0 ps; hold at FF +6.6 ps | rf_cluster_cts_grt, see runs/ |
 | Hold at SS and FF | 8 ps uncertainty | not measured on a routed database | open |
 | Operand reads per cycle | at least 2.0 | 2.000 (both benches) | bench workload, see Status |
 | Write-backs per cycle | at least 1.0 | 1.000 (both benches) | bench workload |
 | Read latency | at most 4 core cycles | 4 | bench workload |
 | Push beats per bus cycle | at least 1.0 | 1.000 (cluster) | bench workload |
 | Fill returned to a read issued the next core cycle | yes | checked by the benches' fill runs | bench fills, hazards |
-| Core clock insertion / skew | 595 ps / 100 ps through both levels | not measured (no top clock tree yet) | open |
+| Core clock insertion / skew | 595 ps / 100 ps through both levels | 478.1 ps / 102.5 ps (miss) after the top's global route, partition latency from its clock-tree view | rf_cluster_cts_grt, see runs/ |
 | SLVT share | at most 25% of instances | 0.00% (placed partition) | scan and Vt check, a1ad274 |
 | Partition utilization at RTL freeze | 52% | 46.6% after placement (outline sized for 52% with repair and hold buffers) | rf_part_place, 8355ad2 |
 | Channels between partitions | at most 12 um | 9.996 um | rf_cluster_place, 8d1c5c8 |
@@ -50,12 +50,17 @@ Closed:
 - Self-checking benches of both levels on one reference model (`tb/model/rf_model_pkg.sv`); the four-state
   reset run (`make xcheck`).
 - Partition flow through placement, and the top through placement against the partition's placed views.
+- Top clock trunk (M7 north, M6 east, BUFx12f on a double-width rule), clock trees and global route, with the
+  own insertion and skew check (`make rf_cluster-insertion`).
 - Scan flush simulation and the SLVT share check on the placed partition.
 
 Open:
 
-- Clock trees, routing, GDS and hand-off views of both levels; the full `signoff run` at each level.
-- Hold at FF, core clock insertion and skew through both levels, and the flat timing and IR scripts.
+- Detailed routing, GDS and hand-off views of both levels; the full `signoff run` at each level. The top's
+  detailed route did not converge (14,936 violations after its first pass).
+- Core clock skew through both levels misses 100 ps by 2.5 ps after global route, from the spread of the top's
+  own flip-flops; insertion (478.1 ps) meets 595 ps.
+- Hold at FF on routed databases, and the flat timing and flat IR scripts.
 - The top's own cells see up to 13.9% drop in the early IR estimate, in the west spine; the grid below M9 there
   needs work.
 - The partition's `scan_en` net is not buffered in the placed partition, because case analysis holds it.
