@@ -39,6 +39,16 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
      - not run
      - not run
      - 3,521.1 (synthesis, scan cells)
+   * - rf_part_route
+     - this record's commit
+     - rf_part
+     - GDS
+     - +334.9 / +806.4
+     - 0
+     - -2.4 SS, -18.3 FF (core_clk)
+     - 0
+     - 0
+     - 5,256 (with macros)
    * - rf_cluster_place
      - 8d1c5c8
      - rf_cluster
@@ -49,3 +59,13 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
      - not run
      - not run
      - 3,998 (synthesis)
+   * - rf_cluster_cts_grt
+     - this record's commit
+     - rf_cluster
+     - global route (detailed route stopped)
+     - +51.3 / +123.5
+     - 0
+     - +16.7 SS, +6.6 FF (core_clk)
+     - 0
+     - 14,936 after the first pass
+     - not measured

@@ -134,6 +134,8 @@ set clock_wire_layer  M5
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 
+set port_buffer       BUFx2_ASAP7_75t_R
+
 # SRAM clock pins leave the net during tree synthesis and join the tree
 # after it, each SRAM through a buffer of its own
 set sram_clock_pins   {clk wclk rclk}

@@ -13,6 +13,45 @@ set_routing_layers \
   -clock  $min_clock_layer-$top_signal_layer
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Every port that switches must meet a buffer of its own. Synthesis merged
+# some inputs straight into logic, and a chain's last flip-flop drives its
+# scan output beside other loads. Clocks go to the tree, and the mode ports
+# are constant in every mode. insert_buffer crashes without -buffer_name.
+set constant_ports $repair_free_ports
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend constant_ports [get_full_name $source]
+  }
+}
+proc buffer_like {iterm} {
+  return [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
+}
+set port_buffers 0
+foreach bterm [[block] getBTerms] {
+  set name [$bterm getName]
+  set net  [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $name in $constant_ports || $net eq "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {[llength $iterms] != 1 || ![buffer_like [lindex $iterms 0]]} {
+      insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+        -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+      incr port_buffers
+    }
+  } elseif {[llength $iterms] != 1 || ![buffer_like [lindex $iterms 0]]} {
+    insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $name] \
+      -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+    incr port_buffers
+  }
+}
+puts "Port buffers: $port_buffers added"
+
+# -----------------------------------------------------------------------------
 # SRAM clock pins
 # -----------------------------------------------------------------------------
 

@@ -19,9 +19,9 @@ exec $::env(PYTHON_EXE) [file join [file dirname [info script]] gds.py] \
   --def $build/8_final.def \
   --tech $platform_dir/KLayout/asap7.lyt \
   --top $top \
-  --out $build/8_final.gds.tmp \
+  --out $build/8_final.tmp.gds \
   --allow-empty $gds_allow_empty \
   --lef {*}[kit_lefs $flavours] \
   --gds {*}$cell_gds >@ stdout 2>@ stderr
-file rename -force $build/8_final.gds.tmp $build/8_final.gds
+file rename -force $build/8_final.tmp.gds $build/8_final.gds
 file delete $build/8_final.def

@@ -66,8 +66,9 @@ foreach {delay title} {max Setup min Hold} {
 # Clock insertion at the flip-flops
 # -----------------------------------------------------------------------------
 
-# Late arrival of the rising edge, derated, at every flip-flop clock pin.
-# SRAM clock pins and clock gates are left out, as in the skew budget.
+# Late arrival of the rising edge, derated, at every flip-flop clock pin
+# that a clock reaches. SRAM clock pins and clock gates are left out, as in
+# the skew budget.
 if {$built} {
   set arrivals {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -75,6 +76,9 @@ if {$built} {
       continue
     }
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      continue
+    }
     dict lappend arrivals [get_name [lindex [get_property $pin clocks] 0]] [sta::time_sta_ui [$path arrival]]
   }
   puts $channel "Clock insertion at flip-flops, late, derated"
