@@ -40,7 +40,7 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
      - not run
      - 3,521.1 (synthesis, scan cells)
    * - rf_part_route
-     - this record's commit
+     - 273da42
      - rf_part
      - GDS
      - +334.9 / +806.4
@@ -60,7 +60,7 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
      - not run
      - 3,998 (synthesis)
    * - rf_cluster_cts_grt
-     - this record's commit
+     - cdf32de
      - rf_cluster
      - global route (detailed route stopped)
      - +51.3 / +123.5

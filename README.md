@@ -14,7 +14,8 @@ test access port and the memory BIST sequencer.
 edges, the write-transfer file inboard in the northeast, engine pins south, bus pins north.*
 
 The design is not signed off. The trial netlist of both levels is placed and timed, and the top has its clock
-trunk, trees and global route; detailed routing, GDS and the full sign-off run are the next work (see Status).
+trunk, trees and global route. The partition is routed to GDS. The top's detailed routing, a hold ECO of the
+partition and the full sign-off runs are the next work (see Status).
 
 ## Targets and measured results
 
@@ -23,10 +24,10 @@ and ideal clocks, so it is an estimate of routed timing.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | rf_part WNS +195.4 ps (placed, func) | rf_part_place, 8355ad2 |
-| Bus clock | 667 MHz at SS, 45 ps setup uncertainty | rf_part WNS +702.7 ps (placed, func) | rf_part_place, 8355ad2 |
+| Core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | rf_part WNS +195.4 ps placed (8355ad2); +334.9 ps routed and extracted | rf_part_place, rf_part_route (273da42) |
+| Bus clock | 667 MHz at SS, 45 ps setup uncertainty | rf_part WNS +702.7 ps placed; +806.4 ps routed and extracted | rf_part_place, rf_part_route (273da42) |
 | Top timing | same clocks, tck 50 MHz | after clock trees and global route at SS: core +51.3 ps, bus +123.5 ps, tck +4632.0 ps; hold at FF +6.6 ps | rf_cluster_cts_grt, see runs/ |
-| Hold at SS and FF | 8 ps uncertainty | not measured on a routed database | open |
+| Hold at SS and FF | 8 ps uncertainty | rf_part routed: -2.4 ps at SS, -18.3 ps at FF on 101 core_clk endpoints (miss; ECO next) | rf_part_route, 273da42 |
 | Operand reads per cycle | at least 2.0 | 2.000 (both benches) | bench workload, see Status |
 | Write-backs per cycle | at least 1.0 | 1.000 (both benches) | bench workload |
 | Read latency | at most 4 core cycles | 4 | bench workload |
@@ -56,8 +57,9 @@ Closed:
 
 Open:
 
-- Detailed routing, GDS and hand-off views of both levels; the full `signoff run` at each level. The top's
-  detailed route did not converge (14,936 violations after its first pass).
+- The partition is routed (0 router violations), filled and streamed to GDS, with its views; its full
+  `signoff run` has not been recorded yet, and hold misses by 18.3 ps at FF after extraction.
+- The top's detailed route did not converge (14,936 violations after its first pass); no top GDS yet.
 - Core clock skew through both levels misses 100 ps by 2.5 ps after global route, from the spread of the top's
   own flip-flops; insertion (478.1 ps) meets 595 ps.
 - Hold at FF on routed databases, and the flat timing and flat IR scripts.
