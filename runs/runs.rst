@@ -49,6 +49,16 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
      - 0
      - 0
      - 5,256 (with macros)
+   * - rf_part_signoff_layout
+     - 273da42
+     - rf_part
+     - sign-off (timing, layout, decks)
+     - +34.6 (SS, sign-off)
+     - 0
+     - +2.7 FF (sign-off)
+     - 0
+     - 0 (DRC beyond stock)
+     - 3,814.0 cells, 1,404.5 macros
    * - rf_cluster_place
      - 8d1c5c8
      - rf_cluster

@@ -24,10 +24,10 @@ and ideal clocks, so it is an estimate of routed timing.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | rf_part WNS +195.4 ps placed (8355ad2); +334.9 ps routed and extracted | rf_part_place, rf_part_route (273da42) |
+| Core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | rf_part +195.4 ps placed (8355ad2); routed, sign-off timing +34.6 ps (func), +25.3 ps (mbist) | rf_part_place, rf_part_signoff_layout (273da42) |
 | Bus clock | 667 MHz at SS, 45 ps setup uncertainty | rf_part WNS +702.7 ps placed; +806.4 ps routed and extracted | rf_part_place, rf_part_route (273da42) |
 | Top timing | same clocks, tck 50 MHz | after clock trees and global route at SS: core +51.3 ps, bus +123.5 ps, tck +4632.0 ps; hold at FF +6.6 ps | rf_cluster_cts_grt, see runs/ |
-| Hold at SS and FF | 8 ps uncertainty | rf_part routed: -2.4 ps at SS, -18.3 ps at FF on 101 core_clk endpoints (miss; ECO next) | rf_part_route, 273da42 |
+| Hold at SS and FF | 8 ps uncertainty | rf_part routed, sign-off timing: +21.2 ps at SS, +2.7 ps at FF (the flow's own report reads -18.3 ps at FF) | rf_part_signoff_layout, 273da42 |
 | Operand reads per cycle | at least 2.0 | 2.000 (both benches) | bench workload, see Status |
 | Write-backs per cycle | at least 1.0 | 1.000 (both benches) | bench workload |
 | Read latency | at most 4 core cycles | 4 | bench workload |
@@ -37,7 +37,7 @@ and ideal clocks, so it is an estimate of routed timing.
 | SLVT share | at most 25% of instances | 0.00% (placed partition) | scan and Vt check, a1ad274 |
 | Partition utilization at RTL freeze | 52% | 46.6% after placement (outline sized for 52% with repair and hold buffers) | rf_part_place, 8355ad2 |
 | Channels between partitions | at most 12 um | 9.996 um | rf_cluster_place, 8d1c5c8 |
-| Static IR drop per rail | 3% at 1.25 x peak (0.4% partition, 2.0% top at workload power) | top, early estimate: 1.58% VDD and 1.45% VSS at the partition pins, 12.8% and 13.9% at the worst top cell | rf_cluster_place, 8d1c5c8 |
+| Static IR drop per rail | 3% at 1.25 x peak (0.4% partition, 2.0% top at workload power) | partition, sign-off: 1.57% VDD, 1.59% VSS at the SRAMs (miss); top, early estimate: 1.58% and 1.45% at the partition pins, 12.8% and 13.9% at the worst top cell | rf_part_signoff_layout (273da42), rf_cluster_place (8d1c5c8) |
 | Cells | rf_part 24,000; top 11,000 (estimate) | rf_part 24,050 (8355ad2); top 30,334 (8d1c5c8; plan corrected in the specification) | synthesis |
 
 ## Status
@@ -57,8 +57,9 @@ Closed:
 
 Open:
 
-- The partition is routed (0 router violations), filled and streamed to GDS, with its views; its full
-  `signoff run` has not been recorded yet, and hold misses by 18.3 ps at FF after extraction.
+- The partition is routed, filled and streamed to GDS with its views. Sign-off of its timing, layout and decks
+  passes setup, hold, DRC and LVS, and fails IR drop (1.59% against 0.4%, at the SRAMs) and slew on 19 pins
+  (0.3345 ns against 0.32 ns). The function, logic and project groups have not been run on it.
 - The top's detailed route did not converge (14,936 violations after its first pass); no top GDS yet.
 - Core clock skew through both levels misses 100 ps by 2.5 ps after global route, from the spread of the top's
   own flip-flops; insertion (478.1 ps) meets 595 ps.
