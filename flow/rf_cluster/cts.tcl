@@ -17,7 +17,7 @@ file delete $reports/5_cts_timing.txt
 create_ndr -name $trunk_ndr -width $trunk_width -spacing $trunk_spacing
 
 # -----------------------------------------------------------------------------
-# Trunk helpers
+# Trunk procedures
 # -----------------------------------------------------------------------------
 
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
