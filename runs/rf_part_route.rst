@@ -32,9 +32,10 @@ connected; standard cells and macros take 50% of the core after repair.
     core_clk       2686      152.7      167.4      173.5       20.9
     bus_clk        1512       92.6       96.5       98.2        5.6
 
-Setup is met with margin. Hold misses by up to 18.3 ps at FF on 101 core_clk endpoints after extraction,
-although it was met at global route (+3.6 ps at FF): the repair margin did not cover the change from
-estimated to extracted parasitics. The next step is a scripted hold ECO on the routed database. The
+These figures came from the flow's report before its fix: it extracted the parasitics but did not read them
+back, so the routed wires carried no load. With the parasitics read back, the regenerated reports agree with
+sign-off: setup +34.6 ps (func) and +25.3 ps (mbist) at SS, hold +21.2 ps at SS and +2.7 ps at FF (run
+rf_part_signoff_layout). Hold at FF is below the 5 to 10 ps that flat timing at the top should leave. The
 partition's core_clk tree has 167.4 ps of mean insertion and 20.9 ps of skew, inside its budgets of 240 ps and
 40 ps.
 

@@ -43,10 +43,12 @@ The figures of the run, per mode and corner (ns):
 Diagnosis. The worst drop sits on the SRAMs, whose supply pins are on M4 and reach the M5 and M6 straps only
 through the macro grid; 11 mV of drop there means the macro grid's connection, not the M1 and M2 rails,
 limits the partition's share of 0.4%. The slew misses are 19 pins of two nets driven from placement buffers,
-which the flow's repair left 15 ps over the limit. Sign-off's slack at SS (+34.6 ps setup) is lower than the
-flow's own report (+334.9 ps), and its FF hold is +2.7 ps where the flow's report read -18.3 ps; the flow's
-final report will be aligned with sign-off's corners and parasitics before its figures are used again.
+which the flow's repair left 15 ps over the limit. Sign-off's slack at SS (+34.6 ps setup) was lower than the
+flow's own report (+334.9 ps), and its FF hold was +2.7 ps where the flow's report read -18.3 ps. The flow's
+report extracted the parasitics but never read them back, so it timed the routed wires with no load; it now
+writes and reads a SPEF, and the regenerated reports agree with sign-off.
 
-Next run: denser M5 and M6 straps over the SRAMs with a macro grid on their M4 pins, and a repair_design pass
-on the routed database for the slew misses, as a scripted ECO. Not run here: the function, logic and project
+Next run: denser M5 and M6 straps over the SRAMs with a macro grid on their M4 pins. For the slew misses, the
+global-route stage now repairs with a 20% slew and capacitance margin (the net read 314 ps there and 335 ps
+once extracted); that setting has not been run through routing yet. Not run here: the function, logic and project
 groups (run in CI on the RTL), and the top, which is not routed.

@@ -43,9 +43,9 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
      - 273da42
      - rf_part
      - GDS
-     - +334.9 / +806.4
+     - +34.6 / +676 (reports with parasitics read back)
      - 0
-     - -2.4 SS, -18.3 FF (core_clk)
+     - +21.2 SS, +2.7 FF (core_clk)
      - 0
      - 0
      - 5,256 (with macros)

@@ -166,6 +166,11 @@ set route_adjustments {
 }
 set congestion_iterations 30
 
+# Margins in percent. One net at 314 ps of slew here read 335 ps once
+# extracted, against the 320 ps limit.
+set repair_slew_margin 20
+set repair_cap_margin  20
+
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------

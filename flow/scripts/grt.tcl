@@ -34,7 +34,9 @@ global_route \
 estimate_parasitics -global_routing
 report_corner_slack "Global route"
 
-repair_design
+# Extracted wires load nets more than the global routes do, so slew and
+# capacitance keep a margin here
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -28,6 +28,12 @@ switch -- $stage {
     set parasitics "extracted parasitics"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+    # The timer sees extracted wires only through a SPEF
+    set spef $build/${stage}_report_[pid].spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
   }
 }
 
