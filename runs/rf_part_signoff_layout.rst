@@ -1,6 +1,6 @@
-==========================================================
+============================================================
 Run rf_part_signoff_layout: sign-off of the routed partition
-==========================================================
+============================================================
 
 ``signoff run signoff/rf_part.toml -j 8 --only timing,layout,decks --out build/signoff/rf_part_layout`` judged
 the routed partition of run rf_part_route (flow of commit 273da42, RTL of 81af2af): every mode at SS, TT and FF
