@@ -103,8 +103,13 @@ set north_pins {
 
 # width, spacing, pitch, offset
 set rail_width 0.018
-set strap_m5   {0.12  0.072 5.4 0.300}
-set strap_m6   {0.288 0.096 5.4 0.513}
+set strap_m5   {0.12  0.072 2.7 0.300}
+set strap_m6   {0.288 0.096 2.7 0.513}
+
+# Each SRAM draws its current through M4 supply bars 0.77 um apart. With
+# only the core straps at 5.4 um the drop at an SRAM was 1.6% against the
+# 0.4% limit, so the SRAMs get wide M5 straps of their own every 1.08 um.
+set sram_strap_m5 {0.216 0.096 1.08 0.300}
 
 # -----------------------------------------------------------------------------
 # Placement

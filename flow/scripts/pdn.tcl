@@ -38,11 +38,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAM grid
 # -----------------------------------------------------------------------------
 
-# The SRAM supply pins are M4 bars across the macro, taken up by the M5 straps
-# that pass over it.
+# The SRAM supply pins are M4 bars across the macro. The SRAM grid replaces
+# the core's M5 straps over each macro with denser and wider ones.
 set halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo $halo
+lassign $sram_strap_m5 width spacing pitch offset
+add_pdn_stripe -grid sram -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
