@@ -32,7 +32,7 @@ TOP            := $(call SETTING,top)
 export LEVEL SETTINGS LEVEL_BUILD FLOW_HOME PYTHON_EXE
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts grt route final views reports stage-reports \
+.PHONY: synth floorplan pdn place cts grt route eco final views reports stage-reports \
   check-floorplan check-floorplan-bad test-flow FORCE
 
 synth:     $(LEVEL_BUILD)/1_synth.v
@@ -42,6 +42,7 @@ place:     $(LEVEL_BUILD)/4_place.odb reports
 cts:       $(LEVEL_BUILD)/5_cts.odb
 grt:       $(LEVEL_BUILD)/6_grt.odb
 route:     $(LEVEL_BUILD)/7_route.odb
+eco:       $(LEVEL_BUILD)/7_eco.odb
 final:     $(LEVEL_BUILD)/8_final.gds stage-reports
 
 # -----------------------------------------------------------------------------
@@ -84,7 +85,10 @@ $(KEYS)/6_grt.key: $(LEVEL_BUILD)/5_cts.odb FORCE
 $(KEYS)/7_route.key: $(LEVEL_BUILD)/6_grt.odb FORCE
 	$(call stage_key,Design$(comma)Placement$(comma)Detailed route,$(FLOW_SCRIPTS)/route.tcl $(COMMON_SCRIPTS) $<,$(OPENROAD_VERSION))
 
-$(KEYS)/8_final.key: $(LEVEL_BUILD)/7_route.odb FORCE
+$(KEYS)/7_eco.key: $(LEVEL_BUILD)/7_route.odb FORCE
+	$(call stage_key,Design$(comma)Placement$(comma)Clock tree$(comma)Global route$(comma)Detailed route$(comma)ECO,$(FLOW_SCRIPTS)/eco.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $<,$(OPENROAD_VERSION))
+
+$(KEYS)/8_final.key: $(LEVEL_BUILD)/7_eco.odb FORCE
 	$(call stage_key,Design$(comma)Final,$(FLOW_SCRIPTS)/final.tcl $(COMMON_SCRIPTS) $<,$(OPENROAD_VERSION))
 
 $(KEYS)/8_final_gds.key: $(LEVEL_BUILD)/8_final.odb FORCE
@@ -122,6 +126,10 @@ $(LEVEL_BUILD)/7_route.odb: $(KEYS)/7_route.key
 	@mkdir -p $(LOGS)
 	$(call TIMED,7_route) $(OPENROAD) $(FLOW_SCRIPTS)/route.tcl $(call LOGGED,7_route)
 
+$(LEVEL_BUILD)/7_eco.odb: $(KEYS)/7_eco.key
+	@mkdir -p $(LOGS)
+	$(call TIMED,7_eco) env CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl $(call LOGGED,7_eco)
+
 $(LEVEL_BUILD)/8_final.odb: $(KEYS)/8_final.key
 	@mkdir -p $(LOGS)
 	$(call TIMED,8_final) $(OPENROAD) $(FLOW_SCRIPTS)/final.tcl $(call LOGGED,8_final)
@@ -151,7 +159,7 @@ $(REPORTS)/4_place.png: $(LEVEL_BUILD)/4_place.odb $(FLOW_SCRIPTS)/image.tcl $(F
 # Reports after the tree, at each repair corner
 # -----------------------------------------------------------------------------
 
-REPORT_STAGES := 5_cts 6_grt 7_route 8_final
+REPORT_STAGES := 5_cts 6_grt 7_route 7_eco 8_final
 STAGE_REPORTS := $(foreach stage,$(REPORT_STAGES),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(REPAIR_CORNERS), \
   $(REPORTS)/$(stage)_timing_$(mode)_$(corner).txt))) $(REPORTS)/8_final.png
 

@@ -183,6 +183,16 @@ set repair_cap_margin  20
 set route_iterations 64
 
 # -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+# Repair on extracted parasitics after routing. Flat timing reads hold inside
+# a partition 4 to 6 ps worse than the partition alone, so hold keeps 10 ps.
+set eco_hold_margin 10
+set eco_slew_margin 10
+set eco_cap_margin  10
+
+# -----------------------------------------------------------------------------
 # Final
 # -----------------------------------------------------------------------------
 
