@@ -2,13 +2,13 @@
 # rf_cluster.toml  Sign-off configuration of the cluster top
 # -----------------------------------------------------------------------------
 
-include = "signoff/rf_cluster.limits.toml"
+include = ["signoff/rf_cluster.limits.toml", "signoff/rf_cluster.sources.toml"]
 design  = "designs/rf_cluster.json"
 
 [files]
 synth = "build/rf_cluster/1_synth.v"
-odb   = "build/rf_cluster/6_final.odb"
-gds   = "build/rf_cluster/6_final.gds"
+odb   = "build/rf_cluster/8_final.odb"
+gds   = "build/rf_cluster/8_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -35,7 +35,8 @@ add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $rail_pitch -offset
 add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 
 # M5 and M6 serve the cells of the spine, strip and margins, since the
-# partitions block both layers
+# partitions block both layers. Their rails are fed every 1.35 um, because
+# the 18 nm rails drop more than the straps above them.
 strap M5 $strap_m5
 strap M6 $strap_m6
 
@@ -47,11 +48,6 @@ strap M9 $strap_m9
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-
-# Rows in the narrow margins and channels end where pdngen trims the M5
-# straps, so their outer rails would reach M5 only at the row ends. Every
-# rail also drops straight from M7.
-add_pdn_connect -grid top -layers {M2 M7}
 
 # pdngen's default V6 arrays break the cut spacing rule, so the pitch is set
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch [list $cut_pitch_m6_m7 $cut_pitch_m6_m7]

@@ -118,6 +118,12 @@ $(RFC_OUT)/reports/ir.txt: $(RFC_OUT)/ir.sha
 rf_cluster-clean:
 	rm -rf $(RFC_OUT)/*
 
+# Sign-off feed points on the M9 straps under each bump, regenerated when the
+# bump map or the grid changes
+.PHONY: rf_cluster-sources
+rf_cluster-sources: $(RFC_OUT)/3_pdn.odb $(RFC_FLOW)/bumps.csv
+	$(RFC_ENV) OUTPUT=signoff/rf_cluster.sources.toml $(RFC_OPENROAD) $(RFC_FLOW)/sources.tcl
+
 # -----------------------------------------------------------------------------
 # Clock trees to GDS
 # -----------------------------------------------------------------------------

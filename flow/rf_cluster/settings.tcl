@@ -85,8 +85,8 @@ set bump_file  [file join [file dirname [file normalize [info script]]] bumps.cs
 # width, pitch and offset of each VDD and VSS pair
 set rail_width 0.018
 set rail_pitch 0.54
-set strap_m5   {0.12  5.4  0.300}
-set strap_m6   {0.288 5.4  0.513}
+set strap_m5   {0.12  2.7  0.300}
+set strap_m6   {0.288 2.7  0.513}
 set strap_m7   {0.544 5.4  2.0}
 set strap_m8   {2.0   6.0  2.0}
 set strap_m9   {2.0   6.0  2.0}
