@@ -26,14 +26,19 @@ KIT_CELLS = [
 SEQUENTIAL_CELLS = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 # Sequential cells that take the bench's own models
-MODELS = {"SDFHx1": "SDFHx1_model", "ICGx1": "ICGx1_model"}
+MODELS = {
+    "SDFHx1":      "SDFHx1_model",
+    "ICGx1":       "ICGx1_model",
+    "DFFHQNx1":    "DFFHQNx1_model",
+    "DFFASRHQNx1": "DFFASRHQNx1_model",
+}
 
 VERILATOR_WARNINGS = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-PINMISSING"]
 
 
 def run(command, log, **options):
     with open(log, "w") as stream:
-        return subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, **options).returncode
+        return subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, cwd=ROOT, **options).returncode
 
 
 def tail(log, lines=20):
@@ -70,29 +75,45 @@ def check_cells(out, threads):
     return bool(lines) and lines[-1].startswith("CELLS PASS")
 
 
-def trace(database, out, chains, override):
+def trace(database, out, level, chains, override, lefs=(), part=None):
+    out.mkdir(parents=True, exist_ok=True)
+    for stale in ["chains.txt", "netlist.v", "netlist_sim.v"]:
+        (out / stale).unlink(missing_ok=True)
     environment = dict(os.environ, DATABASE=str(database), SCAN_DIR=str(out), SCAN_CHAINS=chains,
-                       SCAN_OVERRIDE=str(override or ""))
+                       SCAN_OVERRIDE=str(override or ""), SCAN_SETTINGS=f"flow/{level}/settings.tcl",
+                       SCAN_LEFS=" ".join(str(lef) for lef in lefs))
+    if part:
+        environment.update(SCAN_PART_CELL=part[0], SCAN_PART_CHAINS=str(part[1]))
     log = out / "trace.log"
-    status = run(["openroad", "-exit", "-no_init", "-no_splash", str(ROOT / "scripts/scan_flush.tcl")],
-                 log, env=environment)
-    for line in Path(log).read_text(errors="replace").splitlines():
-        if re.match(r"(Override|Scan flip-flops|Chain |FAIL |Trace:)", line):
+    run(["openroad", "-exit", "-no_init", "-no_splash", str(ROOT / "scripts/scan_flush.tcl")],
+        log, env=environment)
+    lines = Path(log).read_text(errors="replace").splitlines()
+    for line in lines:
+        if re.match(r"(Override|Scan flip-flops|Partition chains|Chain |FAIL |Trace:)", line):
             print(line)
-    if status != 0:
-        return None
+    verdicts = [line for line in lines if line.startswith("Trace: ")]
+    if not verdicts or not (out / "chains.txt").is_file() or not (out / "netlist.v").is_file():
+        print(f"Trace: FAIL  no verdict, see {log}")
+        tail(log)
+        return None, False
     found = []
     for line in (out / "chains.txt").read_text().splitlines():
         if line.startswith("#"):
             continue
         chain, clock, length, inversions = line.split()[:4]
         found.append((int(chain), clock, int(length), int(inversions)))
-    return found
+    return found, verdicts[-1] == "Trace: PASS"
 
 
 # Every flavour maps to the kit's RVT model of the same cell
-def simulation_netlist(out):
-    text = (out / "netlist.v").read_text()
+def simulation_netlist(source, target):
+    text = source.read_text()
+
+    # Taps, fillers and decaps have no function, and the kit has no model for
+    # every one of them
+    physical = re.compile(r"^[ \t]*(?:TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+\s+\S+\s*\([^;]*\);[ \t]*\n", re.M)
+    text = physical.sub("", text)
+
     cell = re.compile(r"^(\s*)(\w+?)_ASAP7_75t_(?:SL|L|R)\b", re.M)
     unknown = set()
 
@@ -106,32 +127,41 @@ def simulation_netlist(out):
 
     text = cell.sub(rename, text)
     if unknown:
-        print(f"FAIL  no scan model for {', '.join(sorted(unknown))}")
+        print(f"FAIL  no simulation model for {', '.join(sorted(unknown))}")
         return None
-    path = out / "netlist_sim.v"
-    path.write_text(text)
-    return path
+    target.write_text(text)
+    return target
 
 
-def build_bench(out, netlist, top, chain_count, threads):
-    build = out / "obj"
+# Kit cells, own models, SRAM models and the netlists, in Verilator's order
+def cell_sources(netlists):
     sources = [str(CELL_DIR / name) for name in KIT_CELLS]
     sources += sorted(str(path) for path in (ROOT / "macros").glob("*.sv"))
-    sources += [str(ROOT / "tb/scan/scan_cells.sv"), str(netlist), str(ROOT / "tb/scan/scan_flush_tb.sv")]
+    sources += [str(ROOT / "tb/scan/scan_cells.sv")]
+    return sources + [str(netlist) for netlist in netlists]
+
+
+def build_bench(out, netlists, top, chain_count, threads):
+    build = out / "obj"
+    sources = cell_sources(netlists) + [str(ROOT / "tb/scan/scan_flush_tb.sv")]
     command = ["verilator", "--binary", "--timing", *VERILATOR_WARNINGS, "-j", str(threads),
                "--Mdir", str(build), "--top-module", "scan_flush_tb",
                f"+define+SCAN_TOP={top}", f"+define+SCAN_CHAINS={chain_count}",
                "-CFLAGS", "-O1", *sources]
     log = out / "bench_build.log"
+    start = time.monotonic()
     if run(command, log) != 0:
         tail(log)
         return None
+    print(f"Bench build: {time.monotonic() - start:.0f} s")
     return build / "Vscan_flush_tb"
 
 
 def flush(bench, out, chain, clock, length, inversions):
     log = out / f"flush_{chain}.log"
+    start = time.monotonic()
     run([str(bench), f"+chain={chain}", f"+length={length}", f"+inversions={inversions}", f"+clock={clock}"], log)
+    print(f"Chain {chain} run: {time.monotonic() - start:.1f} s")
     lines = Path(log).read_text(errors="replace").splitlines()
     for line in lines:
         if line.startswith(("Chain ", "FLUSH ")):
@@ -150,8 +180,12 @@ def flush(bench, out, chain, clock, length, inversions):
 
 def main():
     parser = argparse.ArgumentParser(description="Scan chain trace and shift simulation")
-    parser.add_argument("--database", required=True, type=Path)
+    parser.add_argument("--database", required=True, type=Path, help="database (.odb) or netlist (.v)")
     parser.add_argument("--level", default="rf_part")
+    parser.add_argument("--chains", help="chain and clock pairs, by default scan_chains of the settings")
+    parser.add_argument("--part-database", type=Path, help="partition database or netlist, for a top level")
+    parser.add_argument("--part-level", default="rf_part")
+    parser.add_argument("--part-lef", type=Path, help="partition abstract, to link a top netlist")
     parser.add_argument("--out", type=Path)
     parser.add_argument("--override", type=Path, help="Tcl sourced after the database is read")
     parser.add_argument("--threads", type=int, default=4)
@@ -159,31 +193,54 @@ def main():
 
     out = (arguments.out or ROOT / "build/scan" / arguments.level).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    for stale in ["chains.txt", "netlist.v", "netlist_sim.v"]:
-        (out / stale).unlink(missing_ok=True)
-    if not arguments.database.is_file():
-        print(f"Scan flush: FAIL  no database {arguments.database}")
-        return 1
+    inputs = [arguments.database] + ([arguments.part_database] if arguments.part_database else [])
+    if arguments.part_database and arguments.database.suffix == ".v":
+        inputs.append(arguments.part_lef or Path("no partition abstract given (--part-lef)"))
+    for path in inputs:
+        if not path.is_file():
+            print(f"Scan flush: FAIL  no file {path}")
+            return 1
     start = time.monotonic()
 
     if not check_cells(out, arguments.threads):
-        print("Scan flush: FAIL  scan cell models differ from the kit")
+        print("Scan flush: FAIL  cell models differ from the kit")
         return 1
 
-    chains = settings_chains(arguments.level)
-    found = trace(arguments.database.resolve(), out, chains, arguments.override and arguments.override.resolve())
+    # The partition's chains are traced in its own netlist first, and the top
+    # trace takes each of them as one element
+    part = None
+    netlists = []
+    if arguments.part_database:
+        part_out = out / arguments.part_level
+        part_found, part_traced = trace(arguments.part_database.resolve(), part_out, arguments.part_level,
+                                        settings_chains(arguments.part_level), None)
+        if not part_traced:
+            print("Scan flush: FAIL  partition chain trace")
+            return 1
+        part = (arguments.part_level, part_out / "chains.txt")
+        netlists.append(simulation_netlist(part_out / "netlist.v", part_out / "netlist_sim.v"))
+
+    chains = arguments.chains or settings_chains(arguments.level)
+    lefs = [arguments.part_lef.resolve()] if part and arguments.part_lef else []
+    found, traced = trace(arguments.database.resolve(), out, arguments.level, chains,
+                          arguments.override and arguments.override.resolve(), lefs, part)
     if not found:
         print("Scan flush: FAIL  chain trace")
         return 1
 
-    netlist = simulation_netlist(out)
-    bench = netlist and build_bench(out, netlist, arguments.level, len(chains.split()) // 2, arguments.threads)
+    netlists.insert(0, simulation_netlist(out / "netlist.v", out / "netlist_sim.v"))
+    bench = all(netlists) and build_bench(out, netlists, arguments.level, len(chains.split()) // 2,
+                                          arguments.threads)
     if not bench:
         print("Scan flush: FAIL  bench build")
         return 1
 
-    passed = all([flush(bench, out, *entry) for entry in found])
-    print(f"Scan flush: {'PASS' if passed else 'FAIL'}  {len(found)} chains, {time.monotonic() - start:.0f} s")
+    flushed = [flush(bench, out, *entry) for entry in found]
+    expected = len(chains.split()) // 2
+    flip_flops = sum(entry[2] for entry in found)
+    passed = traced and all(flushed) and len(found) == expected
+    print(f"Scan flush: {'PASS' if passed else 'FAIL'}  {flushed.count(True)} of {expected} chains flushed, "
+          f"{flip_flops} flip-flops{'' if traced else ', trace failed'}, {time.monotonic() - start:.0f} s")
     return 0 if passed else 1
 
 

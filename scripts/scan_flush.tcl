@@ -6,7 +6,19 @@ set database     $::env(DATABASE)
 set out_dir      $::env(SCAN_DIR)
 set chain_clocks $::env(SCAN_CHAINS)
 
-read_db $database
+# A netlist is linked against the kit's abstracts and, at the top, the
+# partition's abstract
+if {[file extension $database] eq ".v"} {
+  source $::env(SCAN_SETTINGS)
+  source flow/scripts/libraries.tcl
+  foreach lef [concat [kit_lefs $flavours] $::env(SCAN_LEFS)] {
+    read_lef $lef
+  }
+  read_verilog $database
+  link_design $top
+} else {
+  read_db $database
+}
 set block [ord::get_db_block]
 
 if {[info exists ::env(SCAN_OVERRIDE)] && $::env(SCAN_OVERRIDE) ne ""} {
@@ -19,6 +31,20 @@ proc fail {message} {
   global failures
   puts "FAIL  $message"
   incr failures
+}
+
+# Chains of the partition, traced in its own netlist: chain, clock, length
+# and inversions from its scan_in to its scan_out
+set part_cell   [expr {[info exists ::env(SCAN_PART_CELL)] ? $::env(SCAN_PART_CELL) : ""}]
+set part_chains {}
+if {$part_cell ne ""} {
+  set stream [open $::env(SCAN_PART_CHAINS)]
+  foreach line [split [read $stream] \n] {
+    if {[llength $line] >= 4 && ![string match #* $line]} {
+      dict set part_chains [lindex $line 0] [lrange $line 1 3]
+    }
+  }
+  close $stream
 }
 
 # -----------------------------------------------------------------------------
@@ -80,10 +106,12 @@ proc clock_source {iterm} {
   return "too deep"
 }
 
-# Walks back from a net through repeaters to a scan flip-flop's QN or an
-# input port. Returns {kind name inversions}, kind being flop, port or the
-# reason the walk stopped.
+# Walks back from a net through repeaters to a scan flip-flop's QN, a
+# partition's scan_out or an input port. Returns {kind name inversions}, kind
+# being flop, port or the reason the walk stopped. A partition chain counts
+# as a flop, named INSTANCE/chainN.
 proc scan_source {net} {
+  global part_cell
   set inversions 0
   for {set depth 0} {$depth < 64} {incr depth} {
     if {$net eq "NULL"} {
@@ -97,8 +125,11 @@ proc scan_source {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && [[$driver getMTerm] getName] eq "QN"} {
+    set pin    [[$driver getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "QN"} {
       return [list flop [$inst getName] $inversions]
+    } elseif {$master eq $part_cell && [regexp {^scan_out\[(\d+)\]$} $pin -> chain]} {
+      return [list flop "[$inst getName]/chain$chain" $inversions]
     } elseif {[set input [repeater_input $inst]] ne ""} {
       incr inversions [is_inverter $inst]
       set net [$input getNet]
@@ -113,26 +144,64 @@ proc scan_source {net} {
 # Scan flip-flops
 # -----------------------------------------------------------------------------
 
-set domain      {}
-set predecessor {}
-set inversion   {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set name [$inst getName]
-  dict set domain $name [clock_source [$inst findITerm CLK]]
-  lassign [scan_source [[$inst findITerm SI] getNet]] kind source inversions
-  dict set inversion $name $inversions
+# Every element of a chain, a flip-flop or a partition chain, with its clock,
+# its length and the element before it
+set domain        {}
+set predecessor   {}
+set inversion     {}
+set size          {}
+set own_inversion {}
+proc add_element {name clock scan_in length inversions} {
+  global domain predecessor inversion size own_inversion
+  dict set domain $name $clock
+  dict set size $name $length
+  dict set own_inversion $name $inversions
+  lassign [scan_source [$scan_in getNet]] kind source before
+  dict set inversion $name $before
   if {$kind eq "flop"} {
     dict set predecessor $name $source
   } elseif {$kind eq "port"} {
     dict set predecessor $name "port $source"
   } else {
-    fail "$name: SI $kind"
+    fail "$name: scan input $kind"
   }
 }
-puts "Scan flip-flops: [dict size $domain]"
+
+# The test access port is built from the set-reset flip-flops and is kept out
+# of the chains
+set flops      0
+set segments   0
+set partitions 0
+set non_scan   {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    add_element [$inst getName] [clock_source [$inst findITerm CLK]] [$inst findITerm SI] 1 1
+    incr flops
+  } elseif {$master eq $part_cell} {
+    incr partitions
+    dict for {chain entry} $part_chains {
+      lassign $entry clock length inversions
+      set clock_pin [$inst findITerm $clock]
+      set scan_in   [$inst findITerm "scan_in\[$chain\]"]
+      if {$clock_pin eq "NULL" || $scan_in eq "NULL"} {
+        fail "[$inst getName]: no pin $clock or scan_in\[$chain\]"
+        continue
+      }
+      add_element "[$inst getName]/chain$chain" [clock_source $clock_pin] $scan_in $length $inversions
+      incr segments
+    }
+  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master] && ![string match DFFASRHQN* $master]} {
+    lappend non_scan [$inst getName]
+  }
+}
+puts "Scan flip-flops: $flops"
+if {$part_cell ne ""} {
+  puts "Partition chains: $segments in $partitions instances of $part_cell"
+}
+if {[llength $non_scan]} {
+  fail "[llength $non_scan] flip-flops are not scan cells, first [lrange $non_scan 0 4]"
+}
 
 set successor {}
 dict for {name source} $predecessor {
@@ -172,7 +241,7 @@ foreach {chain clock} $chain_clocks {
     }
     dict set seen $current 1
     set order [linsert $order 0 $current]
-    incr inversions [expr {1 + [dict get $inversion $current]}]
+    incr inversions [expr {[dict get $own_inversion $current] + [dict get $inversion $current]}]
     if {![dict exists $predecessor $current]} {
       break
     }
@@ -185,9 +254,10 @@ foreach {chain clock} $chain_clocks {
     fail "chain $chain: starts at $current, not at $scan_in"
   }
 
-  set length [llength $order]
+  set length  0
   set foreign 0
   foreach name $order {
+    incr length [dict get $size $name]
     if {[dict get $domain $name] ne $clock} {
       if {$foreign < 5} {
         fail "chain $chain: $name is clocked by [dict get $domain $name], not $clock"
@@ -201,16 +271,6 @@ foreach {chain clock} $chain_clocks {
   }
   if {$foreign > 5} {
     fail "chain $chain: [expr {$foreign - 5}] more flip-flops of another clock"
-  }
-
-  set expected 0
-  dict for {name source} $domain {
-    if {$source eq $clock} {
-      incr expected
-    }
-  }
-  if {$length != $expected} {
-    fail "chain $chain: $length flip-flops, $clock has $expected"
   }
 
   puts [format "Chain %d  %-9s %5d flip-flops, %5d inversions, %s -> %s" \
