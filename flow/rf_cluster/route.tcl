@@ -19,7 +19,7 @@ set_routing_layers \
 detailed_route \
   -droute_end_iter $route_iterations \
   -output_drc $reports/7_route_drc.rpt \
-  -drc_report_iter_step 5 \
+  -drc_report_iter_step 1 \
   -verbose 1
 
 # -----------------------------------------------------------------------------
