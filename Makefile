@@ -25,6 +25,7 @@ help:
 -include flow/rf_cluster/rf_cluster.mk
 -include flow/scan.mk
 -include flow/gate.mk
+-include flow/flat.mk
 
 # -----------------------------------------------------------------------------
 # Function: bench, mutants
