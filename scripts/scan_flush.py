@@ -114,6 +114,17 @@ def simulation_netlist(source, target):
     physical = re.compile(r"^[ \t]*(?:TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+\s+\S+\s*\([^;]*\);[ \t]*\n", re.M)
     text = physical.sub("", text)
 
+    # Verilog gives nets and instances one name space and the database does
+    # not, so a net named like an instance is renamed for the simulator
+    instances = set(re.findall(r"^\s*\w+\s+(\w+)\s*\(", text, re.M))
+    wires = set(re.findall(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?(\w+)\s*;", text, re.M))
+    shared = sorted(instances & wires)
+    if shared:
+        print(f"Netlist {source.name}: {len(shared)} nets named like an instance, renamed, first {shared[0]}")
+        names = "|".join(re.escape(name) for name in shared)
+        text = re.sub(rf"(?<![\w$\\])({names})(?![\w$])", r"\1_net", text)
+        text = re.sub(rf"^(\s*\w+\s+)({names})_net(\s*\()", r"\1\2\3", text, flags=re.M)
+
     cell = re.compile(r"^(\s*)(\w+?)_ASAP7_75t_(?:SL|L|R)\b", re.M)
     unknown = set()
 
