@@ -24,6 +24,7 @@ help:
 -include flow/flow.mk
 -include flow/rf_cluster/rf_cluster.mk
 -include flow/scan.mk
+-include flow/ir.mk
 -include flow/gate.mk
 -include flow/flat.mk
 
