@@ -85,3 +85,16 @@ removed, because they changed nothing in the drop and blocked M3 to M6 in a colu
 drop stays far over its 2.0% with these estimated currents, and is judged again by sign-off on the workload's
 power. Sign-off now feeds each rail at the M9 straps under its bumps (``signoff/rf_cluster.sources.toml``) rather
 than over every strap.
+
+Linearity of the top's figures
+==============================
+
+A resistive network's drop scales with its load, so the top's figure was tried with the loads split. With the
+top's own cells at almost nothing and the partitions at 240 mW, psm read 49.5 mV at the worst cell; with the
+partitions at almost nothing and the top's cells at 21 mW, it read 50.3 mV, at the same cells in the west
+strip. A drop that does not change with an eleven-fold change of current is not a resistive drop, so psm's
+figures at the top's cells are not taken as the grid's. The project's own flat analysis (``make flat-ir``,
+``scripts/flat_ir.tcl``) solves psm's exported network exactly with ngspice and checks the current balance at
+every node; on the same placed top and even loads it reads 2.7 mV at the top's cells. Sign-off's ir check is
+judged again on the routed design, and where it repeats psm's figure the difference is stated in the pending
+list.

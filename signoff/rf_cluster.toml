@@ -43,9 +43,9 @@ model = ["macros/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "rf_part"
-lef  = "build/rf_cluster/views/rf_part.lef"
+lef  = "build/rf_part/views/rf_part.lef"
 gds  = "build/rf_part/8_final.gds"
-lib  = { slow = "build/rf_cluster/views/rf_part_ss.lib", typical = "build/rf_cluster/views/rf_part_tt.lib", fast = "build/rf_cluster/views/rf_part_ff.lib" }
+lib  = { slow = "build/rf_part/views/rf_part_SS.lib", typical = "build/rf_part/views/rf_part_TT.lib", fast = "build/rf_part/views/rf_part_FF.lib" }
 
 # -----------------------------------------------------------------------------
 # Port budgets beyond the specification's engine and bus budgets

@@ -46,5 +46,21 @@ sta::redirect_file_end
 # -----------------------------------------------------------------------------
 
 report_design_area
-write_verilog $build/8_final.v
 checkpoint 8_final
+
+# -----------------------------------------------------------------------------
+# Hand-off netlist and parasitics
+# -----------------------------------------------------------------------------
+
+# Fillers and taps carry no logic, so the netlist leaves them out
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+file mkdir $build/views
+write_verilog -remove_cells $physical $build/views/$top.v
+file copy -force $build/8_final.spef $build/views/$top.spef
