@@ -3,6 +3,8 @@
 # -----------------------------------------------------------------------------
 
 LEVEL        ?= rf_part
+# The database is read as it stands and is no prerequisite, so that these
+# checks never start a flow stage beside a running flow
 DATABASE     ?= build/$(LEVEL)/4_place.odb
 PYTHON_EXE   ?= python3
 FLOW_HOME    ?= /opt/orfs/flow
@@ -36,12 +38,12 @@ endef
 # Scan shift
 # -----------------------------------------------------------------------------
 
-scan-flush: $(DATABASE)
+scan-flush:
 	$(SCAN_FLUSH) --database $(DATABASE) --out $(SCAN_BUILD)/$(LEVEL)
 
 SCAN_CASES := $(sort $(wildcard tests/cases/scan_*.tcl))
 
-scan-flush-bad: $(DATABASE)
+scan-flush-bad:
 	$(call expect_failure,scan,$(SCAN_CASES),$(SCAN_FLUSH) --database $(DATABASE) \
 	  --out $(SCAN_BUILD)/$(LEVEL)_bad/$$(basename $$case .tcl) --override $$case)
 
@@ -49,12 +51,12 @@ scan-flush-bad: $(DATABASE)
 # SLVT share
 # -----------------------------------------------------------------------------
 
-vt-share: $(DATABASE)
+vt-share:
 	DATABASE=$(DATABASE) $(VT_SHARE)
 
 VT_CASES := $(sort $(wildcard tests/cases/vt_*.tcl))
 
-vt-share-bad: $(DATABASE)
+vt-share-bad:
 	$(call expect_failure,vt,$(VT_CASES),DATABASE=$(DATABASE) VT_OVERRIDE=$$case $(VT_SHARE))
 
 test-scan: scan-flush scan-flush-bad vt-share vt-share-bad

@@ -19,6 +19,22 @@ check_placement -verbose
 check_supply_pins
 
 # -----------------------------------------------------------------------------
+# Names
+# -----------------------------------------------------------------------------
+
+# The clock-tree stage names each delay stage's output net after the stage,
+# which Verilog does not allow in one module. Such nets take a suffix.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "Names: $renamed nets renamed apart from instances"
+
+# -----------------------------------------------------------------------------
 # Extracted timing
 # -----------------------------------------------------------------------------
 
