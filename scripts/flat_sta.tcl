@@ -196,32 +196,32 @@ if {$parasitics eq "spef"} {
     finish
   }
 
-  # Drivers that load nothing (dummy clock loads, spare ports) have no net
-  # in the SPEF and are not counted
+  # The report lists each driver indented by one space and, for a partial
+  # annotation, the loads it misses by two. Drivers that load nothing (dummy
+  # clock loads, spare ports) have no net in the SPEF and are not counted.
   set text [captured {report_parasitic_annotation -report_unannotated}]
   if {![regexp {Found \d+ unannotated} $text] || ![regexp {Found \d+ partially unannotated} $text]} {
     miss "no annotation count from report_parasitic_annotation"
   }
-  set unannotated {}
+  set unannotated 0
   set unloaded 0
   foreach line [split $text \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} {
+    if {![regexp {^ (\S+)$} $line -> name]} {
       continue
     }
     if {[drives_load $name]} {
-      lappend unannotated $name
+      incr unannotated
     } else {
       incr unloaded
     }
   }
-  puts "Parasitics: [llength $unannotated] drivers without, $unloaded more that drive no load"
-  dict set figures unannotated [llength $unannotated]
-  if {[llength $unannotated]} {
+  puts "Parasitics: $unannotated drivers without all of them, $unloaded more that drive no load"
+  dict set figures unannotated $unannotated
+  if {$unannotated} {
     set file [open $out/unannotated.txt w]
-    puts $file [join $unannotated \n]
+    puts -nonewline $file $text
     close $file
-    miss "[llength $unannotated] drivers without parasitics (unannotated.txt)"
+    miss "$unannotated drivers without parasitics (unannotated.txt)"
   }
 } else {
   puts ""

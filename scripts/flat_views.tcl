@@ -22,6 +22,18 @@ foreach lib [concat [corner_libs TT $::env(FLAVOURS)] [sram_libs]] {
 }
 read_db $database
 
+# A net named like an instance has its SPEF nodes read as pins of that
+# instance, so such nets are renamed in these derived views
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "Nets renamed apart from instances: $renamed"
+
 # -----------------------------------------------------------------------------
 # Netlist
 # -----------------------------------------------------------------------------
@@ -41,10 +53,13 @@ write_verilog -remove_cells $physical $netlist.tmp
 file rename -force $netlist.tmp $netlist
 
 # -----------------------------------------------------------------------------
-# Parasitics from placement
+# Estimated parasitics
 # -----------------------------------------------------------------------------
 
+# From the global routes where the database has them, else from placement
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $::env(LAYERS)
-estimate_parasitics -placement -spef_file $spef.tmp
+set source [expr {[grt::have_routes] ? "-global_routing" : "-placement"}]
+puts "Parasitics estimated with $source"
+estimate_parasitics $source -spef_file $spef.tmp
 file rename -force $spef.tmp $spef
