@@ -21,6 +21,13 @@ if {abs($lef_width - $part_width) > 0.001 || abs($lef_height - $part_height) > 0
 }
 
 # -----------------------------------------------------------------------------
+# Scan flip-flops
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan.tcl]
+swap_scan_flops $scan_excluded_clocks
+
+# -----------------------------------------------------------------------------
 # Die and rows
 # -----------------------------------------------------------------------------
 
@@ -48,17 +55,36 @@ if {[llength $partitions] != 2 * $columns} {
   error "floorplan: found [llength $partitions] instances of $part_cell, expected [expr {2 * $columns}]"
 }
 
+# The partition's pins lie on its own M5 tracks, so each origin must fall on
+# the top's M5 track pitch as well as on the site width. Off the tracks, every
+# wire to a pin breaks the rectangle and spacing rules.
+set dbu         [[ord::get_db_tech] getDbUnitsPerMicron]
+set track_pitch [lindex [[[block] findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] 2]
+set site_width  [[[lindex [[block] getRows] 0] getSite] getWidth]
+proc gcd {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+set origin_step [expr {$track_pitch * $site_width / [gcd $track_pitch $site_width]}]
+
 set north_y [expr {$south_margin + $part_height + $spine}]
 foreach name $partitions {
   regexp {(\d+)$} $name -> index
   set column [expr {$index % $columns}]
   set x [expr {$west_strip + $column * ($part_width + $channel)}]
+  set x [expr {round($x * $dbu / $origin_step) * $origin_step / double($dbu)}]
   if {$index < $columns} {
     place_macro -macro_name $name -location [list $x $south_margin] -orientation R0
   } else {
     place_macro -macro_name $name -location [list $x $north_y] -orientation MX
   }
-  [[block] findInst $name] setPlacementStatus FIRM
+  set inst [[block] findInst $name]
+  $inst setPlacementStatus FIRM
+  if {[lindex [$inst getLocation] 0] % $origin_step} {
+    error "floorplan: $name at x [lindex [$inst getLocation] 0] dbu, off the $origin_step dbu step"
+  }
 }
 
 # -----------------------------------------------------------------------------

@@ -26,6 +26,13 @@ set_routing_layers -signal $min_signal_layer-$top_signal_layer
 # -----------------------------------------------------------------------------
 
 global_placement -density $place_density -timing_driven
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan.tcl]
+stitch_chains $scan_chains $scan_band_width
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------

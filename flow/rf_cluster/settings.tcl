@@ -70,6 +70,9 @@ set tap_pitch   25
 set pin_h_layers {M4 M6}
 set pin_v_layers {M5 M7}
 
+# The top's own flip-flops become scan cells, but for the test access port's
+set scan_excluded_clocks {tck}
+
 # -----------------------------------------------------------------------------
 # Bumps
 # -----------------------------------------------------------------------------
@@ -111,6 +114,11 @@ set place_density    0.60
 set min_signal_layer M2
 set top_signal_layer M7
 set timing_modes     {func mbist shift}
+
+# The top's own chains, one for each clock, after the partitions' 0 to 15.
+# They run in strips of this width from west to east.
+set scan_chains      {16 core_clk 17 bus_clk}
+set scan_band_width  5.4
 
 # -----------------------------------------------------------------------------
 # Power estimate
