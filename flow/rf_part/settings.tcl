@@ -180,7 +180,10 @@ set repair_cap_margin  20
 # Detailed route
 # -----------------------------------------------------------------------------
 
-set route_iterations 64
+# The passes after the sixth took up to half an hour each for the last three
+# violations and cleared none of them, so routing stops there and the ECO
+# stage routes the nets that are left with violations again.
+set route_iterations 6
 
 # -----------------------------------------------------------------------------
 # ECO

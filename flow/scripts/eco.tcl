@@ -50,6 +50,21 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
+# Nets that detailed routing left with violations are routed again with
+# the changed ones
+set violating {}
+if {[file exists $reports/7_route_drc.rpt]} {
+  set file [open $reports/7_route_drc.rpt]
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set violating $name $net
+    }
+  }
+  close $file
+}
+puts "ECO: [dict size $violating] nets with routing violations"
+
 set changed {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
@@ -63,7 +78,7 @@ puts "ECO: [llength $changed] cells added or resized"
 # Placement and routing of the changes
 # -----------------------------------------------------------------------------
 
-if {[llength $changed]} {
+if {[llength $changed] || [dict size $violating]} {
   # Only new and resized cells may move, so the routed cells keep their wires
   set locked {}
   foreach inst [[block] getInsts] {
@@ -80,7 +95,7 @@ if {[llength $changed]} {
   }
 
   # Every net on a changed cell is routed again
-  set touched {}
+  set touched $violating
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
