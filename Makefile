@@ -27,6 +27,7 @@ help:
 -include flow/ir.mk
 -include flow/gate.mk
 -include flow/flat.mk
+-include flow/measure.mk
 
 # -----------------------------------------------------------------------------
 # Function: bench, mutants

@@ -84,13 +84,21 @@ partition and the synthesized top.
 
 | Command | What it does |
 |---|---|
-| `make synth floorplan pdn place` | partition stages, each with a checkpoint database in `build/rf_part/` |
-| `make rf_cluster-place` | top stages through placement in `build/rf_cluster/` |
+| `make synth floorplan pdn place cts grt route eco final views` | partition stages, each with a checkpoint database in `build/rf_part/`, and its hand-off views |
+| `make rf_cluster-route` and `rf_cluster-final` | top stages in `build/rf_cluster/`, against views of a partition database (`RFC_PART_ODB=...`) |
 | `make check-floorplan` | floorplan and scan targets of the placed partition |
 | `make scan-flush DATABASE=...` | shifts a pattern through every chain of a partition database |
+| `make gate-bist`, `make gate-scan` | memory BIST through the TAP and scan flush on the final netlists of both levels |
+| `make flat-timing` | flat timing through both levels' final netlists and SPEF, every mode and corner |
+| `make flat-ir` | static drop of both levels at 1.25 times peak power, the flat sum and IR maps |
+| `make rf_cluster-insertion` | core_clk insertion and skew from the corner pin at SS |
+| `make utilization` | partition utilization and the channels between partitions |
 | `make vt-share DATABASE=...` | SLVT share of a database |
+| `make rf_cluster-sources` | sign-off feed points under the bumps, from the top's grid |
 | `make xcheck` | four-state reset run of the cluster in Icarus |
 | `make model` | the Murphi models (outside CI) |
+
+Each own check has a `-bad` twin that must fail on a bad input.
 
 `build/` holds every generated file; a stage reruns when the content of its inputs changes.
 
