@@ -5,6 +5,9 @@
 include = ["signoff/rf_cluster.limits.toml", "signoff/rf_cluster.sources.toml"]
 design  = "designs/rf_cluster.json"
 
+# The top holds eight partitions, so every tool gets four times its usual time
+patience = 4
+
 [files]
 synth = "build/rf_cluster/1_synth.v"
 odb   = "build/rf_cluster/8_final.odb"
