@@ -27,6 +27,10 @@ FLAT_MODES        ?= func mbist shift
 FLAT_JOBS         ?= 2
 FLAT_THREADS      ?= 1
 
+# transparent times the clock gates that scan_en holds open, sdc leaves them
+# as the SDC's constants have them
+FLAT_CLOCK_GATES  ?= transparent
+
 FLAT_INSERTION_LIMIT_PS ?= 595
 FLAT_SKEW_LIMIT_PS      ?= 100
 
@@ -36,7 +40,7 @@ FLAT_STA      := sta -no_init -no_splash -exit
 FLAT_ENV = LEVEL_BUILD=build/flat FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) THREADS=$(FLAT_THREADS) \
   PART_VERILOG=$(FLAT_PART_VERILOG) PART_SPEF=$(FLAT_PART_SPEF) \
   TOP_VERILOG=$(FLAT_TOP_VERILOG) TOP_SPEF=$(FLAT_TOP_SPEF) SDC=$(FLAT_SDC) \
-  PARASITICS=$(FLAT_PARASITICS) FLAVOURS="$(FLAT_FLAVOURS)" \
+  PARASITICS=$(FLAT_PARASITICS) FLAVOURS="$(FLAT_FLAVOURS)" CLOCK_GATES=$(FLAT_CLOCK_GATES) \
   INSERTION_LIMIT_PS=$(FLAT_INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS)
 
 .PHONY: flat-timing flat-timing-bad flat-placed-views
@@ -65,7 +69,8 @@ flat-session-%:
 # Bad inputs
 # -----------------------------------------------------------------------------
 
-# Each case runs SS in func and must fail with its own message
+# Each case runs SS, in func unless it names a mode, and must fail with its
+# own message
 define flat_bad_case
 	@mkdir -p $(FLAT_OUT)/bad_$(1)
 	@if $(MAKE) --no-print-directory flat-timing FLAT_OUT=$(FLAT_OUT)/bad_$(1) FLAT_CORNERS=SS FLAT_MODES=func $(2) \
@@ -77,11 +82,13 @@ define flat_bad_case
 	@echo "flat-timing-bad: $(1) fails as expected ($(3))"
 endef
 
-# The top's SPEF read into the partition copies, and an insertion limit
-# below any real tree
+# The top's SPEF read into the partition copies, an insertion limit below
+# any real tree, and shift with the clock gates left as the SDC's constants
+# have them, where the flip-flops behind them lose their clock
 flat-timing-bad:
 	$(call flat_bad_case,spef,FLAT_PART_SPEF=$(FLAT_TOP_SPEF),SPEF not read cleanly)
 	$(call flat_bad_case,insertion,FLAT_INSERTION_LIMIT_PS=100,insertion [0-9.]* ps over 100 ps)
+	$(call flat_bad_case,gates,FLAT_MODES=shift FLAT_CLOCK_GATES=sdc,[0-9]* unconstrained endpoints)
 
 # -----------------------------------------------------------------------------
 # Placed inputs

@@ -14,9 +14,10 @@ set top_verilog  $::env(TOP_VERILOG)
 set top_spef     $::env(TOP_SPEF)
 set sdc          $::env(SDC)
 set parasitics   $::env(PARASITICS)
+set clock_gates  $::env(CLOCK_GATES)
 
 file mkdir $out
-file delete -force $out/row.txt
+file delete -force $out/row.txt $out/notes.txt $out/unconstrained.txt $out/reset.txt
 sta::set_thread_count $::env(THREADS)
 
 # -----------------------------------------------------------------------------
@@ -24,6 +25,7 @@ sta::set_thread_count $::env(THREADS)
 # -----------------------------------------------------------------------------
 
 set failures {}
+set notes    {}
 set figures [dict create setup - setup_fail - hold - hold_fail - unconstrained - \
   insertion - earliest - skew - unannotated -]
 
@@ -33,9 +35,16 @@ proc miss {reason} {
   puts "FLAT MISS: $reason"
 }
 
+# Constraints that this script adds to the SDC, listed under the summary
+proc note {text} {
+  global notes
+  lappend notes $text
+  puts "FLAT NOTE: $text"
+}
+
 # Every session ends here, so that a row exists even when an input is bad
 proc finish {} {
-  global corner mode out failures figures
+  global corner mode out failures figures notes
   set verdict [expr {[llength $failures] ? "FAIL" : "pass"}]
   set row [format "%-6s %-6s" $corner $mode]
   foreach {key format} {setup %9s setup_fail %6s hold %9s hold_fail %6s unconstrained %6s
@@ -46,6 +55,9 @@ proc finish {} {
   if {[llength $failures]} {
     append row "  [join $failures {; }]"
   }
+  set file [open $out/notes.txt w]
+  puts -nonewline $file [join [lmap text $notes {string cat $text \n}] ""]
+  close $file
   set file [open $out/row.txt.tmp w]
   puts $file $row
   close $file
@@ -112,6 +124,10 @@ if {$parasitics eq "spef"} {
   lappend inputs $part_spef $top_spef
 } elseif {$parasitics ne "none"} {
   miss "PARASITICS is '$parasitics', expected spef or none"
+  finish
+}
+if {$clock_gates ni {transparent sdc}} {
+  miss "CLOCK_GATES is '$clock_gates', expected transparent or sdc"
   finish
 }
 foreach file $inputs {
@@ -235,6 +251,37 @@ if {$parasitics eq "spef"} {
 }
 
 # -----------------------------------------------------------------------------
+# Clock gates held open by scan_en
+# -----------------------------------------------------------------------------
+
+# The kit's ICG Liberty gives the rising CLK to GCLK delay only in the timing
+# group without a when condition. OpenSTA drops that group once a constant
+# makes the condition of another group (ENA | !ENA & SE) true, which scan_en at
+# 1 does in shift, so no rising clock reaches the flip-flops behind the gates.
+# In silicon the gate is then transparent. The SE pins of the gates are set
+# unknown in shift, before the SDC is read, because the SDC takes its port
+# budgets from the clock arrival at every register. No check is removed, and
+# the SE checks, whose net is still held at 1, are listed apart below.
+set gates [get_cells -quiet -hierarchical -filter "is_clock_gate == 1" *]
+set gate_test_pins {}
+foreach gate $gates {
+  foreach name {CLK GCLK SE} {
+    if {[$gate find_pin $name] eq "NULL"} {
+      miss "clock gate [get_full_name $gate] has no $name pin"
+      finish
+    }
+  }
+  lappend gate_test_pins [$gate find_pin SE]
+}
+
+# OpenSTA warns once for every pin set unknown here that its driver holds at 1
+suppress_msg 1521
+if {$mode eq "shift" && $clock_gates eq "transparent" && [llength $gate_test_pins]} {
+  set_logic_dc $gate_test_pins
+  note "[llength $gate_test_pins] clock gate SE pins set unknown in shift, so that their rising CLK to GCLK arc is timed"
+}
+
+# -----------------------------------------------------------------------------
 # Constraints
 # -----------------------------------------------------------------------------
 
@@ -257,6 +304,98 @@ if {[catch {read_sdc $sdc} message]} {
 }
 
 # -----------------------------------------------------------------------------
+# Clock gates after the SDC
+# -----------------------------------------------------------------------------
+
+# Every gate must pass a rising clock unless constants close it, as they would
+# in silicon, and the flip-flops behind a closed gate are counted below. An SE
+# pin set unknown must be driven at 1, since only then is the gate open.
+stage clock_gates
+set held_names [dict create]
+set blocked {}
+set closed {}
+foreach gate $gates {
+  set test_pin   [$gate find_pin SE]
+  set test_value [sta::pin_sim_logic_value $test_pin]
+  if {$test_value eq "X"} {
+    set edges [[lindex [$test_pin vertices] 0] in_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] ne "wire"} {
+        continue
+      }
+      set driven [sta::pin_sim_logic_value [$edge from_pin]]
+      if {$driven eq "1"} {
+        dict set held_names [get_full_name $test_pin] 1
+      } elseif {$driven eq "0"} {
+        miss "[get_full_name $test_pin] is set unknown but held at 0"
+      }
+    }
+    $edges finish
+  }
+  foreach edge [get_timing_edges -from [$gate find_pin CLK] -to [$gate find_pin GCLK]] {
+    if {[$edge cond] ne "" || ![$edge is_disabled_constant]} {
+      continue
+    }
+    set causes [lmap pin [$edge disabled_constant_pins] {get_full_name $pin}]
+    if {$causes eq [list [get_full_name $test_pin]] && $test_value eq "1"} {
+      lappend blocked [get_full_name $gate]
+    } else {
+      lappend closed "[get_full_name $gate] ([join $causes {, }])"
+    }
+  }
+}
+puts "Clock gates: [llength $gates], [dict size $held_names] with SE unknown and held at 1,\
+  [llength $blocked] held open by SE without a rising clock, [llength $closed] closed by constants"
+if {[llength $blocked]} {
+  miss "[llength $blocked] clock gates held open by SE pass no rising clock, first [lindex $blocked 0]"
+}
+if {[llength $closed]} {
+  puts "Closed clock gates: [join [lrange $closed 0 9] {; }]"
+}
+
+# -----------------------------------------------------------------------------
+# Reset inputs
+# -----------------------------------------------------------------------------
+
+# Whether any arrival at the port belongs to a clock, once arrivals are found
+proc clocked_port {port} {
+  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+  set clocked 0
+  foreach rf {rise fall} {
+    set paths [$vertex path_iterator $rf max]
+    while {[$paths has_next]} {
+      if {![string match "* unclocked *" [[$paths next] tag]]} {
+        set clocked 1
+      }
+    }
+    $paths finish
+  }
+  return $clocked
+}
+
+# OpenSTA times a reset port without an input delay from an unclocked
+# arrival against the SDC's set_max_delay, but check_setup lists the first
+# stages of the synchronizers as unconstrained, since no clocked data reaches
+# them. Such a port gets 0 ps at the clock of its own synchronizer here. The
+# bound still sets the requirement, so the slack stays as it was, and the
+# false path still cuts hold.
+stage resets
+
+# Arrivals, for the tags at the ports
+sta::worst_slack_cmd max
+
+set reset_ports {}
+foreach {name clock} {core_rst_n core_clk bus_rst_n bus_clk} {
+  set port [get_ports $name]
+  lappend reset_ports $port
+  if {![clocked_port $port]} {
+    set_input_delay -clock [get_clocks $clock] 0 $port
+    note "$name gets an input delay of 0 ps at $clock, so that check_setup takes its bounded route as constrained"
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Setup and hold
 # -----------------------------------------------------------------------------
 
@@ -274,14 +413,96 @@ foreach {side key} {max setup min hold} {
     -fields {slew cap fanout} -digits 1 > $out/$key.txt
 }
 
+# Reset routes against their bound
+set reset_ends [find_timing_paths -from $reset_ports -group_path_count 100 -endpoint_path_count 1]
+foreach port $reset_ports {
+  set reached 0
+  foreach path_end $reset_ends {
+    if {[get_full_name [get_property $path_end startpoint]] eq [get_full_name $port]} {
+      incr reached
+      puts [format "Reset: %s to %s, slack %.1f ps" [get_full_name $port] \
+        [get_full_name [get_property $path_end endpoint]] [sta::time_sta_ui [$path_end slack]]]
+    }
+  }
+  if {!$reached} {
+    miss "[get_full_name $port] reaches no timed endpoint"
+  }
+}
+report_checks -from $reset_ports -group_path_count 100 -endpoint_path_count 1 \
+  -format full_clock_expanded -digits 1 > $out/reset.txt
+
+# -----------------------------------------------------------------------------
+# Unconstrained endpoints
+# -----------------------------------------------------------------------------
+
+# check_setup lists the endpoints that no clocked data reaches. Gate SE pins
+# left unknown while scan_en holds their net at 1 are listed apart.
 set text [captured {check_setup -verbose -unconstrained_endpoints}]
-set unconstrained 0
-regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> unconstrained
+set listed 0
+regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> listed
+set open_pins [dict create]
+set held_pins {}
+foreach line [split $text \n] {
+  if {![regexp {^  (\S+)$} $line -> name]} {
+    continue
+  }
+  if {[dict exists $held_names $name]} {
+    lappend held_pins $name
+  } else {
+    dict set open_pins $name "no clocked data"
+  }
+}
+if {[llength $held_pins] + [dict size $open_pins] != $listed} {
+  miss "check_setup lists $listed unconstrained endpoints, [expr {[llength $held_pins] + [dict size $open_pins]}] read"
+}
+
+# check_setup passes an endpoint whose data arrives while its register gets no
+# clock edge, as behind a clock gate that passes no rise. Every data pin with
+# an enabled setup or recovery check must end with a slack.
+set unchecked 0
+foreach pin [sta::endpoints] {
+  if {[get_property $pin slack_max] < 1e30} {
+    continue
+  }
+  if {[get_property $pin arrival_max_rise] eq "-INF" && [get_property $pin arrival_max_fall] eq "-INF"} {
+    continue
+  }
+  set checked 0
+  set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] in {setup recovery} && ![$edge is_disabled_constant]
+        && ![$edge is_disabled_constraint] && ![$edge is_disabled_cond_default]} {
+      set checked 1
+      break
+    }
+  }
+  $edges finish
+  set name [get_full_name $pin]
+  if {$checked && ![dict exists $open_pins $name]} {
+    dict set open_pins $name "data without a setup check"
+    incr unchecked
+  }
+}
+
+set unconstrained [dict size $open_pins]
 dict set figures unconstrained $unconstrained
-if {$unconstrained} {
+puts "Unconstrained: $unconstrained endpoints, $unchecked of them with data but no setup check,\
+  [llength $held_pins] gate SE pins held by scan_en apart"
+if {$unconstrained || [llength $held_pins]} {
   set file [open $out/unconstrained.txt w]
-  puts $file $text
+  puts $file "$unconstrained unconstrained endpoints"
+  dict for {name reason} $open_pins {
+    puts $file "  $name  $reason"
+  }
+  puts $file ""
+  puts $file "[llength $held_pins] clock gate SE pins held at 1 by scan_en, set unknown to pass the clock, not counted"
+  foreach name $held_pins {
+    puts $file "  $name"
+  }
   close $file
+}
+if {$unconstrained} {
   miss "$unconstrained unconstrained endpoints (unconstrained.txt)"
 }
 

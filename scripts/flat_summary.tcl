@@ -39,12 +39,20 @@ set columns "%-6s %-6s %9s %6s %9s %6s %6s %9s %9s %8s %7s  %s"
 lappend lines [format $columns corner mode setup fails hold fails open late early skew "no RC" verdict]
 
 set failed 0
+set notes [dict create]
 foreach session $sessions {
   lassign [split $session _] corner mode
   set row_file $out/$session/row.txt
   if {[file exists $row_file]} {
     set file [open $row_file]
     set row [string trimright [read $file]]
+    close $file
+    set file [open $out/$session/notes.txt]
+    foreach text [split [string trimright [read $file]] \n] {
+      if {$text ne ""} {
+        dict lappend notes $text $session
+      }
+    }
     close $file
     if {[lindex [regexp -all -inline {\S+} $row] 11] ne "pass"} {
       incr failed
@@ -58,10 +66,19 @@ foreach session $sessions {
 
 lappend lines ""
 lappend lines "Setup and hold are the worst slacks in ps and fails the endpoints with negative slack. Open counts"
-lappend lines "the unconstrained endpoints. Late and early are the derated core_clk arrivals in ps at the latest and"
-lappend lines "earliest register or SRAM clock pin, and skew is the widest pair less its common path credit. No RC"
-lappend lines "counts the drivers without parasitics."
+lappend lines "the endpoints that get no clocked data, or data but no setup check. Late and early are the derated"
+lappend lines "core_clk arrivals in ps at the latest and earliest register or SRAM clock pin, and skew is the widest"
+lappend lines "pair less its common path credit. No RC counts the drivers without parasitics."
 lappend lines "Worst paths of each session are in $out/<corner>_<mode>/setup.txt and hold.txt, clock pins in core_clk.txt."
+
+# Constraints added by the sessions to the SDC
+if {[dict size $notes]} {
+  lappend lines ""
+  lappend lines "Added to the SDC by the sessions:"
+  dict for {text where} $notes {
+    lappend lines "  $text ([join $where {, }])"
+  }
+}
 
 set file [open $out/summary.txt w]
 puts $file [join $lines \n]
