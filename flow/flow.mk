@@ -88,7 +88,7 @@ $(KEYS)/7_route.key: $(LEVEL_BUILD)/6_grt.odb FORCE
 $(KEYS)/7_eco.key: $(LEVEL_BUILD)/7_route.odb FORCE
 	$(call stage_key,Design$(comma)Placement$(comma)Clock tree$(comma)Global route$(comma)Detailed route$(comma)ECO,$(FLOW_SCRIPTS)/eco.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $<,$(OPENROAD_VERSION))
 
-$(KEYS)/8_final.key: $(LEVEL_BUILD)/7_eco.odb FORCE
+$(KEYS)/8_final.key: $(LEVEL_BUILD)/7_route.odb FORCE
 	$(call stage_key,Design$(comma)Final,$(FLOW_SCRIPTS)/final.tcl $(COMMON_SCRIPTS) $<,$(OPENROAD_VERSION))
 
 $(KEYS)/8_final_gds.key: $(LEVEL_BUILD)/8_final.odb FORCE

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] session.tcl]
 
-open_stage $build/7_eco.odb
+open_stage $build/7_route.odb
 set ::clock_tree_built 1
 read_constraints
 file delete $reports/8_final_timing.txt

@@ -8,6 +8,7 @@ open_design $build/7_route.odb
 set ::clock_tree_built 1
 read_constraints [lindex $timing_modes 0]
 free_mode_ports
+source $platform_dir/setRC.tcl
 set_routing_layers \
   -signal $min_signal_layer-$top_signal_layer \
   -clock  $min_clock_layer-$top_signal_layer
@@ -77,6 +78,10 @@ puts "ECO: [llength $changed] cells added or resized"
 # -----------------------------------------------------------------------------
 # Placement and routing of the changes
 # -----------------------------------------------------------------------------
+
+# In its one trial the incremental route below reported 491,245 violations
+# in its first pass on the 129 reopened nets and was stopped, so the final
+# stage reads the routed database and not this stage's.
 
 if {[llength $changed] || [dict size $violating]} {
   # Only new and resized cells may move, so the routed cells keep their wires

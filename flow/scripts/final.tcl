@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_design $build/7_eco.odb
+open_design $build/7_route.odb
 
 # -----------------------------------------------------------------------------
 # Fill
