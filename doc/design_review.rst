@@ -79,28 +79,31 @@ The findings of the first review are numbered R1 to R11.
      - high
      - The skew budget left no room for on-chip variation on the unshared clock paths.
      - Budget of 20 ps at the top, 40 ps in the partition and 35 ps for variation, judged flat with derates.
-     - own insertion and skew script at SS (not written yet)
-     - open
+     - own insertion and skew script at SS (``make rf_cluster-insertion``); flat timing through both netlists
+       (``make flat-timing``)
+     - open (478.2 ps and 76.6 ps on the top's global-route database with the partition's clock-tree view; not
+       yet measured on both final netlists)
    * - R9
      - medium
      - The east-west clock trunk cannot run on M7 and was too slow on M6 with RVT repeaters.
      - Trunk north on M7 and east on M6 in LVT ``BUFx12f`` repeaters on a double-width rule.
-     - clock tree stage of the top (not run yet)
-     - open
+     - clock tree stage of the top (runs rf_cluster_cts_grt and rf_cluster_route)
+     - open (trunk built and timed; its double-width nets leave Rect Only violations after routing)
    * - R10
      - high
      - The top grid could not hold 2.0% drop with point feeds at the bumps.
      - Split of 0.4% partition and 2.0% top at workload power, feeds over the bump pads, at least 15% of M8 and M9
        per rail, and an early IR run on estimated currents.
-     - ``signoff`` ir at both levels and the own flat IR figure (not run yet)
-     - open
+     - early IR run and grid changes (run grid_drop); ``signoff`` ir on the partition (run rf_part_final); own flat
+       IR figure (``make flat-ir``)
+     - open (partition passes at sign-off; the top's sign-off run has not been made)
    * - R11
      - medium
      - ``u_wtf`` did not fit above the east column, and SRAM inputs need hold buffers at every corner.
      - ``u_wtf`` is placed inboard in the northeast, 6 um clear of ``u_rtf_b``; hold buffers are counted in the
        area.
-     - floorplan check ``make check-floorplan``; hold at FF after routing (not run yet)
-     - open (clearance checked; hold at FF not run)
+     - floorplan check ``make check-floorplan``; hold at FF after routing (run rf_part_final)
+     - closed (clearance checked; hold at FF met after routing)
 
 Second review
 =============
