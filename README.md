@@ -8,66 +8,73 @@ SRAM macros, serves two operand reads and one write-back every core cycle, and m
 24-entry fill buffer. The top adds the push spine and pull arbiter, in-band configuration, event routing, a
 test access port and the memory BIST sequencer.
 
-![rf_part placed](runs/img/rf_part_place.png)
+<img src="runs/img/rf_part_final.png" width="360" alt="rf_part routed">
 
-*rf_part placed at commit 8355ad2 (108.5 x 101.0 um): read-transfer and bank SRAMs on the west and east
-edges, the write-transfer file inboard in the northeast, engine pins south, bus pins north.*
+*rf_part routed at commit 5bcf512 (108.5 x 101.0 um): read-transfer and bank SRAMs on the west and east edges
+under their own M5 straps, the write-transfer file inboard in the northeast, engine pins south, bus pins
+north.*
 
-The design is not signed off. The trial netlist of both levels is placed and timed, and the top has its clock
-trunk, trees and global route. The partition is routed to GDS. The top's detailed routing, a hold ECO of the
-partition and the full sign-off runs are the next work (see Status).
+The design is not signed off. The partition is routed to GDS with its hand-off views, and its whole sign-off
+run fails on three routing violations, with its static drop and three slew pins on the pending list. The top
+is rebuilt with its own scan chains and routed against the partition's global-route views; its fill, GDS and
+sign-off run are the next work (see Status). The RTL is frozen at commit 81af2af.
 
 ## Targets and measured results
 
-Figures come from the runs recorded in `runs/`, at the commit given. Placed timing uses estimated parasitics
-and ideal clocks, so it is an estimate of routed timing.
+Figures come from the runs recorded in `runs/`, at the commit given. "Sign-off" is the `signoff` command's
+whole run of that level; other figures are the flow's or the project's own checks.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | rf_part +195.4 ps placed (8355ad2); routed, sign-off timing +34.6 ps (func), +25.3 ps (mbist) | rf_part_place, rf_part_signoff_layout (273da42) |
-| Bus clock | 667 MHz at SS, 45 ps setup uncertainty | rf_part WNS +702.7 ps placed; +806.4 ps routed and extracted | rf_part_place, rf_part_route (273da42) |
-| Top timing | same clocks, tck 50 MHz | after clock trees and global route at SS: core +51.3 ps, bus +123.5 ps, tck +4632.0 ps; hold at FF +6.6 ps | rf_cluster_cts_grt, see runs/ |
-| Hold at SS and FF | 8 ps uncertainty | rf_part routed, sign-off timing: +21.2 ps at SS, +2.7 ps at FF | rf_part_signoff_layout, 273da42 |
-| Operand reads per cycle | at least 2.0 | 2.000 (both benches) | bench workload, see Status |
-| Write-backs per cycle | at least 1.0 | 1.000 (both benches) | bench workload |
-| Read latency | at most 4 core cycles | 4 | bench workload |
-| Push beats per bus cycle | at least 1.0 | 1.000 (cluster) | bench workload |
-| Fill returned to a read issued the next core cycle | yes | checked by the benches' fill runs | bench fills, hazards |
-| Core clock insertion / skew | 595 ps / 100 ps through both levels | 478.1 ps / 102.5 ps (miss) after the top's global route, partition latency from its clock-tree view | rf_cluster_cts_grt, see runs/ |
-| SLVT share | at most 25% of instances | 0.00% (placed partition) | scan and Vt check, a1ad274 |
-| Partition utilization at RTL freeze | 52% | 46.6% after placement (outline sized for 52% with repair and hold buffers) | rf_part_place, 8355ad2 |
-| Channels between partitions | at most 12 um | 9.996 um | rf_cluster_place, 8d1c5c8 |
-| Static IR drop per rail | 3% at 1.25 x peak (0.4% partition, 2.0% top at workload power) | partition, sign-off: 1.57% VDD, 1.59% VSS at the SRAMs (miss); top, early estimate: 1.58% and 1.45% at the partition pins, 12.8% and 13.9% at the worst top cell | rf_part_signoff_layout (273da42), rf_cluster_place (8d1c5c8) |
-| Cells | rf_part 24,000; top 11,000 (estimate) | rf_part 24,050 (8355ad2); top 30,334 (8d1c5c8; plan corrected in the specification) | synthesis |
+| Core clock, partition | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | sign-off +7.7 ps setup (worst of func, mbist and shift), to a fill-entry clock gate's enable | rf_part_final, 5bcf512 |
+| Bus clock, partition | 667 MHz at SS, 45 ps setup uncertainty | met in the same sign-off run (every setup item passes) | rf_part_final, 5bcf512 |
+| Hold at SS, TT and FF | 8 ps uncertainty | partition sign-off +5.5 ps (FF, to an SRAM write-data pin) | rf_part_final, 5bcf512 |
+| Top timing | same clocks, tck 50 MHz | after global route at SS: core +44.5 ps, bus +131.8 ps; hold at FF +9.8 ps | rf_cluster_route, 2a3260c |
+| Flat timing through both levels | setup and hold at least 0 | partition's final netlist and SPEF with the top's global-route estimate: setup +4.7 ps (SS), hold +3.2 ps (SS) and +0.3 ps (FF); not yet on the top's final netlist | rf_cluster_route, 33dccf6 |
+| Operand reads per cycle | at least 2.0 | 2.000 (both benches) | partition sign-off, rf_part_final |
+| Write-backs per cycle | at least 1.0 | 1.000 | partition sign-off |
+| Read latency | at most 4 core cycles | 4 | partition sign-off |
+| Push beats per bus cycle | at least 1.0 | 1.000 (cluster bench) | bench workload |
+| Core clock insertion / skew | 595 ps / 100 ps through both levels | 478.2 ps / 76.6 ps by the insertion script with the partition's view; 475.0 ps / 115.6 ps (miss) by flat timing with the partition's final netlist | rf_cluster_route |
+| SLVT share | at most 25% of instances | 0.00% (routed partition, top after global route) | `make vt-share`, 33dccf6 |
+| Partition utilization at RTL freeze | 52% | 46.3% placed, 49.7% routed | `make utilization`, rf_part_final |
+| Channels between partitions | at most 12 um | 9.882 to 10.314 um | `make utilization`, rf_cluster_route |
+| Static IR drop per rail | 3% at 1.25 x peak; 0.4% partition and 2.0% top at workload power | partition sign-off: 0.445% VDD (miss), VSS passes, at 38.9 mW; top not yet judged by sign-off | rf_part_final, grid_drop |
+| Power | none | partition 38.9 mW at the workload | partition sign-off |
+| Coverage | 90% of lines and branches | passes at both levels | partition sign-off; cluster `--only coverage` |
+| Cells | rf_part 24,000; top 11,000 (estimate) | rf_part 24,045 synthesized; top 30,334 (plan corrected in the specification) | synthesis |
 
 ## Status
 
 Closed:
 
-- Specification, interface specification and review table in `doc/`.
-- Murphi models of the credit links and the read pipeline (`make model`), with their counterexamples replayed
-  as bench cases.
-- RTL of both levels at full size, with the project's own SRAM models.
-- Self-checking benches of both levels on one reference model (`tb/model/rf_model_pkg.sv`); the four-state
-  reset run (`make xcheck`).
-- Partition flow through placement, and the top through placement against the partition's placed views.
-- Top clock trunk (M7 north, M6 east, BUFx12f on a double-width rule), clock trees and global route, with the
-  own insertion and skew check (`make rf_cluster-insertion`).
-- Scan flush simulation and the SLVT share check on the placed partition.
+- Specification, interface specification and review table in `doc/`; Murphi models (`make model`).
+- RTL of both levels at full size, frozen at commit 81af2af, with the project's own SRAM models.
+- Self-checking benches of both levels on one reference model; the four-state reset run (`make xcheck`).
+- Partition: placement, clock trees, global route, detailed route, fill, GDS and views (LEF, Liberty at SS, TT
+  and FF each in a session of its own, netlist, SPEF, SDC per mode). Its whole sign-off run passes every check
+  but routing, ir and electrical: setup, hold, DRC, LVS, equivalence, gate simulation, coverage, mutants,
+  crossings and constraints.
+- Top: scan chains of its own (16 on core_clk, 17 on bus_clk), partitions on the M5 track pitch, clock trunk,
+  trees and global route without overflow.
+- Own checks, each with a bad case: floorplan, scan flush, SLVT share, utilization and channels, insertion and
+  skew, flat timing, flat IR with IR maps, memory BIST through the TAP and scan flush on gate netlists.
 
 Open:
 
-- The partition is routed, filled and streamed to GDS with its views. Sign-off of its timing, layout and decks
-  passes setup, hold, DRC and LVS, and fails IR drop (1.59% against 0.4%, at the SRAMs) and slew on 19 pins
-  (0.3345 ns against 0.32 ns). The function, logic and project groups have not been run on it.
-- The top's detailed route did not converge (14,936 violations after its first pass); no top GDS yet.
-- Core clock skew through both levels misses 100 ps by 2.5 ps after global route, from the spread of the top's
-  own flip-flops; insertion (478.1 ps) meets 595 ps.
-- Hold at FF on routed databases, and the flat timing and flat IR scripts.
-- The top's own cells see up to 13.9% drop in the early IR estimate, in the west spine; the grid below M9 there
-  needs work.
-- The partition's `scan_en` net is not buffered in the placed partition, because case analysis holds it.
-- RTL freeze is not declared.
+- Partition: three routing violations near VSS via stacks of the 2.7 um grid, 0.445% drop at the SRAM clock
+  buffer beside `u_wtf` (the SRAM grid's 2 um halo keeps the core straps away), and three pins up to 4.9 ps
+  over the slew limit. The ECO stage (`make eco`) repairs slew and hold on extracted parasitics, but its
+  incremental route failed (491,245 violations in its first pass), so the final stage reads the routed
+  database.
+- Top: detailed route leaves Rect Only violations on the clock trunk's double-width nets; fill, GDS, the
+  hand-off views of the top and its whole sign-off run are not done.
+- Flat timing and the memory BIST and scan simulations have run on the partition's final netlist with the
+  top's global-route netlist, not on both final netlists. Flat skew is 115.6 ps against 100 ps.
+- The partition's and top's SDC hold `scan_en` at 1 in shift mode, where OpenSTA then passes no rising clock
+  through the kit's clock gate, so the flow's own shift timing skips the flip-flops behind the gates (sign-off
+  times them). The flat timing script leaves the gates' test enable unknown instead.
+- Hold margin at FF inside the partition is +5.5 ps; flat timing reads +0.3 ps.
 
 ## Tools
 
