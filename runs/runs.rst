@@ -79,3 +79,33 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
      - 0
      - 14,936 after the first pass
      - not measured
+   * - grid_drop
+     - a9e7098, bed54e6
+     - both
+     - placement (grid trials)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - rf_part_final
+     - 5bcf512
+     - rf_part
+     - GDS and whole sign-off run
+     - +7.7 (sign-off, worst mode at SS)
+     - 0
+     - +5.5 FF (sign-off)
+     - 0
+     - 3
+     - 3,818.7 cells, 1,404.5 macros
+   * - rf_cluster_route
+     - 2a3260c
+     - rf_cluster
+     - detailed route
+     - +44.5 / +131.8 (global route)
+     - 0
+     - +16.0 SS, +9.8 FF (core_clk, global route)
+     - 0
+     - 261 after 17 passes
+     - not measured
