@@ -26,6 +26,13 @@ if {[info exists ::env(SCAN_OVERRIDE)] && $::env(SCAN_OVERRIDE) ne ""} {
   source $::env(SCAN_OVERRIDE)
 }
 
+# Clocks whose flip-flops the level keeps out of scan, such as the test
+# access port's tck, from the level's settings
+set settings [interp create]
+$settings eval [list source $::env(SCAN_SETTINGS)]
+set excluded_clocks [$settings eval {expr {[info exists scan_excluded_clocks] ? $scan_excluded_clocks : {}}}]
+interp delete $settings
+
 set failures 0
 proc fail {message} {
   global failures
@@ -191,7 +198,8 @@ foreach inst [$block getInsts] {
       add_element "[$inst getName]/chain$chain" [clock_source $clock_pin] $scan_in $length $inversions
       incr segments
     }
-  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master] && ![string match DFFASRHQN* $master]} {
+  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master] && ![string match DFFASRHQN* $master]
+             && [clock_source [$inst findITerm CLK]] ni $excluded_clocks} {
     lappend non_scan [$inst getName]
   }
 }

@@ -30,17 +30,18 @@ whole run of that level; other figures are the flow's or the project's own check
 | Bus clock, partition | 667 MHz at SS, 45 ps setup uncertainty | met in the same sign-off run (every setup item passes) | rf_part_final, 5bcf512 |
 | Hold at SS, TT and FF | 8 ps uncertainty | partition sign-off +5.5 ps (FF, to an SRAM write-data pin) | rf_part_final, 5bcf512 |
 | Top timing | same clocks, tck 50 MHz | after global route at SS: core +44.5 ps, bus +131.8 ps; hold at FF +9.8 ps | rf_cluster_route, 2a3260c |
-| Flat timing through both levels | setup and hold at least 0 | partition's final netlist and SPEF with the top's global-route estimate: setup +4.7 ps (SS), hold +3.2 ps (SS) and +0.3 ps (FF); not yet on the top's final netlist | rf_cluster_route, 33dccf6 |
+| Flat timing through both levels | setup and hold at least 0 | partition's final netlist and SPEF with the top's global-route estimate: setup +4.7 ps (SS), hold +3.2 ps (SS) and +0.3 ps (FF); not yet on the top's final netlist | flat_checks, d023289 |
 | Operand reads per cycle | at least 2.0 | 2.000 (both benches) | partition sign-off, rf_part_final |
 | Write-backs per cycle | at least 1.0 | 1.000 | partition sign-off |
 | Read latency | at most 4 core cycles | 4 | partition sign-off |
 | Push beats per bus cycle | at least 1.0 | 1.000 (cluster bench) | bench workload |
-| Core clock insertion / skew | 595 ps / 100 ps through both levels | 478.2 ps / 76.6 ps by the insertion script with the partition's view; 475.0 ps / 115.6 ps (miss) by flat timing with the partition's final netlist | rf_cluster_route |
+| Core clock insertion / skew | 595 ps / 100 ps through both levels | 478.2 ps / 76.6 ps by the insertion script with the partition's view; 475.0 ps / 115.6 ps (miss) by flat timing with the partition's final netlist | rf_cluster_route, flat_checks |
 | SLVT share | at most 25% of instances | 0.00% (routed partition, top after global route) | `make vt-share`, 33dccf6 |
 | Partition utilization at RTL freeze | 52% | 46.3% placed, 49.7% routed | `make utilization`, rf_part_final |
 | Channels between partitions | at most 12 um | 9.882 to 10.314 um | `make utilization`, rf_cluster_route |
-| Static IR drop per rail | 3% at 1.25 x peak; 0.4% partition and 2.0% top at workload power | partition sign-off: 0.445% VDD (miss), VSS passes, at 38.9 mW; top not yet judged by sign-off | rf_part_final, grid_drop |
+| Static IR drop per rail | 3% at 1.25 x peak; 0.4% partition and 2.0% top at workload power | partition sign-off: 0.445% VDD (miss), VSS passes, at 38.9 mW; own flat figure at 1.25 x peak: 1.76% VDD, 1.05% VSS; top not yet judged by sign-off | rf_part_final, flat_checks |
 | Power | none | partition 38.9 mW at the workload | partition sign-off |
+| Memory BIST and scan on gate netlists | all 40 SRAMs through the TAP; every chain | BIST passes (2,565 core cycles) and fails with a fault; 18 of 18 chains flush, 40,083 flip-flops | flat_checks |
 | Coverage | 90% of lines and branches | passes at both levels | partition sign-off; cluster `--only coverage` |
 | Cells | rf_part 24,000; top 11,000 (estimate) | rf_part 24,045 synthesized; top 30,334 (plan corrected in the specification) | synthesis |
 
