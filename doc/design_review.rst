@@ -81,8 +81,8 @@ The findings of the first review are numbered R1 to R11.
      - Budget of 20 ps at the top, 40 ps in the partition and 35 ps for variation, judged flat with derates.
      - own insertion and skew script at SS (``make rf_cluster-insertion``); flat timing through both netlists
        (``make flat-timing``)
-     - open (478.2 ps and 76.6 ps on the top's global-route database with the partition's clock-tree view; not
-       yet measured on both final netlists)
+     - open (insertion script: 478.2 ps and 76.6 ps on the top's global-route database; flat timing with the
+       partition's final netlist: 475.0 ps and 115.6 ps, run flat_checks)
    * - R9
      - medium
      - The east-west clock trunk cannot run on M7 and was too slow on M6 with RVT repeaters.
@@ -96,7 +96,8 @@ The findings of the first review are numbered R1 to R11.
        per rail, and an early IR run on estimated currents.
      - early IR run and grid changes (run grid_drop); ``signoff`` ir on the partition (run rf_part_final); own flat
        IR figure (``make flat-ir``)
-     - open (partition passes at sign-off; the top's sign-off run has not been made)
+     - open (partition 0.445% against 0.4% at sign-off; own flat figure 1.76% VDD and 1.05% VSS against 3% at
+       1.25 x peak, run flat_checks; the top's sign-off run has not been made)
    * - R11
      - medium
      - ``u_wtf`` did not fit above the east column, and SRAM inputs need hold buffers at every corner.
