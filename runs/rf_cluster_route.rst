@@ -49,12 +49,25 @@ Detailed route
 ==============
 
 The route is capped at 24 passes, because its last violations are stubborn and each late pass takes minutes.
-The passes fell from 13,656 after the first to 1,436 after the third and 275 after the twelfth. Of those, 267
-are Rect Only violations on the clock trunk's double-width nets, whose via landings make shapes that are not
-rectangles:
+It took 14,881 s on 6 threads beside the partition's route. The passes fell from 13,656 after the first to
+1,436 after the third, 275 after the twelfth and 302 after the last. Of those 302, 294 are Rect Only violations
+on the clock trunk's double-width nets (``core_clk_east``, ``core_clk_north``, ``bus_clk_east`` and the column
+nets), whose via landings make shapes that are not rectangles; 6 are rechecks and 2 metal spacings. No net
+breaks an antenna rule.
 
 .. code-block:: text
 
     violation type: Rect Only
         srcs: net:core_clk_column3_0
         bbox = (424.4640, 135.7970) - (424.4880, 135.8240) on Layer M5
+
+The trunk's rule (double width and spacing, review finding R9) must change before the next route: a rule of
+double spacing at the default width, or widths that the via landings match. The top's ECO stage that was to
+route these nets again at the default width was removed untried, because the partition's incremental route
+failed in the same way (run rf_part_final).
+
+Not checked
+===========
+
+The top's fill, GDS, hand-off views and its whole sign-off run follow this record; flat timing, BIST and scan
+ran on this top's global-route netlist (run flat_checks).

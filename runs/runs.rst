@@ -107,5 +107,5 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
      - 0
      - +16.0 SS, +9.8 FF (core_clk, global route)
      - 0
-     - 261 after 17 passes
+     - 302 after 25 passes (294 Rect Only on the trunk)
      - not measured
