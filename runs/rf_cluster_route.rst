@@ -66,8 +66,30 @@ double spacing at the default width, or widths that the via landings match. The 
 route these nets again at the default width was removed untried, because the partition's incremental route
 failed in the same way (run rf_part_final).
 
+Fill and GDS
+============
+
+``make rf_cluster-final`` filled the top, renamed the 15 delay-stage nets that shared their buffer's name,
+extracted the top's parasitics, read them back for each corner and wrote the hand-off netlist and SPEF; the GDS
+merges the partition's. Timing at the final stage, with the partition's global-route views:
+
+.. code-block:: text
+
+    routed       SS core_clk  setup endpoints   1485  WNS      61.8 ps  TNS         0.0 ps
+    routed       SS core_clk  hold  endpoints   1485  WNS     -12.6 ps  TNS       -38.2 ps
+    routed       SS bus_clk   setup endpoints  14033  WNS      98.4 ps  TNS         0.0 ps
+    routed       FF core_clk  hold  endpoints   1485  WNS     -21.1 ps  TNS      -192.4 ps
+    routed       FF bus_clk   hold  endpoints  14033  WNS       1.9 ps  TNS         0.0 ps
+
+Hold on core_clk misses by up to 21.1 ps at FF once the routed trunk is extracted, where global route read
++9.8 ps. The trunk's wide wires and their detours around the Rect Only spots are the likely cause; the paths
+were not read before this record. A hold ECO on the routed top is the next step.
+
+.. image:: img/rf_cluster_final.png
+   :width: 600
+
 Not checked
 ===========
 
-The top's fill, GDS, hand-off views and its whole sign-off run follow this record; flat timing, BIST and scan
-ran on this top's global-route netlist (run flat_checks).
+The top's hand-off LEF and Liberty and its whole sign-off run were not made. Flat timing, BIST and scan ran on
+this top's global-route netlist (run flat_checks).

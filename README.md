@@ -16,8 +16,9 @@ north.*
 
 The design is not signed off. The partition is routed to GDS with its hand-off views, and its whole sign-off
 run fails on three routing violations, with its static drop and three slew pins on the pending list. The top
-is rebuilt with its own scan chains and routed against the partition's global-route views, with 302 routing
-violations left on its clock trunk; its sign-off run is the next work (see Status). The RTL is frozen at
+is rebuilt with its own scan chains and routed to GDS against the partition's global-route views, with 302
+routing violations left on its clock trunk and core_clk hold missing by up to 21.1 ps at FF; its sign-off run
+is the next work (see Status). The RTL is frozen at
 commit 81af2af.
 
 ## Targets and measured results
@@ -32,6 +33,7 @@ whole run of that level; other figures are the flow's or the project's own check
 | Hold at SS, TT and FF | 8 ps uncertainty | partition sign-off +5.5 ps (FF, to an SRAM write-data pin) | rf_part_final, 5bcf512 |
 | Top timing | same clocks, tck 50 MHz | after global route at SS: core +44.5 ps, bus +131.8 ps; hold at FF +9.8 ps | rf_cluster_route, 2a3260c |
 | Top routing | no violation | 302 after 25 passes, 294 of them Rect Only on the clock trunk | rf_cluster_route, 2a3260c |
+| Top timing, routed and extracted | setup and hold at least 0 | SS setup core +61.8 ps, bus +98.4 ps; core_clk hold -12.6 ps (SS) and -21.1 ps (FF), misses | rf_cluster_route, 6d29ec1 |
 | Flat timing through both levels | setup and hold at least 0 | partition's final netlist and SPEF with the top's global-route estimate: setup +4.7 ps (SS), hold +3.2 ps (SS) and +0.3 ps (FF); not yet on the top's final netlist | flat_checks, d023289 |
 | Operand reads per cycle | at least 2.0 | 2.000 (both benches) | partition sign-off, rf_part_final |
 | Write-backs per cycle | at least 1.0 | 1.000 | partition sign-off |
@@ -71,8 +73,9 @@ Open:
   incremental route failed (491,245 violations in its first pass), so the final stage reads the routed
   database.
 - Top: detailed route leaves 302 violations, 294 of them Rect Only on the clock trunk's double-width nets
-  (run rf_cluster_route); the trunk's rule must change before the next route. The top's hand-off LEF and
-  Liberty and its whole sign-off run are not done.
+  (run rf_cluster_route); the trunk's rule must change before the next route. core_clk hold at the routed top
+  misses by up to 21.1 ps at FF and needs a hold ECO. The top's hand-off LEF and Liberty and its whole
+  sign-off run are not done.
 - Flat timing and the memory BIST and scan simulations have run on the partition's final netlist with the
   top's global-route netlist, not on both final netlists. Flat skew is 115.6 ps against 100 ps.
 - The partition's and top's SDC hold `scan_en` at 1 in shift mode, where OpenSTA then passes no rising clock
