@@ -102,10 +102,10 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
    * - rf_cluster_route
      - 2a3260c
      - rf_cluster
-     - detailed route
-     - +44.5 / +131.8 (global route)
+     - GDS
+     - +61.8 / +98.4 (routed, extracted)
      - 0
-     - +16.0 SS, +9.8 FF (core_clk, global route)
+     - -12.6 SS, -21.1 FF (core_clk, routed)
      - 0
      - 302 after 25 passes (294 Rect Only on the trunk)
      - not measured
