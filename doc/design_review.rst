@@ -81,8 +81,8 @@ The findings of the first review are numbered R1 to R11.
      - Budget of 20 ps at the top, 40 ps in the partition and 35 ps for variation, judged flat with derates.
      - own insertion and skew script at SS (``make rf_cluster-insertion``); flat timing through both netlists
        (``make flat-timing``)
-     - open (insertion script: 478.2 ps and 76.6 ps on the top's global-route database; flat timing with the
-       partition's final netlist: 475.0 ps and 115.6 ps, run flat_checks)
+     - open (flat timing on both final netlists at SS: 579.4 ps and 95.8 ps, within the limits, in func mode
+       only; run flat_checks)
    * - R9
      - medium
      - The east-west clock trunk cannot run on M7 and was too slow on M6 with RVT repeaters.

@@ -32,6 +32,22 @@ The core_clk skew through both levels is 115.6 ps at SS against 100 ps; the inse
 partition's latency from its view, reads 76.6 ps on the same top. Hold at FF is +0.3 ps, where the partition
 alone had +5.5 ps.
 
+On both final netlists
+----------------------
+
+Once the top was routed (run rf_cluster_route), func mode was timed at SS and FF on the final netlists and SPEF
+of both levels (``make flat-timing FLAT_CORNERS="SS FF" FLAT_MODES=func``). Every driver carries parasitics:
+
+.. code-block:: text
+
+    corner mode       setup  fails      hold  fails   open      late     early     skew   no RC
+    SS     func        10.1      0     -10.6      4      0     579.4     455.2     95.8       0
+    FF     func       344.3      0     -11.4     11      0     364.4     280.9     66.3       0
+
+Insertion (579.4 ps) and skew (95.8 ps) now meet 595 ps and 100 ps. Hold misses by up to 11.4 ps on paths from
+the engine event inputs (``eng2_evt_valid``) to the top's flip-flops, in line with the top's own routed hold
+misses. Mbist, shift and TT were not run on the final netlists.
+
 Flat IR
 =======
 
@@ -95,4 +111,5 @@ design; the trace now takes the excluded clocks from the level's settings.
 Not checked
 ===========
 
-None of these ran on the top's final netlist and SPEF. The simulations have no delays and start from zero.
+Flat timing on the final netlists covers func at SS and FF only. Flat IR, BIST and scan ran on the top's
+global-route netlist and database, not its final ones. The simulations have no delays and start from zero.

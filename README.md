@@ -34,12 +34,12 @@ whole run of that level; other figures are the flow's or the project's own check
 | Top timing | same clocks, tck 50 MHz | after global route at SS: core +44.5 ps, bus +131.8 ps; hold at FF +9.8 ps | rf_cluster_route, 2a3260c |
 | Top routing | no violation | 302 after 25 passes, 294 of them Rect Only on the clock trunk | rf_cluster_route, 2a3260c |
 | Top timing, routed and extracted | setup and hold at least 0 | SS setup core +61.8 ps, bus +98.4 ps; core_clk hold -12.6 ps (SS) and -21.1 ps (FF), misses | rf_cluster_route, 6d29ec1 |
-| Flat timing through both levels | setup and hold at least 0 | partition's final netlist and SPEF with the top's global-route estimate: setup +4.7 ps (SS), hold +3.2 ps (SS) and +0.3 ps (FF); not yet on the top's final netlist | flat_checks, d023289 |
+| Flat timing through both levels | setup and hold at least 0 | both final netlists and SPEF, func: setup +10.1 ps (SS); hold -10.6 ps (SS) and -11.4 ps (FF), misses at engine event inputs to top flip-flops | flat_checks, 6eb8751 |
 | Operand reads per cycle | at least 2.0 | 2.000 (both benches) | partition sign-off, rf_part_final |
 | Write-backs per cycle | at least 1.0 | 1.000 | partition sign-off |
 | Read latency | at most 4 core cycles | 4 | partition sign-off |
 | Push beats per bus cycle | at least 1.0 | 1.000 (cluster bench) | bench workload |
-| Core clock insertion / skew | 595 ps / 100 ps through both levels | 478.2 ps / 76.6 ps by the insertion script with the partition's view; 475.0 ps / 115.6 ps (miss) by flat timing with the partition's final netlist | rf_cluster_route, flat_checks |
+| Core clock insertion / skew | 595 ps / 100 ps through both levels | flat timing on both final netlists at SS: 579.4 ps / 95.8 ps | flat_checks, 6eb8751 |
 | SLVT share | at most 25% of instances | 0.00% (routed partition, top after global route) | `make vt-share`, 33dccf6 |
 | Partition utilization at RTL freeze | 52% | 46.3% placed, 49.7% routed | `make utilization`, rf_part_final |
 | Channels between partitions | at most 12 um | 9.882 to 10.314 um | `make utilization`, rf_cluster_route |
@@ -76,12 +76,13 @@ Open:
   (run rf_cluster_route); the trunk's rule must change before the next route. core_clk hold at the routed top
   misses by up to 21.1 ps at FF and needs a hold ECO. The top's hand-off LEF and Liberty and its whole
   sign-off run are not done.
-- Flat timing and the memory BIST and scan simulations have run on the partition's final netlist with the
-  top's global-route netlist, not on both final netlists. Flat skew is 115.6 ps against 100 ps.
+- Flat timing on both final netlists ran in func mode at SS and FF only: hold misses by up to 11.4 ps at the
+  engine event inputs. The memory BIST and scan simulations ran with the top's global-route netlist, not its
+  final one.
 - The partition's and top's SDC hold `scan_en` at 1 in shift mode, where OpenSTA then passes no rising clock
   through the kit's clock gate, so the flow's own shift timing skips the flip-flops behind the gates (sign-off
   times them). The flat timing script leaves the gates' test enable unknown instead.
-- Hold margin at FF inside the partition is +5.5 ps; flat timing reads +0.3 ps.
+- Hold margin at FF inside the partition is +5.5 ps.
 
 ## Tools
 
