@@ -521,7 +521,9 @@ Clock trees
 Each clock runs from the southwest corner north to the spine on M7, then east on M6, which is free in the
 spine, and is then split as a balanced binary tree to the eight partition clock pins. The trunk is about 520 um
 to every partition pin (115 um north, 390 um east and a 15 um branch), and uses LVT ``BUFx12f`` repeaters on a
-double-width, double-spacing rule. M7 is vertical in ASAP7, so the east leg cannot use it.
+double-width, double-spacing rule on M6 and M7. Below M6, where the trunk only drops to the repeaters' pins, it
+keeps the default rule: double width there broke the Rect Only rule at the pins and vias. M7 is vertical in
+ASAP7, so the east leg cannot use it.
 
 The ``core_clk`` insertion limit of 595 ps and skew limit of 100 ps hold from the corner pin through both levels
 at SS with the 5% late derate. The insertion budget is split in the following table.

@@ -42,7 +42,7 @@ place:     $(LEVEL_BUILD)/4_place.odb reports
 cts:       $(LEVEL_BUILD)/5_cts.odb
 grt:       $(LEVEL_BUILD)/6_grt.odb
 route:     $(LEVEL_BUILD)/7_route.odb
-eco:       $(LEVEL_BUILD)/7_eco.odb
+eco:       $(LEVEL_BUILD)/7_fix.odb
 final:     $(LEVEL_BUILD)/8_final.gds stage-reports
 
 # -----------------------------------------------------------------------------
@@ -86,9 +86,12 @@ $(KEYS)/7_route.key: $(LEVEL_BUILD)/6_grt.odb FORCE
 	$(call stage_key,Design$(comma)Placement$(comma)Detailed route,$(FLOW_SCRIPTS)/route.tcl $(COMMON_SCRIPTS) $<,$(OPENROAD_VERSION))
 
 $(KEYS)/7_eco.key: $(LEVEL_BUILD)/7_route.odb FORCE
-	$(call stage_key,Design$(comma)Placement$(comma)Clock tree$(comma)Global route$(comma)Detailed route$(comma)ECO,$(FLOW_SCRIPTS)/eco.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $<,$(OPENROAD_VERSION))
+	$(call stage_key,Design$(comma)Placement$(comma)Clock tree$(comma)Global route$(comma)Detailed route$(comma)ECO,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/extract.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $<,$(OPENROAD_VERSION))
 
-$(KEYS)/8_final.key: $(LEVEL_BUILD)/7_route.odb FORCE
+$(KEYS)/7_fix.key: $(LEVEL_BUILD)/7_eco.odb FORCE
+	$(call stage_key,Design$(comma)Detailed route$(comma)ECO fix,$(FLOW_SCRIPTS)/eco_fix.tcl $(FLOW_SCRIPTS)/eco_fix_rounds.tcl $(FLOW_SCRIPTS)/eco_route.tcl $< $(REPORTS)/7_eco_drc.rpt,$(OPENROAD_VERSION))
+
+$(KEYS)/8_final.key: $(LEVEL_BUILD)/7_fix.odb FORCE
 	$(call stage_key,Design$(comma)Final,$(FLOW_SCRIPTS)/final.tcl $(COMMON_SCRIPTS) $<,$(OPENROAD_VERSION))
 
 $(KEYS)/8_final_gds.key: $(LEVEL_BUILD)/8_final.odb FORCE
@@ -129,6 +132,11 @@ $(LEVEL_BUILD)/7_route.odb: $(KEYS)/7_route.key
 $(LEVEL_BUILD)/7_eco.odb: $(KEYS)/7_eco.key
 	@mkdir -p $(LOGS)
 	$(call TIMED,7_eco) env CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl $(call LOGGED,7_eco)
+
+# Rounds of routing again the nets at the ECO route's violations
+$(LEVEL_BUILD)/7_fix.odb: $(KEYS)/7_fix.key
+	@mkdir -p $(LOGS)
+	$(call TIMED,7_fix) env THREADS=$(FLOW_THREADS) tclsh $(FLOW_SCRIPTS)/eco_fix_rounds.tcl $(call LOGGED,7_fix)
 
 $(LEVEL_BUILD)/8_final.odb: $(KEYS)/8_final.key
 	@mkdir -p $(LOGS)

@@ -4,9 +4,19 @@
 
 source [file join [file dirname [info script]] session.tcl]
 
-open_stage $build/7_route.odb
+open_stage $build/7_fix.odb
 set ::clock_tree_built 1
 read_constraints
+
+# The ECO and its fix rounds routed their nets in a scratch database, so the routing checks are
+# made here
+set_layers
+if {[check_antennas -report_file $reports/8_final_antennas.txt]} {
+  error "antenna violations after the ECO route"
+}
+if {![design_is_routed]} {
+  error "nets left unrouted after the ECO route"
+}
 file delete $reports/8_final_timing.txt
 
 # -----------------------------------------------------------------------------
@@ -35,6 +45,15 @@ foreach net [[ord::get_db_block] getNets] {
 puts "Names: $renamed nets renamed apart from instances"
 
 # -----------------------------------------------------------------------------
+# Checkpoint
+# -----------------------------------------------------------------------------
+
+# Written ahead of extraction, which drops the wires' patches (the router's
+# minimum-area fills) from the database in memory
+report_design_area
+checkpoint 8_final
+
+# -----------------------------------------------------------------------------
 # Extracted timing
 # -----------------------------------------------------------------------------
 
@@ -57,12 +76,6 @@ foreach kit_corner $repair_corners {
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 sta::redirect_file_end
 
-# -----------------------------------------------------------------------------
-# Checkpoint
-# -----------------------------------------------------------------------------
-
-report_design_area
-checkpoint 8_final
 
 # -----------------------------------------------------------------------------
 # Hand-off netlist and parasitics

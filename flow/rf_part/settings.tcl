@@ -189,11 +189,33 @@ set route_iterations 6
 # ECO
 # -----------------------------------------------------------------------------
 
-# Repair on extracted parasitics after routing. Flat timing reads hold inside
-# a partition 4 to 6 ps worse than the partition alone, so hold keeps 10 ps.
-set eco_hold_margin 10
+# Repair on extracted parasitics after routing. Hold is repaired only where
+# it misses: the routed partition has +5.5 ps at FF, and flat timing on the
+# final netlists met hold inside the partitions (run flat_checks). A 10 ps
+# margin asked for 60 hold buffers, whose nets with their neighbours' took
+# the ECO route past 40 minutes.
+set eco_hold_margin 0
 set eco_slew_margin 10
 set eco_cap_margin  10
+
+# The nets of cells within eco_neighbour_margin (um) of a changed cell are
+# routed again with the changed ones: held fixed, they left shorts beside
+# the new cells' pins on M2 (16 violations after 6 passes). The route stops
+# after pass 10, since the stubborn-tile passes that follow took 10 minutes
+# and 27 GB each.
+set eco_neighbour_margin 1.0
+set eco_route_iterations 11
+
+# -----------------------------------------------------------------------------
+# ECO fix
+# -----------------------------------------------------------------------------
+
+# Violations left by the ECO route get up to three rounds, each reopening the
+# nets at the violations with those of the cells within 1 um (eco_fix.tcl)
+set eco_fix_rounds     3
+set eco_fix_margin     1.0
+set eco_fix_fanout     8
+set eco_fix_iterations 11
 
 # -----------------------------------------------------------------------------
 # Final

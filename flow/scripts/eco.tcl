@@ -3,6 +3,8 @@
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
+set extract_script [file join [file dirname [info script]] extract.tcl]
 
 open_design $build/7_route.odb
 set ::clock_tree_built 1
@@ -21,12 +23,15 @@ foreach {layer adjustment} $route_adjustments {
 # -----------------------------------------------------------------------------
 
 # One extraction, read once for each corner. A single read_spef leaves the
-# fast corner's hold several ps away from sign-off's.
+# fast corner's hold several ps away from sign-off's. The extraction runs in
+# a session of its own, since in this one it would drop the wires' patches
+# from the database that this stage saves.
 proc read_extraction {name} {
-  global build corners platform_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build/$name.spef
+  global build corners platform_dir extract_script
+  exec env EXTRACT_ODB=$build/7_route.odb EXTRACT_SPEF=$build/$name.spef \
+    EXTRACT_RULES=$platform_dir/rcx_patterns.rules THREADS=$::env(THREADS) \
+    openroad -exit -no_init -no_splash $extract_script \
+    > $build/logs/$name.log 2>@1
   foreach kit_corner $corners {
     set corner_option [expr {[llength $corners] > 1 ? [list -corner $kit_corner] : {}}]
     read_spef {*}$corner_option $build/$name.spef
@@ -40,6 +45,10 @@ report_check_types -max_slew -max_capacitance -violators > $reports/7_eco_electr
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
+
+# Global route follows every change from here, so that the reopened nets get
+# guides
+global_route -start_incremental
 
 # Cells and their masters before repair, to find what it adds or resizes
 set before {}
@@ -76,83 +85,61 @@ foreach inst [[block] getInsts] {
 puts "ECO: [llength $changed] cells added or resized"
 
 # -----------------------------------------------------------------------------
-# Placement and routing of the changes
+# Placement of the changes
 # -----------------------------------------------------------------------------
 
-# In its one trial the incremental route below reported 491,245 violations
-# in its first pass on the 129 reopened nets and was stopped, so the final
-# stage reads the routed database and not this stage's.
-
-if {[llength $changed] || [dict size $violating]} {
-  # Only new and resized cells may move, so the routed cells keep their wires
-  set locked {}
-  foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+# Only new and resized cells may move, so the routed cells keep their wires
+set locked {}
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-
-  global_route -start_incremental
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Every net on a changed cell is routed again
-  set touched $violating
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "ECO: [dict size $touched] nets routed again"
-  global_route -end_incremental
-
-  detailed_route \
-    -droute_end_iter $route_iterations \
-    -output_drc $reports/7_eco_drc.rpt \
-    -verbose 1
-  global_connect
-
-  set file [open $reports/7_eco_drc.rpt]
-  set violations [llength [regexp -all -inline -line {^violation type:.*$} [read $file]]]
-  close $file
-  if {$violations} {
-    error "the ECO route left $violations violations, see 7_eco_drc.rpt"
-  }
-
-  if {[check_antennas -report_file $reports/7_eco_antennas.txt]} {
-    error "antenna violations after the ECO route"
-  }
-  if {![design_is_routed]} {
-    error "nets left unrouted after the ECO route"
-  }
-  check_placement -verbose -report_file_name $reports/7_eco_check.txt
 }
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name $reports/7_eco_check.txt
+
+# Every net on a changed cell is routed again, with the nets of the cells
+# around it
+set reopened [dict merge $violating \
+  [eco_neighbour_nets [block] $changed [expr {round($eco_neighbour_margin * [[block] getDbUnitsPerMicron])}]]]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reopened [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $reopened] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "ECO: [dict size $reopened] nets routed again"
 
 # -----------------------------------------------------------------------------
-# Checks
+# Detailed route of the reopened nets
 # -----------------------------------------------------------------------------
 
-check_supply_pins
-read_extraction 7_eco_after
-report_corner_slack "After ECO"
-report_check_types -max_slew -max_capacitance -violators > $reports/7_eco_electrical_after.txt
+write_db $build/7_eco_open.odb
+eco_route $build/7_eco_open.odb $build/7_eco.odb.tmp [dict keys $reopened] \
+  $eco_route_iterations $reports/7_eco_drc.rpt
+file delete $build/7_eco_open.odb
 
-# -----------------------------------------------------------------------------
-# Checkpoint
-# -----------------------------------------------------------------------------
+set file [open $reports/7_eco_drc.rpt]
+set violations [llength [regexp -all -inline -line {^violation type:.*$} [read $file]]]
+close $file
+set file [open $reports/7_eco_violations.txt w]
+puts $file $violations
+close $file
+puts "ECO route: $violations violations"
 
-report_design_area
-write_db $build/7_eco.odb.tmp
+# The final stage reads the ECO database and checks antennas, placement,
+# supplies and timing on it
 file rename -force $build/7_eco.odb.tmp $build/7_eco.odb

@@ -4,7 +4,19 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_design $build/7_route.odb
+open_design $build/7_fix.odb
+
+# The ECO and its fix rounds routed their nets in a scratch database, so the routing checks are
+# made here
+set_routing_layers \
+  -signal $min_signal_layer-$top_signal_layer \
+  -clock  $min_clock_layer-$top_signal_layer
+if {[check_antennas -report_file $reports/8_final_antennas.txt]} {
+  error "antenna violations after the ECO route"
+}
+if {![design_is_routed]} {
+  error "nets left unrouted after the ECO route"
+}
 
 # -----------------------------------------------------------------------------
 # Fill
