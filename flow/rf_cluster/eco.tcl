@@ -16,11 +16,11 @@ set eco_slew_margin 10
 set eco_cap_margin  10
 
 # The nets of cells within eco_neighbour_margin (um) of a changed cell are
-# routed again with the changed ones. The route stops after pass 10, since
-# the stubborn-tile passes that follow took 10 minutes and 27 GB each on the
-# partition.
+# routed again with the changed ones. The route stops after pass 7: in the
+# first run the top's count stood at 9 from pass 5 to pass 10, and the fix
+# stage takes the rest.
 set eco_neighbour_margin 0.5
-set eco_route_iterations 11
+set eco_route_iterations 8
 
 # Hold repair here times the partitions with their global-route views, which
 # read core_clk hold at FF 15 ps worse than their final views do (-21.1 ps

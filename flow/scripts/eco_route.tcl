@@ -207,7 +207,12 @@ proc eco_rule {block rule} {
   if {$ndr eq "NULL"} {
     error "eco_copy_wire: no rule [[$rule getNonDefaultRule] getName]"
   }
-  return [$ndr getLayerRule [[$rule getLayer] getName]]
+  set layer [[[$block getDb] getTech] findLayer [[$rule getLayer] getName]]
+  set found [$ndr getLayerRule $layer]
+  if {$found eq "NULL"} {
+    error "eco_copy_wire: rule [$ndr getName] has no [$layer getName]"
+  }
+  return $found
 }
 
 # Signal nets with a pin on a cell within margin (dbu) of a changed cell.
@@ -306,6 +311,10 @@ proc eco_route {eco_file out_file reopened_names iterations drc_report} {
     error "eco_route: [llength $unrouted] nets left unrouted: [lrange $unrouted 0 9]"
   }
 
+  # The routed scratch database is kept until the copy has been written, so
+  # that a copy that fails can be made again without routing
+  write_db [file rootname $out_file]_scratch.odb
+
   set target_db [odb::dbDatabase_create]
   odb::read_db $target_db $eco_file
   set target_block [[$target_db getChip] getBlock]
@@ -317,4 +326,5 @@ proc eco_route {eco_file out_file reopened_names iterations drc_report} {
   odb::write_db $target_db $out_file.tmp
   file rename -force $out_file.tmp $out_file
   odb::dbDatabase_destroy $target_db
+  file delete [file rootname $out_file]_scratch.odb
 }
