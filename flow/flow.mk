@@ -91,7 +91,9 @@ $(KEYS)/7_eco.key: $(LEVEL_BUILD)/7_route.odb FORCE
 $(KEYS)/7_fix.key: $(LEVEL_BUILD)/7_eco.odb FORCE
 	$(call stage_key,Design$(comma)Detailed route$(comma)ECO fix,$(FLOW_SCRIPTS)/eco_fix.tcl $(FLOW_SCRIPTS)/eco_fix_rounds.tcl $(FLOW_SCRIPTS)/eco_route.tcl $< $(REPORTS)/7_eco_drc.rpt,$(OPENROAD_VERSION))
 
-$(KEYS)/8_final.key: $(LEVEL_BUILD)/7_fix.odb FORCE
+FINAL_INPUT := $(call SETTING,final_input)
+
+$(KEYS)/8_final.key: $(LEVEL_BUILD)/$(FINAL_INPUT).odb FORCE
 	$(call stage_key,Design$(comma)Final,$(FLOW_SCRIPTS)/final.tcl $(COMMON_SCRIPTS) $<,$(OPENROAD_VERSION))
 
 $(KEYS)/8_final_gds.key: $(LEVEL_BUILD)/8_final.odb FORCE

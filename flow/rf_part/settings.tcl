@@ -228,6 +228,14 @@ set fill_cells {
 }
 set gds_allow_empty {fake.*}
 
+# The final stage reads the routed database and not the ECO's. The ECO route
+# holds the other nets as special nets, and the router did not keep its new
+# wires at the corner spacing (M2 to M4) from those: sign-off counted 257
+# Corner Spacing markers and 174 M2.S.6 and M3.S.6 shapes on the ECO'd
+# partition, against 3 markers and a clean deck on the routed one (run
+# eco_route).
+set final_input 7_route
+
 # -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------

@@ -4,10 +4,10 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_design $build/7_fix.odb
+open_design $build/$final_input.odb
 
-# The ECO and its fix rounds routed their nets in a scratch database, so the routing checks are
-# made here
+# The ECO and its fix rounds route their nets in a scratch database, so the
+# routing checks are made here on whichever database the final stage reads
 set_routing_layers \
   -signal $min_signal_layer-$top_signal_layer \
   -clock  $min_clock_layer-$top_signal_layer
