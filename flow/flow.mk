@@ -169,7 +169,7 @@ $(REPORTS)/4_place.png: $(LEVEL_BUILD)/4_place.odb $(FLOW_SCRIPTS)/image.tcl $(F
 # Reports after the tree, at each repair corner
 # -----------------------------------------------------------------------------
 
-REPORT_STAGES := 5_cts 6_grt 7_route 7_eco 8_final
+REPORT_STAGES := 5_cts 6_grt 7_route 8_final
 STAGE_REPORTS := $(foreach stage,$(REPORT_STAGES),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(REPAIR_CORNERS), \
   $(REPORTS)/$(stage)_timing_$(mode)_$(corner).txt))) $(REPORTS)/8_final.png
 
