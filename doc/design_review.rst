@@ -81,14 +81,16 @@ The findings of the first review are numbered R1 to R11.
      - Budget of 20 ps at the top, 40 ps in the partition and 35 ps for variation, judged flat with derates.
      - own insertion and skew script at SS (``make rf_cluster-insertion``); flat timing through both netlists
        (``make flat-timing``)
-     - open (flat timing on both final netlists at SS: 579.4 ps and 95.8 ps, within the limits, in func mode
-       only; run flat_checks)
+     - open (flat timing on both final netlists at SS: 579.4 ps and 95.8 ps before the top's ECO, run
+       flat_checks; 584.9 ps and 102.4 ps after it, skew over the limit, run flat_eco)
    * - R9
      - medium
      - The east-west clock trunk cannot run on M7 and was too slow on M6 with RVT repeaters.
      - Trunk north on M7 and east on M6 in LVT ``BUFx12f`` repeaters on a double-width rule.
-     - clock tree stage of the top (runs rf_cluster_cts_grt and rf_cluster_route)
-     - open (trunk built and timed; its double-width nets leave Rect Only violations after routing)
+     - clock tree stage of the top (runs rf_cluster_cts_grt and rf_cluster_route); the top's ECO (run eco_route)
+     - open (trunk built and timed; the rule's double width on every layer left 294 Rect Only violations at the
+       repeaters' pins and vias, and the ECO keeps it on M6 and M7 only: none of the 9 violations that its route
+       left is Rect Only; sign-off's routing check on it has not reported yet)
    * - R10
      - high
      - The top grid could not hold 2.0% drop with point feeds at the bumps.

@@ -16,9 +16,12 @@ Every port, register and transfer rule is given in the Okushiri-RF Interface Spe
 here. Figures marked as estimates rest on assumed cell areas, powers or delays, or on the typical-only SRAM
 views, and are replaced by measured figures as the flow produces them.
 
-The RTL is frozen at commit 81af2af, the last commit that changed ``rtl/``. The routed partition and the top's
-runs after it called for no change of the RTL: the partition's sign-off run proves its final netlist equal to
-the RTL and passes the bench, gate simulation, 90% coverage and the mutant bars (run rf_part_final). At the
+The RTL is frozen at commit 81af2af, the last commit that changed its logic. The routed partition and the
+top's runs after it called for no change of the logic: the partition's sign-off run proves its final netlist
+equal to the RTL and passes the bench, gate simulation, 90% coverage and the mutant bars (run rf_part_final).
+Commits de053b2 and 7028612 changed only the RTL's assertions, which the top's gate simulation fired on
+power-up values (run rf_cluster_signoff): each now waits for its reset to be held 12 cycles. Synthesis reads
+the assertions as before, and both levels' synthesized netlists are byte-identical to the frozen ones. At the
 freeze the placed partition's cells and macros take 46.3% of its core, and 49.7% after clock trees, repair and
 routing, against the 52% that sized the outline. The channels between partitions measure 9.882 to 10.314 um
 against at most 12 um (``make utilization``).

@@ -101,3 +101,30 @@ reports, cannot see them either. The routed partition had 3 routing markers and 
 final stage reads ``7_route.odb`` again (``final_input`` in its settings), and the two pending rows return.
 The ECO stage stays in the flow with this result. Keeping clock and high-fanout nets out of the reopened set,
 and checking the copied wires with the router's own checker before the copy lands, are the next steps.
+
+Top (``make rf_cluster-eco rf_cluster-final RFC_PART_ODB=build/rf_part/6_grt.odb RFC_LATE_THREADS=6``)
+=====================================================================================================
+
+The top's ECO moved the 34 trunk nets to the rule ``clock_trunk_upper`` (double width and spacing on M6 and M7,
+the default below), repaired 16 slew pins (6 resized cells, 12 buffers) and 284 hold endpoints (326 hold
+buffers at a 5 ps margin against the partition's global-route views), and reopened 2,515 nets: the trunk, the
+31 nets that detailed route had left with violations, the changed cells' nets and those of the cells within
+0.5 um. Its route passes read 2,889, 369, 253, 23, 23, 9, 9 and 9 violations (6 Lef58EolKeepOut and 3 Metal
+Spacing on three net pairs, one of them ``bus_clk`` and ``core_clk`` at the corner ports); no fix round ran.
+The first attempt (11 passes, 66 minutes, the same counts) was lost when the copy stopped on the trunk's rule,
+a fault fixed in commit 6258bf6.
+
+Routed and extracted, in the flow's own report (the partitions timed by their global-route views, which read
+hold about 15 ps worse at FF than their final views do):
+
+.. code-block:: text
+
+    before the ECO   SS core_clk setup 54.7  hold -15.1   FF core_clk hold -22.0 (TNS -322.1)
+    after the ECO    SS core_clk setup 63.0  hold  10.6   FF core_clk hold -10.7 (TNS  -15.4)
+                     SS bus_clk  setup 103.4 hold  22.5   FF bus_clk  hold   6.0
+
+The final stage now writes its database ahead of extraction, so the routed top keeps its patches; KLayout drew
+the GDS without joining any wire stub.
+
+.. image:: img/rf_cluster_eco.png
+   :width: 720

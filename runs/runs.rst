@@ -109,3 +109,33 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
      - 0
      - 302 after 25 passes (294 Rect Only on the trunk)
      - not measured
+   * - rf_cluster_signoff
+     - 0ab6aab
+     - rf_cluster
+     - whole sign-off run (stopped in drc)
+     - +61.8 / +98.4 (flow, routed)
+     - 0
+     - -6.3 FF (sign-off)
+     - 0
+     - 35,670 sign-off markers (patches lost to extraction)
+     - not measured
+   * - eco_route (partition)
+     - 6258bf6
+     - rf_part
+     - ECO, fix rounds, GDS and whole sign-off run
+     - +3.4 (sign-off, worst mode at SS)
+     - 0
+     - +5.4 FF (sign-off)
+     - 0
+     - 0 by the router; 257 Corner Spacing at sign-off
+     - 3,819.1 cells
+   * - eco_route (top)
+     - 9fe8314
+     - rf_cluster
+     - ECO and GDS
+     - +103.4 (sign-off, SS)
+     - 0
+     - +3.7 FF (sign-off)
+     - 0
+     - 9 by the router
+     - not measured

@@ -1,0 +1,30 @@
+=====================================================================
+Run flat_eco: flat timing through both levels after the top's ECO
+=====================================================================
+
+``make flat-timing FLAT_OUT=build/flat/eco FLAT_JOBS=2`` (``scripts/flat_sta.tcl``) at commit 9fe8314 linked the
+ECO'd top's final netlist and SPEF (run eco_route) with the partition's final netlist in all eight copies, read
+the partition's SPEF once for each copy, and timed every mode at SS, TT and FF under the top's SDC. The
+partition is that of run rf_part_final, rebuilt from its routed database.
+
+.. code-block:: text
+
+    corner mode       setup  fails      hold  fails   open      late     early     skew   no RC
+    SS     func         9.1      0      13.6      0      0     584.9     454.3    102.4       0  FAIL  skew 102.4 ps over 100 ps
+    SS     mbist        9.1      0      13.6      0      0     584.9     454.3    102.4       0  FAIL  skew 102.4 ps over 100 ps
+    SS     shift      609.8      0      13.6      0      0     584.9     454.3    102.4       0  FAIL  skew 102.4 ps over 100 ps
+    FF     func       345.8      0       0.0      0      0     370.4     280.6     72.6       0  pass
+    FF     mbist      345.8      0       0.0      0      0     370.4     280.6     72.6       0  pass
+    FF     shift      802.9      0       0.0      0      0     370.4     280.6     72.6       0  pass
+    TT     func       255.6      0       7.6      0      0     446.8     343.2     82.3       0  pass
+    TT     mbist      255.6      0       7.6      0      0     446.8     343.2     82.3       0  pass
+    TT     shift      733.0      0       7.6      0      0     446.8     343.2     82.3       0  pass
+
+Setup and hold are met in every session, with every driver annotated and no open endpoint. Hold at FF is 0.0 ps,
+from ``eng6_evt_engine[2]`` to a top flip-flop: the ECO's hold buffers took these engine event inputs from -11.4
+ps (run flat_checks) to zero, with no margin left. The check fails on skew: core_clk arrives at the flip-flops
+between 454.3 and 584.9 ps at SS, a spread of 102.4 ps against 100 ps, where the top before its ECO read 579.4 and
+95.8 ps. The ECO moved the trunk below M6 to the default width and added 326 hold buffers and 12 slew buffers in
+the spine; which of them moved the latest arrivals by 5.5 ps is not yet traced.
+
+The make target ends ``FLAT TIMING FAIL: 3 of 9 sessions miss or did not run``: the three SS sessions, on skew.

@@ -10,16 +10,24 @@ test access port and the memory BIST sequencer.
 
 <img src="runs/img/rf_part_final.png" width="360" alt="rf_part routed">
 
-*rf_part routed at commit 5bcf512 (108.5 x 101.0 um): read-transfer and bank SRAMs on the west and east edges
-under their own M5 straps, the write-transfer file inboard in the northeast, engine pins south, bus pins
-north.*
+*rf_part routed (run rf_part_final, rebuilt at commit 9fe8314; 108.5 x 101.0 um): read-transfer and bank
+SRAMs on the west and east edges under their own M5 straps, the write-transfer file inboard in the northeast,
+engine pins south, bus pins north.*
 
-The design is not signed off. The partition is routed to GDS with its hand-off views, and its whole sign-off
-run fails on three routing violations, with its static drop and three slew pins on the pending list. The top
-is rebuilt with its own scan chains and routed to GDS against the partition's global-route views, with 302
-routing violations left on its clock trunk and core_clk hold missing by up to 21.1 ps at FF; its sign-off run
-is the next work (see Status). The RTL is frozen at
-commit 81af2af.
+<img src="runs/img/rf_cluster_eco.png" width="720" alt="rf_cluster routed">
+
+*rf_cluster after its ECO (run eco_route, commit 9fe8314; 483.9 x 242.0 um): eight partitions, the north row
+mirrored, the spine between the rows, the clock trunks from the southwest corner.*
+
+The design is not signed off. The partition is routed to GDS with its hand-off views; its
+whole sign-off run at commit 9fe8314 ends OPEN: 25 checks pass, and routing (3 violations), ir (0.445% on VDD)
+and electrical (3 slew pins) stand in `signoff/pending`. An ECO stage now repairs and routes a routed
+database without rerouting the rest, and cleared the partition's slew pins and routing violations, but left
+corner-spacing markers against the nets it held, so the partition's final stage reads the routed database. The top, after its ECO (hold, slew and the clock trunk's
+rule), is routed to GDS with 9 router violations; its first whole sign-off run found four faults that are now
+fixed (run rf_cluster_signoff), and its second whole run is the one in `runs/signoff.csv` once it lands (see
+Status). The RTL's logic is frozen at commit 81af2af; only its assertions changed since, with synthesized
+netlists byte-identical.
 
 ## Targets and measured results
 
@@ -28,25 +36,25 @@ whole run of that level; other figures are the flow's or the project's own check
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | sign-off +7.7 ps setup (worst of func, mbist and shift), to a fill-entry clock gate's enable | rf_part_final, 5bcf512 |
-| Bus clock, partition | 667 MHz at SS, 45 ps setup uncertainty | met in the same sign-off run (every setup item passes) | rf_part_final, 5bcf512 |
-| Hold at SS, TT and FF | 8 ps uncertainty | partition sign-off +5.5 ps (FF, to an SRAM write-data pin) | rf_part_final, 5bcf512 |
-| Top timing | same clocks, tck 50 MHz | after global route at SS: core +44.5 ps, bus +131.8 ps; hold at FF +9.8 ps | rf_cluster_route, 2a3260c |
-| Top routing | no violation | 302 after 25 passes, 294 of them Rect Only on the clock trunk | rf_cluster_route, 2a3260c |
-| Top timing, routed and extracted | setup and hold at least 0 | SS setup core +61.8 ps, bus +98.4 ps; core_clk hold -12.6 ps (SS) and -21.1 ps (FF), misses | rf_cluster_route, 6d29ec1 |
-| Flat timing through both levels | setup and hold at least 0 | both final netlists and SPEF, func: setup +10.1 ps (SS); hold -10.6 ps (SS) and -11.4 ps (FF), misses at engine event inputs to top flip-flops | flat_checks, 6eb8751 |
-| Operand reads per cycle | at least 2.0 | 2.000 (both benches) | partition sign-off, rf_part_final |
+| Core clock, partition | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | sign-off +7.7 ps setup (worst of func, mbist and shift), to a fill-entry clock gate's enable | rf_part_final, 9fe8314 |
+| Bus clock, partition | 667 MHz at SS, 45 ps setup uncertainty | met in the same sign-off run (every setup item passes) | rf_part_final, 9fe8314 |
+| Hold at SS, TT and FF, partition | 8 ps uncertainty | sign-off +5.5 ps (FF, to an SRAM write-data pin) | rf_part_final, 9fe8314 |
+| Top timing | same clocks, tck 50 MHz | sign-off on the ECO'd top, every mode: setup +103.4 ps (SS), hold +3.7 ps (FF), +14.1 ps (TT), +22.5 ps (SS); -6.3 ps at FF before the ECO | eco_route, 9fe8314 (sign-off run in progress) |
+| Top routing | no violation | 9 left by the ECO route (6 end-of-line keep-out, 3 metal spacing); sign-off routing: 176 markers (169 corner spacing between rerouted and held nets; 35,670 before the patch fix); drc not yet reported | eco_route, 9fe8314 |
+| Top slew | 0.32 ns | sign-off electrical passes (11 pins over before the ECO) | eco_route, 9fe8314 |
+| Flat timing through both levels | setup and hold at least 0 | both final netlists after the top's ECO, 9 sessions: setup +9.1 ps (SS), hold 0.0 ps (FF, engine event input), +7.6 ps (TT), +13.6 ps (SS); hold was -11.4 ps before the ECO | flat_eco, 9fe8314 |
+| Operand reads per cycle | at least 2.0 | 2.000 (both benches) | partition sign-off |
 | Write-backs per cycle | at least 1.0 | 1.000 | partition sign-off |
 | Read latency | at most 4 core cycles | 4 | partition sign-off |
 | Push beats per bus cycle | at least 1.0 | 1.000 (cluster bench) | bench workload |
-| Core clock insertion / skew | 595 ps / 100 ps through both levels | flat timing on both final netlists at SS: 579.4 ps / 95.8 ps | flat_checks, 6eb8751 |
+| Core clock insertion / skew | 595 ps / 100 ps through both levels | flat timing on the ECO'd top at SS: 584.9 ps / 102.4 ps (skew misses; 579.4 / 95.8 ps before the ECO, run flat_checks) | flat_eco, 9fe8314 |
 | SLVT share | at most 25% of instances | 0.00% (routed partition, top after global route) | `make vt-share`, 33dccf6 |
 | Partition utilization at RTL freeze | 52% | 46.3% placed, 49.7% routed | `make utilization`, rf_part_final |
 | Channels between partitions | at most 12 um | 9.882 to 10.314 um | `make utilization`, rf_cluster_route |
-| Static IR drop per rail | 3% at 1.25 x peak; 0.4% partition and 2.0% top at workload power | partition sign-off: 0.445% VDD (miss), VSS passes, at 38.9 mW; own flat figure at 1.25 x peak: 1.76% VDD, 1.05% VSS; top not yet judged by sign-off | rf_part_final, flat_checks |
+| Static IR drop per rail | 3% at 1.25 x peak; 0.4% partition and 2.0% top at workload power | partition sign-off 0.445% VDD (miss), VSS passes, at 38.9 mW; top sign-off passes: 1.22% VDD, 1.21% VSS before the ECO; own flat figure at 1.25 x peak: 1.76% VDD, 1.05% VSS | rf_part_final, rf_cluster_signoff, flat_checks |
 | Power | none | partition 38.9 mW at the workload | partition sign-off |
-| Memory BIST and scan on gate netlists | all 40 SRAMs through the TAP; every chain | BIST passes (2,565 core cycles) and fails with a fault; 18 of 18 chains flush, 40,083 flip-flops | flat_checks |
-| Coverage | 90% of lines and branches | passes at both levels | partition sign-off; cluster `--only coverage` |
+| Memory BIST and scan on gate netlists | all 40 SRAMs through the TAP; every chain | BIST passes (2,565 core cycles) and fails with a fault; 18 of 18 chains flush, 40,083 flip-flops (top before its ECO) | flat_checks |
+| Coverage | 90% of lines and branches | passes at both levels | partition sign-off; top sign-off |
 | Cells | rf_part 24,000; top 11,000 (estimate) | rf_part 24,045 synthesized; top 30,334 (plan corrected in the specification) | synthesis |
 
 ## Status
@@ -54,31 +62,40 @@ whole run of that level; other figures are the flow's or the project's own check
 Closed:
 
 - Specification, interface specification and review table in `doc/`; Murphi models (`make model`).
-- RTL of both levels at full size, frozen at commit 81af2af, with the project's own SRAM models.
+- RTL of both levels at full size, frozen at commit 81af2af, with the project's own SRAM models. Its eleven
+  assertions now wait for a reset held 12 cycles, since gate simulation starts from power-up values (commits
+  de053b2, 7028612; synthesized netlists unchanged).
 - Self-checking benches of both levels on one reference model; the four-state reset run (`make xcheck`).
 - Partition: placement, clock trees, global route, detailed route, fill, GDS and views (LEF, Liberty at SS, TT
-  and FF each in a session of its own, netlist, SPEF, SDC per mode). Its whole sign-off run passes every check
-  but routing, ir and electrical: setup, hold, DRC, LVS, equivalence, gate simulation, coverage, mutants,
-  crossings and constraints.
+  and FF each in a session of its own, netlist, SPEF, SDC per mode). Its whole sign-off run (commit 9fe8314,
+  `runs/signoff.csv`) passes every check but routing, ir and electrical, which stand in `signoff/pending`.
 - Top: scan chains of its own (16 on core_clk, 17 on bus_clk), partitions on the M5 track pitch, clock trunk,
-  trees and global route without overflow.
+  trees, global and detailed route, ECO (slew, hold, trunk rule), fill and GDS with the partition's merged.
+- ECO stage at both levels that routes only the nets it reopens (`flow/scripts/eco_route.tcl`, run eco_route).
+- Four faults found by the top's first whole sign-off run, fixed (run rf_cluster_signoff): assertions on
+  power-up state, the GDS's north row one partition height low, four M2 stubs lost in the GDS, and the top's
+  patches lost to extraction.
 - Own checks, each with a bad case: floorplan, scan flush, SLVT share, utilization and channels, insertion and
   skew, flat timing, flat IR with IR maps, memory BIST through the TAP and scan flush on gate netlists.
 
 Open:
 
-- Partition: three routing violations near VSS via stacks of the 2.7 um grid, 0.445% drop at the SRAM clock
-  buffer beside `u_wtf` (the SRAM grid's 2 um halo keeps the core straps away), and three pins up to 4.9 ps
-  over the slew limit. The ECO stage (`make eco`) repairs slew and hold on extracted parasitics, but its
-  incremental route failed (491,245 violations in its first pass), so the final stage reads the routed
-  database.
-- Top: detailed route leaves 302 violations, 294 of them Rect Only on the clock trunk's double-width nets
-  (run rf_cluster_route); the trunk's rule must change before the next route. core_clk hold at the routed top
-  misses by up to 21.1 ps at FF and needs a hold ECO. The top's hand-off LEF and Liberty and its whole
-  sign-off run are not done.
-- Flat timing on both final netlists ran in func mode at SS and FF only: hold misses by up to 11.4 ps at the
-  engine event inputs. The memory BIST and scan simulations ran with the top's global-route netlist, not its
-  final one.
+- Partition: three routing violations near VSS via stacks, 0.445% drop at the SRAM clock buffer beside `u_wtf`
+  (the SRAM grid's 2 um halo keeps the core straps away), and three pins up to 4.9 ps over the slew limit. The
+  ECO clears the first and the last, but its route leaves corner-spacing markers (257 at sign-off) between the
+  nets it reroutes and those it holds, which the router beside special nets does not see; the final stage
+  therefore reads the routed database (run eco_route).
+- ECO route: keep clock and high-fanout nets out of its reopened set, and check the copied wires with the
+  router's own checker before the copy lands.
+- Top: sign-off's whole run on the ECO'd top (commit 9fe8314) was still running drc and mutants when this
+  landed. Every check that had reported passed, gatesim (22 of 22), lvs (7 of 7), slack, electrical and ir
+  among them, except routing: 176 markers, 169 of them corner spacings (M2 57, M3 112) between nets that the ECO rerouted and nets
+  it held, as on the partition, and 7 on M6 at the bus_clk and core_clk ports in the southwest corner, where the
+  port nets keep the trunk's wide rule (pending row rf_cluster:routing). Flat timing on the ECO'd top reads
+  102.4 ps of core_clk skew at SS against 100 ps (95.8 ps before the ECO). The top's hand-off LEF and Liberty
+  are not written.
+- The memory BIST and the scan flush have not been run on the top's ECO netlist; their figures are from the top
+  before its ECO (run flat_checks).
 - The partition's and top's SDC hold `scan_en` at 1 in shift mode, where OpenSTA then passes no rising clock
   through the kit's clock gate, so the flow's own shift timing skips the flip-flops behind the gates (sign-off
   times them). The flat timing script leaves the gates' test enable unknown instead.
@@ -99,8 +116,8 @@ partition and the synthesized top.
 
 | Command | What it does |
 |---|---|
-| `make synth floorplan pdn place cts grt route eco final views` | partition stages, each with a checkpoint database in `build/rf_part/`, and its hand-off views |
-| `make rf_cluster-route` and `rf_cluster-final` | top stages in `build/rf_cluster/`, against views of a partition database (`RFC_PART_ODB=...`) |
+| `make synth floorplan pdn place cts grt route eco final views` | partition stages, each with a checkpoint database in `build/rf_part/`, and its hand-off views; `eco` repairs the routed database and routes the nets it reopens, then routes again at any violation left (`7_fix`) |
+| `make rf_cluster-route`, `rf_cluster-eco` and `rf_cluster-final` | top stages in `build/rf_cluster/`, against views of a partition database (`RFC_PART_ODB=...`, `build/rf_part/6_grt.odb` for the current top) |
 | `make check-floorplan` | floorplan and scan targets of the placed partition |
 | `make scan-flush DATABASE=...` | shifts a pattern through every chain of a partition database |
 | `make gate-bist`, `make gate-scan` | memory BIST through the TAP and scan flush on the final netlists of both levels |
