@@ -28,3 +28,19 @@ between 454.3 and 584.9 ps at SS, a spread of 102.4 ps against 100 ps, where the
 the spine; which of them moved the latest arrivals by 5.5 ps is not yet traced.
 
 The make target ends ``FLAT TIMING FAIL: 3 of 9 sessions miss or did not run``: the three SS sessions, on skew.
+
+Memory BIST and scan flush on the same netlists
+===============================================
+
+``make gate-bist gate-bist-bad gate-scan GATE_BUILD=build/gate/eco`` at commit 9cebf7c, on the ECO'd top's final
+netlist with the partition's final netlist in all eight copies:
+
+.. code-block:: text
+
+    GATE BIST PASS  done ff fail 00, 40 SRAMs in 8 partitions, run 2565 core cycles, status read 2700 core
+                    cycles (135 tck cycles) after the start
+    gate-bist-bad: fails as expected (GATE BIST FAIL  done ff fail 20)
+    Scan flush: PASS  18 of 18 chains flushed, 40083 flip-flops, 236 s
+
+The scan flush's bad cases (``make gate-scan-bad``) were not run again on this netlist; they ran on the top's
+global-route netlist (run flat_checks).

@@ -53,7 +53,7 @@ whole run of that level; other figures are the flow's or the project's own check
 | Channels between partitions | at most 12 um | 9.882 to 10.314 um | `make utilization`, rf_cluster_route |
 | Static IR drop per rail | 3% at 1.25 x peak; 0.4% partition and 2.0% top at workload power | partition sign-off 0.445% VDD (miss), VSS passes, at 38.9 mW; top sign-off passes: 1.22% VDD, 1.21% VSS before the ECO; own flat figure at 1.25 x peak: 1.76% VDD, 1.05% VSS | rf_part_final, rf_cluster_signoff, flat_checks |
 | Power | none | partition 38.9 mW at the workload | partition sign-off |
-| Memory BIST and scan on gate netlists | all 40 SRAMs through the TAP; every chain | BIST passes (2,565 core cycles) and fails with a fault; 18 of 18 chains flush, 40,083 flip-flops (top before its ECO) | flat_checks |
+| Memory BIST and scan on gate netlists | all 40 SRAMs through the TAP; every chain | on both final netlists after the top's ECO: BIST passes (2,565 core cycles, status read through the TAP after 2,700) and fails with a fault in one SRAM; 18 of 18 chains flush, 40,083 flip-flops | flat_eco, 9cebf7c |
 | Coverage | 90% of lines and branches | passes at both levels | partition sign-off; top sign-off |
 | Cells | rf_part 24,000; top 11,000 (estimate) | rf_part 24,045 synthesized; top 30,334 (plan corrected in the specification) | synthesis |
 
@@ -94,8 +94,6 @@ Open:
   port nets keep the trunk's wide rule (pending row rf_cluster:routing). Flat timing on the ECO'd top reads
   102.4 ps of core_clk skew at SS against 100 ps (95.8 ps before the ECO). The top's hand-off LEF and Liberty
   are not written.
-- The memory BIST and the scan flush have not been run on the top's ECO netlist; their figures are from the top
-  before its ECO (run flat_checks).
 - The partition's and top's SDC hold `scan_en` at 1 in shift mode, where OpenSTA then passes no rising clock
   through the kit's clock gate, so the flow's own shift timing skips the flip-flops behind the gates (sign-off
   times them). The flat timing script leaves the gates' test enable unknown instead.
