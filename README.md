@@ -87,9 +87,9 @@ Open:
   therefore reads the routed database (run eco_route).
 - ECO route: keep clock and high-fanout nets out of its reopened set, and check the copied wires with the
   router's own checker before the copy lands.
-- Top: sign-off's whole run on the ECO'd top (commit 9fe8314) was still running drc and mutants when this
-  landed. Every check that had reported passed, gatesim (22 of 22), lvs (7 of 7), slack, electrical and ir
-  among them, except routing: 176 markers, 169 of them corner spacings (M2 57, M3 112) between nets that the ECO rerouted and nets
+- Top: sign-off's whole run on the ECO'd top (commit 9fe8314) was still running drc when this landed. Every
+  check that had reported passed, gatesim (22 of 22), lvs (7 of 7), slack, electrical, ir and mutants among
+  them, except routing: 176 markers, 169 of them corner spacings (M2 57, M3 112) between nets that the ECO rerouted and nets
   it held, as on the partition, and 7 on M6 at the bus_clk and core_clk ports in the southwest corner, where the
   port nets keep the trunk's wide rule (pending row rf_cluster:routing). Flat timing on the ECO'd top reads
   102.4 ps of core_clk skew at SS against 100 ps (95.8 ps before the ECO). The top's hand-off LEF and Liberty
