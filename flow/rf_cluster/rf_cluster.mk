@@ -219,3 +219,76 @@ rf_cluster-insertion-bad: $(RFC_INSERTION_ODB) $(RFC_PART_LIB)
 	! $(RFC_INSERTION) INSERTION_LIMIT_PS=100 REPORT=$(RFC_OUT)/reports/clock_insertion_bad.txt \
 	  $(RFC_LATE_OPENROAD) scripts/clock_insertion.tcl > $(RFC_LOGS)/insertion_bad.log 2>&1
 	grep -q "CLOCK INSERTION FAIL" $(RFC_LOGS)/insertion_bad.log
+
+# -----------------------------------------------------------------------------
+# Hand-off views of the top
+# -----------------------------------------------------------------------------
+
+# Written from the final database into a folder of their own, because views/
+# holds the partition views that the top flow reads. The partitions are timed
+# by the partition's hand-off Liberty of the same corner. The constraints are
+# written at SS and FF, the corners of the top's own timing.
+RFC_HANDOFF          := $(RFC_OUT)/handoff
+RFC_HANDOFF_ODB      ?= $(RFC_OUT)/8_final.odb
+RFC_HANDOFF_PART     ?= build/rf_part/views
+RFC_HANDOFF_CORNERS  := SS TT FF
+RFC_HANDOFF_THREADS  := 2
+RFC_HANDOFF_SCRIPTS  := $(RFC_FLOW)/handoff.tcl $(RFC_FLOW)/backend.tcl $(RFC_SETTINGS) flow/scripts/libraries.tcl
+RFC_HANDOFF_ABSTRACT := $(RFC_HANDOFF)/rf_cluster.lef $(RFC_HANDOFF)/rf_cluster.v $(RFC_HANDOFF)/rf_cluster.spef
+RFC_HANDOFF_LIBS     := $(foreach corner,$(RFC_HANDOFF_CORNERS),$(RFC_HANDOFF)/rf_cluster_$(corner).lib)
+RFC_HANDOFF_SDCS     := $(foreach mode,$(RFC_MODES),$(RFC_HANDOFF)/rf_cluster_$(mode).sdc)
+RFC_HANDOFF_VIEWS    := $(RFC_HANDOFF_ABSTRACT) $(RFC_HANDOFF_LIBS) $(RFC_HANDOFF_SDCS)
+
+RFC_HANDOFF_ENV = SETTINGS=$(RFC_SETTINGS) LEVEL_BUILD=$(RFC_OUT) THREADS=$(RFC_HANDOFF_THREADS) TMPDIR=/tmp \
+                  ODB=$(RFC_HANDOFF_ODB) HANDOFF=$(RFC_HANDOFF) PART_VIEWS=$(RFC_HANDOFF_PART)
+RFC_HANDOFF_RUN = $(RFC_HANDOFF_ENV) openroad -no_init -no_splash -threads $(RFC_HANDOFF_THREADS) \
+                  -exit $(RFC_FLOW)/handoff.tcl
+
+.PHONY: rf_cluster-handoff rf_cluster-handoff-check rf_cluster-handoff-check-bad
+
+rf_cluster-handoff: $(RFC_HANDOFF_VIEWS)
+
+$(RFC_OUT)/handoff_abstract.sha: $(RFC_HANDOFF_ODB) FORCE
+	$(call rfc_stamp,$(RFC_HANDOFF_ODB) $(RFC_HANDOFF_SCRIPTS))
+
+$(RFC_HANDOFF_CORNERS:%=$(RFC_OUT)/handoff_liberty_%.sha): $(RFC_OUT)/handoff_liberty_%.sha: \
+  $(RFC_HANDOFF)/rf_cluster.spef $(RFC_HANDOFF_PART)/rf_part_%.lib FORCE
+	$(call rfc_stamp,$(RFC_HANDOFF_ODB) $(RFC_HANDOFF)/rf_cluster.spef $(RFC_HANDOFF_PART)/rf_part_$*.lib \
+	  constraints/rf_cluster.sdc $(RFC_HANDOFF_SCRIPTS))
+
+$(RFC_MODES:%=$(RFC_OUT)/handoff_sdc_%.sha): $(RFC_OUT)/handoff_sdc_%.sha: $(RFC_HANDOFF_ODB) \
+  $(RFC_HANDOFF_PART)/rf_part_SS.lib $(RFC_HANDOFF_PART)/rf_part_FF.lib FORCE
+	$(call rfc_stamp,$(RFC_HANDOFF_ODB) $(RFC_HANDOFF_PART)/rf_part_SS.lib $(RFC_HANDOFF_PART)/rf_part_FF.lib \
+	  constraints/rf_cluster.sdc $(RFC_HANDOFF_SCRIPTS))
+
+$(RFC_HANDOFF_ABSTRACT) &: $(RFC_OUT)/handoff_abstract.sha
+	$(call rfc_run,handoff_abstract,VIEW=abstract $(RFC_HANDOFF_RUN))
+
+# One session a corner, so that no view takes another corner's delays
+$(RFC_HANDOFF_LIBS): $(RFC_HANDOFF)/rf_cluster_%.lib: $(RFC_OUT)/handoff_liberty_%.sha
+	$(call rfc_run,handoff_liberty_$*,VIEW=liberty CORNER=$* $(RFC_HANDOFF_RUN))
+
+$(RFC_HANDOFF_SDCS): $(RFC_HANDOFF)/rf_cluster_%.sdc: $(RFC_OUT)/handoff_sdc_%.sha
+	$(call rfc_run,handoff_sdc_$*,VIEW=sdc MODE=$* $(RFC_HANDOFF_RUN))
+
+# Each bad case edits the views in memory and must make the check fail with
+# the message on its Expect line
+RFC_HANDOFF_CHECK := tclsh scripts/check_handoff.tcl $(RFC_HANDOFF) rf_cluster
+RFC_HANDOFF_CASES := $(sort $(wildcard tests/cases/check_handoff/*.tcl))
+
+rf_cluster-handoff-check: $(RFC_HANDOFF_VIEWS)
+	$(RFC_HANDOFF_CHECK)
+
+rf_cluster-handoff-check-bad: $(RFC_HANDOFF_VIEWS)
+	@test -n "$(RFC_HANDOFF_CASES)" || { echo "no hand-off cases"; exit 1; }
+	@mkdir -p $(RFC_LOGS)
+	@for case in $(RFC_HANDOFF_CASES); do \
+	  expected=$$(sed -n 's/^# Expect: //p' $$case); \
+	  test -n "$$expected" || { echo "$$case: no Expect line"; exit 1; }; \
+	  log=$(RFC_LOGS)/handoff_check_$$(basename $$case .tcl).log; \
+	  if $(RFC_HANDOFF_CHECK) $$case > $$log 2>&1; then \
+	    cat $$log; echo "$$case: the check passed a bad view"; exit 1; \
+	  fi; \
+	  grep -F -- "$$expected" $$log || { tail -20 $$log; echo "$$case: failed without '$$expected'"; exit 1; }; \
+	  echo "$$case: fails as expected"; \
+	done
