@@ -89,7 +89,7 @@ $(KEYS)/7_eco.key: $(LEVEL_BUILD)/7_route.odb FORCE
 	$(call stage_key,Design$(comma)Placement$(comma)Clock tree$(comma)Global route$(comma)Detailed route$(comma)ECO,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/extract.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $<,$(OPENROAD_VERSION))
 
 $(KEYS)/7_fix.key: $(LEVEL_BUILD)/7_eco.odb FORCE
-	$(call stage_key,Design$(comma)Detailed route$(comma)ECO fix,$(FLOW_SCRIPTS)/eco_fix.tcl $(FLOW_SCRIPTS)/eco_fix_rounds.tcl $(FLOW_SCRIPTS)/eco_route.tcl $< $(REPORTS)/7_eco_drc.rpt,$(OPENROAD_VERSION))
+	$(call stage_key,Design$(comma)Detailed route$(comma)ECO fix,$(FLOW_SCRIPTS)/eco_fix.tcl $(FLOW_SCRIPTS)/eco_fix_rounds.tcl $(FLOW_SCRIPTS)/eco_check.tcl $(FLOW_SCRIPTS)/eco_route.tcl $< $(REPORTS)/7_eco_drc.rpt,$(OPENROAD_VERSION))
 
 FINAL_INPUT := $(call SETTING,final_input)
 

@@ -164,7 +164,7 @@ $(RFC_OUT)/7_eco.sha: $(RFC_OUT)/7_route.odb FORCE
 
 $(RFC_OUT)/7_fix.sha: $(RFC_OUT)/7_eco.odb FORCE
 	$(call rfc_stamp,$(RFC_OUT)/7_eco.odb $(RFC_OUT)/reports/7_eco_drc.rpt flow/scripts/eco_fix.tcl \
-	  flow/scripts/eco_fix_rounds.tcl flow/scripts/eco_route.tcl $(RFC_FLOW)/eco_fix_settings.tcl $(RFC_SETTINGS))
+	  flow/scripts/eco_fix_rounds.tcl flow/scripts/eco_check.tcl flow/scripts/eco_route.tcl $(RFC_FLOW)/eco_fix_settings.tcl $(RFC_SETTINGS))
 
 $(RFC_OUT)/8_final.sha: $(RFC_OUT)/7_fix.odb FORCE
 	$(call rfc_stamp,$(RFC_OUT)/7_fix.odb $(RFC_PART_LIB) $(RFC_PART_LIB_FF) constraints/rf_cluster.sdc \

@@ -3,15 +3,16 @@
 # -----------------------------------------------------------------------------
 #
 # The ECO route leaves a few violations where a reopened net meets a held
-# one. A round reads the routed database and the router's report, reopens
-# every net named at a violation with the nets of the cells within FIX_MARGIN
-# um of it, and routes them with the rest held (eco_route.tcl). Nets keep
+# one. A round reads the routed database and a check of it, reopens every
+# net named at a violation with the nets of the cells within FIX_MARGIN um
+# of it, and routes them with the rest held (eco_route.tcl). Nets keep
 # their global-route guides in the database, so no global route is needed.
+# The nets in FIX_DEFAULT_RULE lose their non-default rule first.
 #
-# Environment: FIX_IN (database), FIX_REPORT (the router's report on it),
-# FIX_OUT (database written), FIX_DRC (report of this round), FIX_MARGIN,
-# FIX_ITERATIONS, FIX_FANOUT, FIX_LAYERS (lowest and highest routing layer),
-# THREADS.
+# Environment: FIX_IN (database), FIX_REPORT (the check's report on it),
+# FIX_OUT (database written), FIX_DRC (the router's report of this round),
+# FIX_MARGIN, FIX_ITERATIONS, FIX_FANOUT, FIX_LAYERS (lowest and highest
+# routing layer), FIX_DEFAULT_RULE, THREADS.
 
 source [file join [file dirname [info script]] eco_route.tcl]
 
@@ -21,6 +22,20 @@ lassign $::env(FIX_LAYERS) bottom top
 set_routing_layers -signal $bottom-$top -clock $bottom-$top
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# Nets back on the default rule, routed again in the round that moves them
+set moved {}
+foreach name [expr {[info exists ::env(FIX_DEFAULT_RULE)] ? $::env(FIX_DEFAULT_RULE) : {}}] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_fix: no net $name to put on the default rule"
+  }
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    dict set moved $name $net
+    puts "ECO fix: net $name on the default rule"
+  }
+}
 
 # Nets and places of the violations
 set file [open $::env(FIX_REPORT)]
@@ -47,7 +62,7 @@ puts "ECO fix: [llength $places] violations on [dict size $names] nets"
 # first trial they spread 147 reopened nets into 1,300 violations across the
 # block.
 set margin [expr {round($::env(FIX_MARGIN) * $dbu)}]
-set reopened {}
+set reopened $moved
 foreach name [dict keys $names] {
   set net [$block findNet $name]
   if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
