@@ -198,6 +198,24 @@ set eco_hold_margin 0
 set eco_slew_margin 10
 set eco_cap_margin  10
 
+# SRAMs whose read clock pin gets a buffer of its own. Both 25 fF clock
+# pins of a register file on one BUFx12f took 47 ps through it and made
+# u_gpr_a's and u_gpr_b's the latest pins of core_clk (251.4 ps at SS from
+# the partition's pin), where the flat skew missed its limit by 2.4 ps (run
+# flat_eco). The second buffer stands 3 um further from the macro, clear of
+# the macro's strap halo.
+set eco_split_sram_clocks {u_gpr_a.u_ram u_gpr_b.u_ram}
+set eco_sram_clock_offset 3.0
+
+# Cells that trade places in their row, the west one first. The SRAM clock
+# buffer beside u_wtf sat at the row's end, 2.3 um of M1 rail east of the
+# last M5 strap outside the macro's halo, and its VDD pin dropped 3.11 mV
+# (0.445%) at the workload's power (run rf_part_final). The flip-flop west
+# of it takes the row's end, and the buffer moves 1.5 um toward the strap.
+set eco_swaps {
+  {u_pull.u_reply_fifo.storage\[2\]\[49\]_reg} clkbuf_sram_u_wtf_u_ram
+}
+
 # The nets of cells within eco_neighbour_margin (um) of a changed cell are
 # routed again with the changed ones: held fixed, they left shorts beside
 # the new cells' pins on M2 (16 violations after 6 passes). The route stops
@@ -210,10 +228,13 @@ set eco_route_iterations 11
 # ECO fix
 # -----------------------------------------------------------------------------
 
-# Violations left by the ECO route get up to three rounds, each reopening the
-# nets at the violations with those of the cells within 1 um (eco_fix.tcl)
-set eco_fix_rounds     3
-set eco_fix_margin     1.0
+# Markers of the whole partition's check after the ECO route get up to four
+# rounds, each reopening the nets named at the markers and those of the
+# cells under them (eco_fix.tcl). Every reopened net can leave new corner
+# spacings against held nets, which the router does not see, so a round
+# takes no neighbours.
+set eco_fix_rounds     4
+set eco_fix_margin     0.0
 set eco_fix_fanout     8
 set eco_fix_iterations 11
 

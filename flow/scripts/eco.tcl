@@ -56,6 +56,46 @@ foreach inst [[block] getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# A second clock buffer for an SRAM's read clock pin, fed like the first,
+# placed eco_sram_clock_offset um further from the macro
+set split {}
+foreach sram_name $eco_split_sram_clocks {
+  set sram [[block] findInst $sram_name]
+  if {$sram eq "NULL"} {
+    error "eco: no SRAM $sram_name"
+  }
+  set read_pin [$sram findITerm rclk]
+  set net      [$read_pin getNet]
+  set buffer   ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || [$buffer findITerm A] eq "NULL"} {
+    error "eco: no clock buffer drives $sram_name/rclk"
+  }
+  set second [odb::dbInst_create [block] [$buffer getMaster] [$buffer getName]_rclk]
+  set second_net [odb::dbNet_create [block] [$net getName]_rclk]
+  $second_net setSigType CLOCK
+  [$second findITerm A] connect [[$buffer findITerm A] getNet]
+  [$second findITerm Y] connect $second_net
+  $read_pin disconnect
+  $read_pin connect $second_net
+
+  set sram_box [$sram getBBox]
+  lassign [$buffer getLocation] x y
+  set offset [expr {round($eco_sram_clock_offset * [[block] getDbUnitsPerMicron])}]
+  if {$x < ([$sram_box xMin] + [$sram_box xMax]) / 2} {
+    set offset [expr {-$offset}]
+  }
+  $second setLocation [expr {$x + $offset}] $y
+  $second setPlacementStatus PLACED
+  lappend split $buffer
+  puts "ECO: [$second getName] drives $sram_name/rclk"
+}
+report_corner_slack "SRAM clocks"
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
@@ -83,6 +123,35 @@ foreach inst [[block] getInsts] {
   }
 }
 puts "ECO: [llength $changed] cells added or resized"
+lappend changed {*}$split
+
+# Pairs of cells in one row trade places, with nothing placed between them
+foreach {west_name east_name} $eco_swaps {
+  set west [[block] findInst $west_name]
+  set east [[block] findInst $east_name]
+  if {$west eq "NULL" || $east eq "NULL"} {
+    error "eco: no cell $west_name or $east_name to swap"
+  }
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  if {[$west_box yMin] != [$east_box yMin] || [$west_box xMax] > [$east_box xMin]} {
+    error "eco: $west_name does not lie west of $east_name in its row"
+  }
+  foreach inst [[block] getInsts] {
+    set box [$inst getBBox]
+    if {$inst ne $west && $inst ne $east && [$box yMin] < [$west_box yMax] && [$box yMax] > [$west_box yMin]
+        && [$box xMin] < [$east_box xMin] && [$box xMax] > [$west_box xMax]} {
+      error "eco: [$inst getName] lies between $west_name and $east_name"
+    }
+  }
+  set span_west [$west_box xMin]
+  set span_east [$east_box xMax]
+  set row_y     [$west_box yMin]
+  $east setLocation $span_west $row_y
+  $west setLocation [expr {$span_east - [$west_box getDX]}] $row_y
+  lappend changed $west $east
+  puts "ECO: $west_name and $east_name swapped"
+}
 
 # -----------------------------------------------------------------------------
 # Placement of the changes
