@@ -67,5 +67,39 @@ test-early: build/rf_part/4_place.odb build/rf_cluster/1_synth.v
 	$(SIGNOFF) run signoff/rf_part.toml -j $(THREADS) --early build/rf_part/4_place.odb --out $(BUILD)/signoff/ci_rf_part_early
 	$(SIGNOFF) run signoff/rf_cluster.toml -j $(THREADS) --early build/rf_cluster/1_synth.v --out $(BUILD)/signoff/ci_rf_cluster_early
 
+# -----------------------------------------------------------------------------
+# Release: both levels to GDS, sign-off and the project's own checks
+# -----------------------------------------------------------------------------
+
+# The top's flow times the partitions by views of the partition's
+# global-route database. Sign-off and the own checks read both levels' final
+# databases, netlists and views. Every check runs even when an earlier one
+# fails, and the target fails if any did.
+RELEASE_THREADS ?= 8
+RELEASE_CHECKS = \
+  "$(SIGNOFF) run signoff/rf_part.toml -j $(RELEASE_THREADS) --record" \
+  "$(SIGNOFF) run signoff/rf_cluster.toml -j $(RELEASE_THREADS) --record" \
+  "$(MAKE) --no-print-directory flat-timing flat-timing-bad" \
+  "$(MAKE) --no-print-directory rf_cluster-insertion rf_cluster-insertion-bad" \
+  "$(MAKE) --no-print-directory gate-bist gate-bist-bad gate-scan gate-scan-bad" \
+  "$(MAKE) --no-print-directory scan-flush scan-flush-bad LEVEL=rf_part DATABASE=build/rf_part/8_final.odb" \
+  "$(MAKE) --no-print-directory vt-share vt-share-bad DATABASE=build/rf_part/8_final.odb" \
+  "$(MAKE) --no-print-directory vt-share DATABASE=build/rf_cluster/8_final.odb" \
+  "$(MAKE) --no-print-directory flat-ir flat-ir-bad" \
+  "$(MAKE) --no-print-directory utilization utilization-bad" \
+  "$(MAKE) --no-print-directory rf_cluster-handoff-check rf_cluster-handoff-check-bad" \
+  "$(MAKE) --no-print-directory xcheck xcheck-bad"
+
+signoff:
+	$(MAKE) -f flow/flow.mk LEVEL=rf_part build/rf_part/8_final.gds views
+	$(MAKE) rf_cluster-final rf_cluster-handoff RFC_PART_ODB=build/rf_part/6_grt.odb
+	@failed=""; \
+	for check in $(RELEASE_CHECKS); do \
+	  echo "== $$check"; \
+	  eval "$$check" || failed="$$failed\n  $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo -e "RELEASE FAIL:$$failed"; exit 1; fi; \
+	echo "RELEASE PASS"
+
 clean:
 	rm -rf $(BUILD)/*
