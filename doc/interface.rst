@@ -398,7 +398,8 @@ Test access port and memory BIST
 ================================
 
 The test access port follows IEEE 1149.1 with a 4-bit instruction register, reset asynchronously by
-``trst_n`` and by the Test-Logic-Reset state. It is kept out of the scan chains.
+``trst_n`` and by the Test-Logic-Reset state. It is kept out of the scan chains. A shifted instruction takes
+effect at Update-IR, and Test-Logic-Reset selects IDCODE whether it is reached by ``trst_n`` or by ``tms``.
 
 .. table:: Instructions
 
