@@ -59,3 +59,40 @@ partition's final stage never extracted, which is why its own run had three mark
 
 The remaining items, hold at FF (-6.3 ps, four endpoints at engine event inputs), the 11 slew pins and the
 trunk's Rect Only markers, are the ECO's (run eco_route).
+
+Whole run on the ECO'd top
+==========================
+
+``signoff run signoff/rf_cluster.toml -j 8 --record`` at commit e088a1d ran every check, drc included, on the
+top of run eco_route (commit 9fe8314: ``7_fix.odb`` as the ECO left it, its final database and GDS) and the
+partition of run rf_part_final, in 68 minutes. It ended ``SIGNOFF FAIL``: 26 checks pass, drc fails, and
+routing and levels are open (the partition's own run is OPEN).
+
+.. code-block:: text
+
+    PASS  lock size structure crossings design equiv bench placement coverage grid macros rtl gatesim
+          parasitics electrical slack corners power lvs exceptions clocks constrained sdc ir mutants goals
+    OPEN  routing  5 of 9   corner spacing M2 57, M3 112; Rect Only M6 6, Metal Spacing M6 1 (clock ports)
+    FAIL  drc      3 of 8   M2.S.6 57, M3.S.6 110, M4.W.3 4,787, M6.W.3 18, M7.W.3 3
+                            (245 of the die's 1,225 windows; 471,496 markers in 18 rules that stock blocks
+                            also break are not judged)
+    OPEN  levels   0 of 1   rf_part OPEN
+
+Slack: setup +103.4 ps (SS, func and mbist), hold +3.7 ps (FF, ``eng6_evt_engine[2]`` to ``_54570_/D``),
++14.1 ps (TT), +22.5 ps (SS). Electrical: no pin over, worst slew 0.3113 ns at SS. IR: 1.2177% on VDD and
+1.2143% on VSS at ``u_part5``, against 2%. Power 323.1 mW. Mutants: 26 is now caught by the bench's
+Test-Logic-Reset case; 99 (control) survives.
+
+The drc rules, by cause:
+
+- M2.S.6 and M3.S.6 (min. corner-to-corner spacing, 20 nm) are the routing check's corner spacings seen in
+  the GDS (run eco_rounds).
+- M6.W.3 and M7.W.3 forbid a width that is an even multiple of the layer's minimum. The trunk's rule doubles
+  the width on M6 and M7, and the deck marks the ends of those wires. The rule needs an odd multiple.
+- M4.W.3 lies on 216 x 96 nm M4 enclosures of the partition's power-grid vias onto its SRAMs' 96 nm M4 power
+  pins (vias ``via4_5_216_96_2_1_250_58`` and ``VIA45_1_3_58_58``), inside the SRAMs' outlines. The
+  partition's own run passes drc on the same GDS with the SRAMs as black boxes whose pins count as metal; the
+  top's run reads the partition's GDS, in which the SRAMs are empty cells, and marks the enclosures alone. It
+  stands in ``signoff/pending`` as a row of the command's own, with the partition's run standing in.
+
+Each rule has its row in ``signoff/pending``.

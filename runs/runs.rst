@@ -139,3 +139,33 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
      - 0
      - 9 by the router
      - not measured
+   * - rf_cluster_signoff (whole)
+     - 9fe8314 (run at e088a1d)
+     - rf_cluster
+     - whole sign-off run, drc included
+     - +103.4 (sign-off, SS)
+     - 0
+     - +3.7 FF (sign-off)
+     - 0
+     - 176 routing markers; drc 4,975 markers in 5 rules (245 of 1,225 windows)
+     - 4,994.8 (top's own cells)
+   * - eco_rounds (partition)
+     - 25b7e49
+     - rf_part
+     - ECO with the SRAM clock and IR changes
+     - +7.7 (flow, SS, before the ECO route)
+     - 0
+     - +7.2 FF (flow, before the ECO route)
+     - 0
+     - 11 by the router; 304 by the check (298 Corner Spacing)
+     - not measured
+   * - eco_rounds (top)
+     - 708f4d7
+     - rf_cluster
+     - ECO fix rounds and GDS
+     - see rf_cluster_signoff
+     - 0
+     - see rf_cluster_signoff
+     - 0
+     - 125 by the check after round 1 (169 before, 137 after round 2)
+     - not measured
