@@ -82,15 +82,17 @@ The findings of the first review are numbered R1 to R11.
      - own insertion and skew script at SS (``make rf_cluster-insertion``); flat timing through both netlists
        (``make flat-timing``)
      - open (flat timing on both final netlists at SS: 579.4 ps and 95.8 ps before the top's ECO, run
-       flat_checks; 584.9 ps and 102.4 ps after it, skew over the limit, run flat_eco)
+       flat_checks; 584.9 ps and 102.4 ps after it, skew over the limit, run flat_eco; 585.3 ps and 98.6 ps
+       with the partition's ECO, whose route is not clean yet, run eco_rounds)
    * - R9
      - medium
      - The east-west clock trunk cannot run on M7 and was too slow on M6 with RVT repeaters.
      - Trunk north on M7 and east on M6 in LVT ``BUFx12f`` repeaters on a double-width rule.
      - clock tree stage of the top (runs rf_cluster_cts_grt and rf_cluster_route); the top's ECO (run eco_route)
      - open (trunk built and timed; the rule's double width on every layer left 294 Rect Only violations at the
-       repeaters' pins and vias, and the ECO keeps it on M6 and M7 only: none of the 9 violations that its route
-       left is Rect Only; sign-off's routing check on it has not reported yet)
+       repeaters' pins and vias, and the ECO keeps it on M6 and M7 only. The deck then marks 21 ends of those
+       wires, since double width is an even multiple of the minimum (run rf_cluster_signoff); an odd multiple
+       is needed)
    * - R10
      - high
      - The top grid could not hold 2.0% drop with point feeds at the bumps.
@@ -98,8 +100,9 @@ The findings of the first review are numbered R1 to R11.
        per rail, and an early IR run on estimated currents.
      - early IR run and grid changes (run grid_drop); ``signoff`` ir on the partition (run rf_part_final); own flat
        IR figure (``make flat-ir``)
-     - open (partition 0.445% against 0.4% at sign-off; own flat figure 1.76% VDD and 1.05% VSS against 3% at
-       1.25 x peak, run flat_checks; the top's sign-off run has not been made)
+     - open (partition 0.445% against 0.4% at sign-off, at one SRAM clock buffer that the partition's ECO moves
+       toward its strap; the top's sign-off 1.22% on VDD and 1.21% on VSS against 2.0%, run rf_cluster_signoff;
+       own flat figure 1.76% VDD and 1.05% VSS against 3% at 1.25 x peak, run flat_checks)
    * - R11
      - medium
      - ``u_wtf`` did not fit above the east column, and SRAM inputs need hold buffers at every corner.
