@@ -96,3 +96,22 @@ The drc rules, by cause:
   stands in ``signoff/pending`` as a row of the command's own, with the partition's run standing in.
 
 Each rule has its row in ``signoff/pending``.
+
+Whole run after the fix round
+=============================
+
+The same command at commit 6f448e0, with the pending rows above in place, ran on the top that commit 708f4d7
+builds: the ECO's database after one fix round (run eco_rounds), in which the clock ports' nets left the
+trunk rule. It took 75 minutes beside the partition's reroute and ended ``SIGNOFF OPEN``: 26 checks pass, and
+every failure is on the pending list.
+
+.. code-block:: text
+
+    OPEN  routing  5 of 8   corner spacing M2 28, M3 96, M4 1 (the M6 markers at the clock ports are gone)
+    OPEN  drc      3 of 8   M2.S.6 28, M3.S.6 95, M4.W.3 4,787, M6.W.3 18, M7.W.3 3
+    OPEN  levels   0 of 1   rf_part OPEN
+
+Slack: setup +102.9 ps (SS), hold +3.6 ps (FF), +14.2 ps (TT), +22.5 ps (SS). Electrical, lvs (7 of 7),
+gatesim (22 of 22), ir (1.2177% on VDD, 1.2143% on VSS) and mutants pass as before; power 323.1 mW. The
+synthesized and final netlists are the same as in the run before, so the gate-level BIST and scan results of
+run flat_eco stand for this top.

@@ -8,14 +8,14 @@ rf_cluster,core_area_um2,115501
 rf_cluster,die_area_um2,117095
 rf_cluster,excepted_endpoints,546
 rf_cluster,exceptions,14
-rf_cluster,hold_slack_ns,0.003653
+rf_cluster,hold_slack_ns,0.0036
 rf_cluster,max_delays_ns,1
 rf_cluster,period_ns,1
 rf_cluster,power_mw,323.097
-rf_cluster,setup_slack_ns,0.103355
+rf_cluster,setup_slack_ns,0.102895
 rf_cluster,synth_cells,30256
 rf_cluster,timed_endpoints,47017
-rf_cluster,wire_length_um,337905
+rf_cluster,wire_length_um,338055
 rf_part,bench_cycles,3000
 rf_part,bench_operand_reads_per_cycle,2
 rf_part,bench_read_latency_cycles,4
