@@ -44,3 +44,26 @@ netlist with the partition's final netlist in all eight copies:
 
 The scan flush's bad cases (``make gate-scan-bad``) were not run again on this netlist; they ran on the top's
 global-route netlist (run flat_checks).
+
+After the top's fix round
+=========================
+
+``make flat-timing FLAT_OUT=build/flat/fix FLAT_JOBS=3`` at commit 9ada420 timed the top after its fix round
+(run eco_rounds; same netlist, wires of 515 nets and the clock ports' nets changed) with the partition of run
+rf_part_final:
+
+.. code-block:: text
+
+    corner mode       setup  fails      hold  fails   open      late     early     skew   no RC
+    SS     func         9.1      0      13.4      0      0     584.9     454.1    102.6       0  FAIL  skew 102.6 ps over 100 ps
+    SS     mbist        9.1      0      13.4      0      0     584.9     454.1    102.6       0  FAIL  skew 102.6 ps over 100 ps
+    SS     shift      609.7      0      13.4      0      0     584.9     454.1    102.6       0  FAIL  skew 102.6 ps over 100 ps
+    FF     func       346.4      0       1.0      0      0     370.6     280.5     72.9       0  pass
+    FF     mbist      346.4      0       1.0      0      0     370.6     280.5     72.9       0  pass
+    FF     shift      802.8      0       1.0      0      0     370.6     280.5     72.9       0  pass
+    TT     func       254.8      0       8.2      0      0     447.0     343.1     82.6       0  pass
+    TT     mbist      254.8      0       8.2      0      0     447.0     343.1     82.6       0  pass
+    TT     shift      732.9      0       8.2      0      0     447.0     343.1     82.6       0  pass
+
+Hold at FF rose from 0.0 to +1.0 ps and the skew from 102.4 to 102.6 ps; the make target fails on the three SS
+sessions, on skew.

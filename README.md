@@ -46,12 +46,12 @@ whole run of that level; other figures are the flow's or the project's own check
 | Top timing | same clocks, tck 50 MHz | sign-off on the top after its ECO and fix round, every mode: setup +102.9 ps (SS), hold +3.6 ps (FF), +14.2 ps (TT), +22.5 ps (SS); -6.3 ps at FF before the ECO | rf_cluster_signoff, 6f448e0 |
 | Top routing and drc | no violation | sign-off routing: 125 corner spacings between rerouted and held nets (176 after the ECO alone, 35,670 before the patch fix); drc: the same corner spacings (M2.S.6 28, M3.S.6 95), 21 ends of the trunk's double-width wires (M6.W.3, M7.W.3), and 4,787 M4.W.3 edges at the partition's SRAM pin vias, a 'tool:' row | rf_cluster_signoff, eco_rounds, 6f448e0 |
 | Top slew | 0.32 ns | sign-off electrical passes, worst 0.3113 ns at SS (11 pins over before the ECO) | rf_cluster_signoff, 6f448e0 |
-| Flat timing through both levels | setup and hold at least 0 | both final netlists after the top's ECO, 9 sessions: setup +9.1 ps (SS), hold 0.0 ps (FF, engine event input), +7.6 ps (TT), +13.6 ps (SS); hold was -11.4 ps before the ECO | flat_eco, 9fe8314 |
+| Flat timing through both levels | setup and hold at least 0 | both final netlists after the top's ECO and fix round, 9 sessions: setup +9.1 ps (SS), hold +1.0 ps (FF), +8.2 ps (TT), +13.4 ps (SS); hold was -11.4 ps before the ECO | flat_eco (after the fix round), 9ada420 |
 | Operand reads per cycle | at least 2.0 | 2.000 (both benches) | partition sign-off |
 | Write-backs per cycle | at least 1.0 | 1.000 | partition sign-off |
 | Read latency | at most 4 core cycles | 4 | partition sign-off |
 | Push beats per bus cycle | at least 1.0 | 1.000 (cluster bench) | bench workload |
-| Core clock insertion / skew | 595 ps / 100 ps through both levels | flat timing on the ECO'd top at SS: 584.9 ps / 102.4 ps (skew misses; 579.4 / 95.8 ps before the ECO, run flat_checks) | flat_eco, 9fe8314 |
+| Core clock insertion / skew | 595 ps / 100 ps through both levels | flat timing at SS on the final netlists: 584.9 ps / 102.6 ps (skew misses; 579.4 / 95.8 ps before the top's ECO, run flat_checks); 585.3 / 98.6 ps with the partition's ECO, whose route is not clean yet (run eco_rounds) | flat_eco (after the fix round), 9ada420 |
 | SLVT share | at most 25% of instances | 0.00% (routed partition, top after global route) | `make vt-share`, 33dccf6 |
 | Partition utilization at RTL freeze | 52% | 46.3% placed, 49.7% routed | `make utilization`, rf_part_final |
 | Channels between partitions | at most 12 um | 9.882 to 10.314 um | `make utilization`, rf_cluster_route |
@@ -101,7 +101,7 @@ Open:
   deck forbids at the wires' ends (21 markers); the trunk rule needs an odd multiple, with the top's ECO run
   again. The M4 markers at the partition's SRAM pin vias are the command's (a 'tool:' row): the partition's
   own run passes the same GDS.
-- Flat timing: core_clk skew 102.4 ps against 100 on the current final netlists (run flat_eco). With the
+- Flat timing: core_clk skew 102.6 ps against 100 on the current final netlists (run flat_eco). With the
   partition's ECO it reads 98.6 ps, but hold at FF then misses by 1.5 ps on six paths from the partitions'
   `pull_data` flip-flops into the top, which the top's ECO repaired against the partition's global-route
   views. Once the partition's final database changes, the top's ECO must read the partition's final views.
