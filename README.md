@@ -92,7 +92,8 @@ Open:
   corner spacings whose corner lies on a held net. A check of the whole block now judges each database and
   agrees with sign-off's routing markers, but rounds of rerouting leave new markers as fast as they clear old
   ones (0.7 for each rerouted net on the partition, 0.24 on the top; run eco_rounds). The partition's ECO
-  database is routed again in full as ordinary nets (`make reroute`); its final stage reads the routed
+  database is routed again in full as ordinary nets (`make reroute`, a 105-minute route that had reached its
+  second pass, at 2,756 violations after the first, when this landed); its final stage reads the routed
   database until that result is judged. The top keeps 125 markers after one round.
 - Partition: three routing violations near VSS via stacks, 0.445% drop at the SRAM clock buffer beside
   `u_wtf`, and three pins up to 4.9 ps over the slew limit, all repaired by the ECO (moved buffer, slew
