@@ -28,7 +28,7 @@ top's latest whole run (run rf_cluster_signoff, on the database that commit 6f44
 Those are 125 corner spacings between nets that the ECO rerouted and nets it held, the clock trunk's double
 width on M6 and M7, which the deck forbids as an even multiple of the minimum, and M4 edges at the partition's
 SRAM pin vias, which the partition's own run passes (a row of the command's own). The ECO route beside held
-nets cannot be cleaned by rounds (run eco_rounds), so the partition's ECO database is being routed again in
+nets cannot be cleaned by rounds (run eco_rounds), so the partition's ECO database is to be routed again in
 full (`make reroute`); timed flat, that ECO's moved SRAM clock buffer and split register-file clocks gave
 98.6 ps of skew against 100. The RTL's logic is frozen at commit 81af2af; only its assertions changed since,
 with synthesized netlists byte-identical.
@@ -92,9 +92,9 @@ Open:
   corner spacings whose corner lies on a held net. A check of the whole block now judges each database and
   agrees with sign-off's routing markers, but rounds of rerouting leave new markers as fast as they clear old
   ones (0.7 for each rerouted net on the partition, 0.24 on the top; run eco_rounds). The partition's ECO
-  database is routed again in full as ordinary nets (`make reroute`, a 105-minute route that had reached its
-  second pass, at 2,756 violations after the first, when this landed); its final stage reads the routed
-  database until that result is judged. The top keeps 125 markers after one round.
+  database is next routed again in full as ordinary nets (`make reroute`, about 105 minutes; a first run
+  reached its second pass, at 2,756 violations after the first, and was stopped at this landing); the final
+  stage reads the routed database until that result is judged. The top keeps 125 markers after one round.
 - Partition: three routing violations near VSS via stacks, 0.445% drop at the SRAM clock buffer beside
   `u_wtf`, and three pins up to 4.9 ps over the slew limit, all repaired by the ECO (moved buffer, slew
   buffers), whose route is the open item above.
