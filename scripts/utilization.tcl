@@ -2,9 +2,12 @@
 # utilization.tcl  Partition utilization and top channel widths
 # -----------------------------------------------------------------------------
 
+set freeze_odb        $::env(FREEZE_ODB)
+set placed_odb        $::env(PLACED_ODB)
 set part_odb          $::env(PART_ODB)
 set top_odb           $::env(TOP_ODB)
-set utilization_limit $::env(UTILIZATION_LIMIT)
+set target            $::env(UTILIZATION_TARGET)
+set tolerance         $::env(UTILIZATION_TOLERANCE)
 set channel_limit     $::env(CHANNEL_LIMIT_UM)
 set report_file       $::env(REPORT)
 set part_cell         rf_part
@@ -16,50 +19,61 @@ proc microns {block dbu} {
   return [expr {double($dbu) / [$block getDbUnitsPerMicron]}]
 }
 
-# -----------------------------------------------------------------------------
-# Partition: cells and macros over the core
-# -----------------------------------------------------------------------------
-
-# Fillers, taps and end caps carry no logic and are left out, since they fill
-# whatever the logic leaves
 proc open_block {file} {
   set db [odb::dbDatabase_create]
   odb::read_db $db $file
   return [[$db getChip] getBlock]
 }
 
-set block [open_block $part_odb]
-set core  [$block getCoreArea]
-set core_area [expr {[microns $block [$core dx]] * [microns $block [$core dy]]}]
-set cell_area  0.0
-set macro_area 0.0
-set cells      0
-set macros     0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_ANTENNACELL}} continue
-  set area [expr {[microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    incr macros
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-    incr cells
+# -----------------------------------------------------------------------------
+# Partition: cells and macros over the core
+# -----------------------------------------------------------------------------
+
+# Fillers, taps and end caps carry no logic and are left out, since they fill
+# whatever the logic leaves. The figure at RTL freeze is read on the
+# floorplan, where the cells are the synthesized netlist after the scan swap.
+proc utilization {label file} {
+  global lines
+  set block [open_block $file]
+  set core  [$block getCoreArea]
+  set core_area [expr {[microns $block [$core dx]] * [microns $block [$core dy]]}]
+  set cell_area  0.0
+  set macro_area 0.0
+  set cells      0
+  set macros     0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_ANTENNACELL}} continue
+    set area [expr {[microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      incr macros
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
   }
+  if {$core_area <= 0 || !$cells || !$macros} {
+    error "utilization: $file holds no core, cells or macros"
+  }
+  set figure [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  lappend lines [format "%-14s %s" $label $file]
+  lappend lines [format "  core         %.3f x %.3f um, %.1f um2" \
+    [microns $block [$core dx]] [microns $block [$core dy]] $core_area]
+  lappend lines [format "  cells        %d, %.1f um2" $cells $cell_area]
+  lappend lines [format "  macros       %d, %.1f um2" $macros $macro_area]
+  lappend lines [format "  utilization  %.1f %%" $figure]
+  return $figure
 }
-if {$core_area <= 0 || !$cells || !$macros} {
-  error "utilization: $part_odb holds no core, cells or macros"
+
+set freeze [utilization "RTL freeze" $freeze_odb]
+utilization placed $placed_odb
+utilization routed $part_odb
+lappend lines [format "at RTL freeze  %.1f %% (target %.1f %% within %.1f point)" $freeze $target $tolerance]
+if {abs($freeze - $target) > $tolerance} {
+  lappend failures [format "utilization at RTL freeze %.1f %% off the %.1f %% target" $freeze $target]
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-lappend lines [format "partition      %s" $part_odb]
-lappend lines [format "core           %.3f x %.3f um, %.1f um2" \
-  [microns $block [$core dx]] [microns $block [$core dy]] $core_area]
-lappend lines [format "cells          %d, %.1f um2" $cells $cell_area]
-lappend lines [format "macros         %d, %.1f um2" $macros $macro_area]
-lappend lines [format "utilization    %.1f %% (limit %.1f %%)" $utilization $utilization_limit]
-if {$utilization > $utilization_limit} {
-  lappend failures [format "partition utilization %.1f %% over %.1f %%" $utilization $utilization_limit]
-}
+
 # -----------------------------------------------------------------------------
 # Top: channels between partitions
 # -----------------------------------------------------------------------------

@@ -22,15 +22,20 @@ set hold_margin       10
 # trunk_step apart.
 set trunk_buffer  BUFx12f_ASAP7_75t_L
 set trunk_step    60.0
-set trunk_ndr     clock_trunk
-set trunk_width   *2
-set trunk_spacing *2
 set trunk_layers  {north M7 east M6}
+
+# The rule widens only the trunk's own layers. Double width on every layer
+# left Rect Only violations where the wide wire meets the repeaters' pins and
+# vias on M2 to M5, and the deck forbids an M6 or M7 width that is an even
+# multiple of the minimum, so the trunk is three times as wide.
+set trunk_ndr     clock_trunk
+set trunk_width   {M6 *3 M7 *3}
+set trunk_spacing {M6 *2 M7 *2}
 
 #              clock     x_north y_east
 set trunks {
-               core_clk  4.0     117.0
-               bus_clk   9.0     125.0
+               core_clk  4.0     112.1
+               bus_clk   9.0     120.1
 }
 
 # The top's flip-flops hang on one tap net a column, fed through a chain of

@@ -150,7 +150,8 @@ foreach {clock x_north y_east} $trunks {
     $clock [llength $part_pins] [llength $flop_pins]]
 }
 
-lappend trunk_nets {*}[lmap clock [dict keys $taps] {[[block] findBTerm $clock] getNet}]
+# The port nets keep the default rule. Wide wires on the two corner pins,
+# 128 nm apart, broke Rect Only and M6 spacing at the die's edge.
 foreach net $trunk_nets {
   assign_ndr -ndr $trunk_ndr -net [$net getName]
 }

@@ -66,20 +66,8 @@ global_route -start_incremental
 # Trunk rule
 # -----------------------------------------------------------------------------
 
-# The trunk's double width on every layer left Rect Only violations where
-# the wide wire meets the repeaters' pins and vias on M2 to M5. The trunk
-# keeps double width and spacing on its own layers, M7 north and M6 east,
-# and the default rule below them, where it only reaches the pins.
-set ndr_layers [lsort -unique [dict values $trunk_layers]]
-set ndr_values {}
-foreach layer $ndr_layers {
-  lappend ndr_values $layer $trunk_width
-}
-set spacing_values {}
-foreach layer $ndr_layers {
-  lappend spacing_values $layer $trunk_spacing
-}
-create_ndr -name $trunk_eco_ndr -width $ndr_values -spacing $spacing_values
+# The trunk's rule as the clock tree stage now builds it
+create_ndr -name $trunk_eco_ndr -width $trunk_width -spacing $trunk_spacing
 
 set trunk_nets {}
 foreach net [[block] getNets] {

@@ -31,8 +31,8 @@ set dont_use {
 # The outline that the top is planned for. The floorplan stops if the
 # partition's abstract differs, because the die and the bump map follow it.
 set part_cell   rf_part
-set part_width  108.486
-set part_height 100.98
+set part_width  102.978
+set part_height 96.12
 
 # -----------------------------------------------------------------------------
 # Synthesis

@@ -46,14 +46,8 @@ set synth_buffer    {BUFx2_ASAP7_75t_L A Y}
 
 set site          asap7sc7p5t
 set utilization   0.52
-set aspect        1.08
+set aspect        1.073
 set core_margin   1.08
-
-# Allowances that the outline carries beyond the synthesized cells: repair
-# and resizing, and five hold buffers on every SRAM input.
-set repair_allowance  0.10
-set hold_buffer_cell  BUFx2_ASAP7_75t_L
-set hold_buffers      5
 
 # Macros by instance: the west column mirrored (MY) so that the pins face
 # east, the east column in R0 with the pins facing west, both flush with the
@@ -101,15 +95,18 @@ set north_pins {
 # Power grid
 # -----------------------------------------------------------------------------
 
-# width, spacing, pitch, offset
+# width, spacing, pitch, offset. Each M5 strap's via stack down to the rails
+# is centred on an M3 track, and the pair is six M3 tracks apart, so that the
+# stacks' M3 and V3 shapes leave the tracks beside them legal.
 set rail_width 0.018
-set strap_m5   {0.12  0.072 2.7 0.300}
+set strap_m5   {0.12  0.096 2.7 0.309}
 set strap_m6   {0.288 0.096 2.7 0.513}
 
 # Each SRAM draws its current through M4 supply bars 0.77 um apart. With
 # only the core straps at 5.4 um the drop at an SRAM was 1.6% against the
 # 0.4% limit, so the SRAMs get wide M5 straps of their own every 1.08 um.
 set sram_strap_m5 {0.216 0.096 1.08 0.300}
+set sram_grid_halo 0.5
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -180,10 +177,9 @@ set repair_cap_margin  20
 # Detailed route
 # -----------------------------------------------------------------------------
 
-# The passes after the sixth took up to half an hour each for the last three
-# violations and cleared none of them, so routing stops there and the ECO
-# stage routes the nets that are left with violations again.
-set route_iterations 6
+# The route must end clean. The router stops at the first pass without a
+# violation, and this cap only ends a route that no longer converges.
+set route_iterations 12
 
 # -----------------------------------------------------------------------------
 # ECO

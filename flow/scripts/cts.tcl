@@ -125,19 +125,18 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# Each SRAM gets a buffer of its own beside the nearest ungated flip-flop,
-# fed from the net ahead of that flip-flop's leaf buffer. On the leaf net
-# itself, the 25 fF clock pins would clock the SRAM 45 ps after the latest
-# flip-flop. One level further up, the extra load on the tree's upper nets
-# delays every flip-flop beneath them by 15 ps.
+# Each SRAM clock pin gets a buffer of its own beside the nearest ungated
+# flip-flop, fed from the net ahead of that flip-flop's leaf buffer. On the
+# leaf net itself, the 25 fF clock pins would clock the SRAM 45 ps after the
+# latest flip-flop. One level further up, the extra load on the tree's upper
+# nets delays every flip-flop beneath them by 15 ps. A register file's two
+# clock pins on one BUFx12f took 47 ps through it and were the latest sinks
+# of core_clk, so they get one buffer each.
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set pins_by_sram {}
 foreach {iterm port} $sram_clocks {
-  dict lappend pins_by_sram [[$iterm getInst] getName] $iterm $port
-}
-dict for {name pins} $pins_by_sram {
-  lassign $pins first port
-  lassign [center [$first getBBox]] x y
+  set name [[$iterm getInst] getName]
+  set pin  [[$iterm getMTerm] getName]
+  lassign [center [$iterm getBBox]] x y
   set nearest ""
   set distance inf
   foreach leaf [dict get $leaves $port] {
@@ -157,17 +156,16 @@ dict for {name pins} $pins_by_sram {
     }
   }
 
-  set buffer [odb::dbInst_create [block] $sram_buffer_master clkbuf_sram_[regsub -all {\W} $name _]]
+  set suffix [regsub -all {\W} $name _]_$pin
+  set buffer [odb::dbInst_create [block] $sram_buffer_master clkbuf_sram_$suffix]
   $buffer setLocation $near_x $near_y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create [block] clknet_sram_[regsub -all {\W} $name _]]
+  set net [odb::dbNet_create [block] clknet_sram_$suffix]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
-  foreach {iterm pin_port} $pins {
-    $iterm connect $net
-  }
-  puts [format "SRAM clock %-16s from %-36s %6.2f um from its flip-flop" $name [$feed getName] [microns $distance]]
+  $iterm connect $net
+  puts [format "SRAM clock %-16s %-4s from %-36s %6.2f um from its flip-flop" $name $pin [$feed getName] [microns $distance]]
 }
 
 # -----------------------------------------------------------------------------

@@ -89,28 +89,21 @@ if {$remaining} {
 # Outline
 # -----------------------------------------------------------------------------
 
-# Placed area: cells with an allowance for repair, hold buffers on every SRAM
-# input, and the macros. The core is sized for the target utilization.
+# The core is sized for the target utilization of the synthesized cells
+# after the scan swap and the macros. Hold buffers, clock trees and repair
+# come later and raise the routed figure above it.
 set cell_area  0.0
 set macro_area 0.0
-set sram_inputs 0
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && ![string match *clk* [$mterm getName]]} {
-        incr sram_inputs
-      }
-    }
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set hold_master [[ord::get_db] findMaster $hold_buffer_cell]
-set hold_area [expr {$sram_inputs * $hold_buffers * [microns [$hold_master getWidth]] * [microns [$hold_master getHeight]]}]
-set placed_area [expr {$cell_area * (1.0 + $repair_allowance) + $hold_area + $macro_area}]
+set placed_area [expr {$cell_area + $macro_area}]
 
 foreach lib [[ord::get_db] getLibs] {
   if {[set site_master [$lib findSite $site]] ne "NULL"} {
@@ -129,9 +122,6 @@ set die_height  [expr {$core_height + 2 * $core_margin}]
 set channel [open $reports/2_floorplan_outline.txt w]
 foreach {label value} [list \
     "cells after scan swap, um2"       $cell_area \
-    "repair allowance"                 $repair_allowance \
-    "SRAM inputs"                      $sram_inputs \
-    "hold buffers, um2"                $hold_area \
     "macros, um2"                      $macro_area \
     "placed area, um2"                 $placed_area \
     "utilization target"               $utilization \

@@ -44,6 +44,10 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Timing repair resizes and adds loads after the first slew repair, which
+# left three pins over the limit once extracted
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_repair.rpt
