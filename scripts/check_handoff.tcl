@@ -556,7 +556,11 @@ if {[info exists text(bumps)] && $width ne ""} {
   if {![dict size $nets]} {
     fail "bump map: no bumps"
   }
-  puts [format "Bump map: %d pads, %d VDD and %d VSS" [dict size $nets] [dict get $rails VDD] [dict get $rails VSS]]
+  set places [lmap place [dict keys $nets] {split $place ,}]
+  set columns_b [expr {[tcl::mathfunc::max 0 {*}[lmap place $places {lindex $place 1}]] + 1}]
+  set rows_b    [expr {[tcl::mathfunc::max 0 {*}[lmap place $places {lindex $place 0}]] + 1}]
+  puts [format "Bump map: %d columns x %d rows, %d VDD and %d VSS pads" $columns_b $rows_b \
+    [dict get $rails VDD] [dict get $rails VSS]]
 }
 
 # -----------------------------------------------------------------------------
