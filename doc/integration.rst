@@ -570,9 +570,10 @@ The block is not signed off. The items that are open for integration are the fol
   so the figure that the neighbours balance to is not yet within its limit.
 * ``bus_clk`` insertion is reported only after clock tree synthesis, not on the final database, and has no
   limit.
-* Routing after the ECO. On the previous outline the ECO route left corner spacings between the nets that it
+* Routing and DRC. On the previous outline the ECO route left corner spacings between the nets that it
   rerouted and the nets that it held, and the top's clock trunk, at double width on M6 and M7, broke the width
-  rule at its ends. Both are open for the rebuilt layout.
+  rule at its ends. The rebuilt top draws the trunk at three times the minimum width on those layers. Both
+  are open until the rebuilt layout is checked.
 * The top's stages time the partitions by views of the partition's global-route database, so that the top's
   ECO must read the partition's final views once the partition's final database changes.
 * The shift constraints hold ``scan_en`` at 1, where the timer passes no rising clock through the kit's clock
