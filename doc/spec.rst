@@ -22,9 +22,9 @@ equal to the RTL and passes the bench, gate simulation, 90% coverage and the mut
 Commits de053b2 and 7028612 changed only the RTL's assertions, which the top's gate simulation fired on
 power-up values (run rf_cluster_signoff): each now waits for its reset to be held 12 cycles. Synthesis reads
 the assertions as before, and both levels' synthesized netlists are byte-identical to the frozen ones. At the
-freeze the placed partition's cells and macros take 46.3% of its core, and 49.7% after clock trees, repair and
-routing, against the 52% that sized the outline. The channels between partitions measure 9.882 to 10.314 um
-against at most 12 um (``make utilization``).
+freeze the partition's synthesized cells and its macros fill 52.0% of its core, the figure that sizes the
+outline, and 51.3% once placed. The channels between partitions measure 9.774 to 10.206 um against at most
+12 um. Both are read by ``make utilization``.
 
 Levels, clocks and modes
 ========================
@@ -118,8 +118,8 @@ register-file model has the wrong ports and the RAM model ORs every write into t
 word that is written at the same edge returns X on the bits under ``wmask_in`` and the stored value on the
 other bits, so a missing bypass fails the testbench while the other register of the word reads correctly. The
 typical view gives 218 ps clock-to-output and 50 ps setup and hold on every input. Hold therefore needs
-buffers on every SRAM input at every corner, and their area is counted in the outline (section `Partition
-area and outline`_).
+buffers on every SRAM input at every corner. They are inserted by repair after placement and are not counted in
+the outline (section `Partition area and outline`_).
 
 Partition units
 ---------------
@@ -364,16 +364,14 @@ Floorplan
 Partition area and outline
 --------------------------
 
-The partition outline is sized for 52% utilization of standard cells and macros, with the SRAM hold buffers
-counted. The SRAM input count is taken from the LEF pins less the clocks. A register-file macro has 142 inputs
-(``raddr_in`` 6, ``ren_in``, ``waddr_in`` 6, ``wen_in``, ``wdata_in`` 64, ``wmask_in`` 64), and a RAM macro has 42
-(``addr_in`` 8, ``ce_in``, ``we_in``, ``wd_in`` 32), so a partition has 3 x 142 + 2 x 42 = 510 SRAM inputs. Each
-needs about five hold buffers, taken as ``BUFx2_ASAP7_75t_R`` (0.27 x 0.27 um).
+The core is sized so that the synthesized standard cells, after the scan swap, and the five macros fill exactly
+52% of it at RTL freeze. No allowance is made for hold buffers, clock trees or repair. These are added after
+placement and raise the routed figure to about 55%, which is recorded with each run.
 
 The standard-cell area is taken from the synthesis of the full RTL with ``FILL_ENTRIES`` at 24 (commit 81af2af,
 ``make synth``), which gave 24,045 standard cells. After the swap of every flip-flop to the scan cell
-``SDFHx1_ASAP7_75t_R`` they cover 3,521.1 um2, an average of 0.146 um2 a cell. 10% is added for resizing and
-repair buffers. The floorplan stage repeats this arithmetic from the netlist and writes it to its outline report.
+``SDFHx1_ASAP7_75t_L`` they cover 3,521.1 um2, an average of 0.146 um2 a cell. The floorplan stage repeats this
+arithmetic from the netlist and writes it to its outline report.
 
 .. table:: Partition area
 
@@ -382,37 +380,39 @@ repair buffers. The floorplan stage repeats this arithmetic from the netlist and
    =================================================== ============================== ==============
    register-file macros                                3 x 8.36 x 28.0 um             702.2 um2
    RAM macros                                          2 x 8.36 x 42.0 um             702.2 um2
-   SRAM hold buffers (estimate)                        510 x 5 x 0.0729 um2           185.9 um2
-   standard cells after the scan swap                  3,521.1 x 1.10 um2             3,873.2 um2
-   total placed area                                                                  5,463.6 um2
-   core area at 52%                                    5,463.6 / 0.52                 10,507 um2
+   standard cells after the scan swap                  24,045 cells                   3,521.1 um2
+   total placed area                                                                  4,925.6 um2
+   core area at 52%                                    4,925.6 / 0.52                 9,472 um2
    =================================================== ============================== ==============
 
-The core is kept near square so that the die, and the clock trunk along it, stay short. Its sides are whole
-rows and sites of the ASAP7 standard-cell site (0.054 x 0.27 um), and a margin of four rows (1.08 um) is kept on
-every side for the pins. The figures below replace the plan's estimate of about 105 x 96 um.
+The core is kept near square so that the die, and the clock trunk along it, stay short. Its width is set at
+1.073 times its height, and both sides are rounded up to whole sites and rows of the ASAP7 standard-cell site
+(0.054 x 0.27 um). A margin of four rows (1.08 um) is kept on every side for the pins. The resulting outline is
+given in the following table, and its area is within the specification's goal of at most 9,900 um2.
 
 .. table:: Partition outline
 
    ====================== ===================================== =====================
    Item                   Arithmetic                            Value
    ====================== ===================================== =====================
-   core box               1969 sites x 366 rows                 106.326 x 98.820 um
-   core area              106.326 x 98.820                      10,507 um2
-   utilization            5,463.6 / 10,507                      52.0%
-   outline                core plus 1.08 um on every side       108.486 x 100.980 um
+   core box               1867 sites x 348 rows                 100.818 x 93.960 um
+   core area              100.818 x 93.960                      9,472.9 um2
+   utilization            4,925.6 / 9,472.9                     52.0%
+   outline                core plus 1.08 um on every side       102.978 x 96.120 um
+   outline area           102.978 x 96.120                      9,898.2 um2
    ====================== ===================================== =====================
 
 Each macro has a halo of 2 um (estimate) in which no standard cell is placed, and ``u_wtf`` is kept 6 um clear
-of ``u_rtf_b`` so that the west-facing pins of ``u_rtf_b`` have a routing channel. The halos block at most
-919 um2 and the channel another 56 um2, which leaves 9,559 um2 for 4,072 um2 of standard cells and hold buffers,
-a local density of 43%.
+of ``u_rtf_b`` so that the west-facing pins of ``u_rtf_b`` have a routing channel. Inside the core the halos
+take 566 um2 and the channel another 56 um2, which leaves 7,447 um2 for 3,521.1 um2 of standard cells, a local
+density of 47% at RTL freeze.
 
 Partition regions
 -----------------
 
 In its own orientation the partition has its engine port on the south edge and the spine edge on the north.
-The regions are listed in the following table, with planned macro positions in outline coordinates.
+The regions are listed in the following table, with the macro positions of the floorplan in outline
+coordinates.
 
 .. table:: Partition regions
 
@@ -421,9 +421,9 @@ The regions are listed in the following table, with planned macro positions in o
    ================================== ==================================================================
    west edge                          ``u_gpr_a`` at (1.08, 12.0), ``u_rtf_a`` above it at (1.08, 42.0),
                                       both mirrored (MY) so that their pins face east
-   east edge                          ``u_gpr_b`` at (99.046, 12.0), ``u_rtf_b`` above it at
-                                      (99.046, 42.0), both R0 with pins facing west
-   inboard, northeast                 ``u_wtf`` at (84.686, 55.968) in R0, 6 um west of ``u_rtf_b``, pins
+   east edge                          ``u_gpr_b`` at (93.538, 12.0), ``u_rtf_b`` above it at
+                                      (93.538, 42.0), both R0 with pins facing west
+   inboard, northeast                 ``u_wtf`` at (79.178, 55.968) in R0, 6 um west of ``u_rtf_b``, pins
                                       facing the pull logic
    north strip along the spine edge   push capture, crossing FIFOs, credits, pull logic
    centre north                       fill buffer and its search
@@ -437,57 +437,66 @@ Partition pins
 --------------
 
 Pins on the north and south edges are on M5, whose pitch is 0.048 um in the kit's tech LEF, and are spaced at
-least two tracks (0.096 um) apart. An edge of 108.486 um then has 1,130 pin positions. The pin counts per edge
-are derived from the partition's ports in the following table.
+least two tracks (0.096 um) apart. An edge of 102.978 um then has 1,072 pin positions. Every pin is placed on the
+span between the macro columns, from 11.44 to 91.54 um (80.1 um), which excludes the columns and their halos.
+Each port group gets a fixed share of the span, west to east, and its pins are spread evenly over it and snapped
+to the nearest M5 track. Snapping moves a pin by up to half a pitch, so a group must leave at least 0.144 um (three
+tracks) a pin. The groups are listed in the following table.
 
 .. table:: Partition pins per edge
 
-   ======== ==================================================== ======== ================= ===========
-   Edge     Port group                                           Pins     Length per pin    M5 tracks
-                                                                                            per pin
-   ======== ==================================================== ======== ================= ===========
-   south    engine reads A and B (2 x 10 in, 2 x 32 out),        134      0.812 um          16.9
-            write-back (42 in) and ready (8 out)
-   north    push0 and push1 (2 x 73 in), ``push_credit``,        233
-            pull requests (14), pull beats (72)
-   north    ``event_wake`` 8, BIST 3                             11
-   north    clocks 2, resets 2, test 2, scan 4                   10
-   north    total, on the middle 86 um clear of the macro        254      0.338 um          7.0
-            columns
-   ======== ==================================================== ======== ================= ===========
+   ======== ============== ================================================= ====== =============== ========== ===========
+   Edge     Group          Ports                                             Pins   Span (um)       Length     M5 tracks
+                                                                                                    per pin    per pin
+   ======== ============== ================================================= ====== =============== ========== ===========
+   south    ``port_a``     engine read A (10 in, 32 out)                     42     11.44 to 43.48  0.763 um   15.9
+   south    ``middle``     write-back (42 in) and ready (8 out)              50     43.48 to 59.50  0.320 um   6.7
+   south    ``port_b``     engine read B (10 in, 32 out)                     42     59.50 to 91.54  0.763 um   15.9
+   south    total                                                            134    11.44 to 91.54  0.598 um   12.5
+   north    ``push``       push0 and push1 (2 x 73 in), ``push_credit``      147    11.44 to 46.68  0.240 um   5.0
+   north    ``control_w``  ``event_wake`` 8, BIST 3                          11     46.68 to 50.69  0.364 um   7.6
+   north    ``clocks``     ``core_clk``, ``bus_clk``                         2      50.69 to 52.29  0.801 um   16.7
+   north    ``control_e``  resets 2, test 2, scan 4                          8      52.29 to 56.29  0.501 um   10.4
+   north    ``pull``       pull requests (14), pull beats (72)               86     56.29 to 91.54  0.410 um   8.5
+   north    total                                                            254    11.44 to 91.54  0.315 um   6.6
+   ======== ============== ================================================= ====== =============== ========== ===========
 
-Port A pins lie on the west half of the south edge and port B pins on the east half, with the write-back and
-ready pins between them. The east and west edges carry no pins.
+Port A pins lie on the west part of the south edge and port B pins on the east part, with the write-back and
+ready pins between them. The east and west edges carry no pins. The ``push`` group is the densest, at 0.240 um a
+pin against the 0.144 um minimum.
 
 Top outline and regions
 -----------------------
 
 Partitions 0 to 3 form the south row from west to east in orientation R0, and partitions 4 to 7 the north row in
 MX, so that every spine edge faces the spine. The die is derived from the partition outline in the following
-table.
+table. Its area is within the specification's goal of at most 108,700 um2.
 
 .. table:: Die outline
 
-   ============ =================================================================== ===========
+   ============ =================================================================== =============
    Side         Arithmetic                                                          Value
-   ============ =================================================================== ===========
-   width        west strip 15 + 4 x 108.486 + 3 channels x 10 + east margin 5       483.944 um
-   height       south margin 5 + 100.98 + spine 30 + 100.98 + north margin 5        241.960 um
-   ============ =================================================================== ===========
+   ============ =================================================================== =============
+   width        west strip 15 + 4 x 102.978 + 3 channels x 10 + east margin 5       461.912 um
+   height       south margin 5 + 96.12 + spine 30 + 96.12 + north margin 5          232.240 um
+   area         461.912 x 232.240                                                   107,274 um2
+   ============ =================================================================== =============
 
-Channels between partitions are 9.996 um after the partitions are placed on the track grid, within the limit
-of 12 um. The top's regions are listed in the following
-table.
+Each partition origin is placed on a step of 0.432 um, the least common multiple of the M5 track pitch and the
+site width, so that the partition's pins fall on the top's M5 tracks. This moves the columns to x = 15.120,
+127.872, 241.056 and 353.808 um, and the channels between them measure 9.774, 10.206 and 9.774 um, within the
+limit of 12 um. The east margin becomes 5.126 um. The top's regions are listed in the following table.
 
 .. table:: Top regions
 
    ========================== ===========================================================================
    Region                     Contents
    ========================== ===========================================================================
-   south row                  ``u_part0`` to ``u_part3`` at x = 15.00, 126.52, 238.04, 349.56, y = 5.00
-   north row                  ``u_part4`` to ``u_part7`` in MX above them, spine edge at y = 128.96
-   spine, y = 98.96 to 128.96 ingress queues, push and pull pipelines, configuration, event router, BIST
-                              sequencer, test access port
+   south row                  ``u_part0`` to ``u_part3`` at x = 15.120, 127.872, 241.056, 353.808,
+                              y = 5.000
+   north row                  ``u_part4`` to ``u_part7`` in MX above them, spine edge at y = 131.120
+   spine                      ingress queues, push and pull pipelines, configuration, event router, BIST
+                              sequencer and test access port, between y = 101.12 and 131.12 um
    west strip                 clock trunks running north on M7, west-edge pin fan-in
    ========================== ===========================================================================
 
@@ -508,11 +517,11 @@ counts are derived from the top's port list in the following table.
    west, at spine    pull requests 17 and credit 1, pull beats     90
                      71 and credit 1
    west, at spine    bus pins in the spine's 30 um                 246      M4 at 0.096 um: 312 positions
-   west, south half  TAP 5, ``test_mode``, ``scan_en``, scan 36    43       over 100 um: 1,041 on M4
+   west, south half  TAP 5, ``test_mode``, ``scan_en``, scan 36    43       y = 15.0 to 99.12 um: 876 on M4
    southwest corner  ``core_clk``, ``bus_clk``, resets             4
-   south and north   engine k: 134 of the partition and 7 event    141      beside its partition, 0.720 um
+   south and north   engine k: 134 of the partition and 7 event    141      beside its partition, 0.730 um
                      pins                                                   a pin, 15 M5 tracks
-   south and north   four engines an edge                          564      of 4,751 M5 positions
+   south and north   four engines an edge                          564      of 4,811 M5 positions
    ================= ============================================= ======== ================================
 
 The bus pins fit on M4 alone at two tracks a pin. M6 can take part of them if the ingress queues need it, but M6
@@ -522,11 +531,17 @@ Clock trees
 ===========
 
 Each clock runs from the southwest corner north to the spine on M7, then east on M6, which is free in the
-spine, and is then split as a balanced binary tree to the eight partition clock pins. The trunk is about 520 um
-to every partition pin (115 um north, 390 um east and a 15 um branch), and uses LVT ``BUFx12f`` repeaters on a
-double-width, double-spacing rule on M6 and M7. Below M6, where the trunk only drops to the repeaters' pins, it
-keeps the default rule: double width there broke the Rect Only rule at the pins and vias. M7 is vertical in
-ASAP7, so the east leg cannot use it.
+spine, and is then split as a balanced binary tree to the eight partition clock pins. ``core_clk`` runs north
+at x = 4.0 um and turns east at y = 112.1 um, and ``bus_clk`` runs north at x = 9.0 um and turns east at
+y = 120.1 um. The trunk is about 525 um to the farthest partition pin (110 um north, 400 um east and a 15 um
+branch), and uses LVT ``BUFx12f`` repeaters at most 60 um apart. M7 is vertical in ASAP7, so the east leg cannot
+use it.
+
+On M6 and M7 the trunk is three times the minimum width with double spacing. The deck forbids an M6 or M7 width
+that is an even multiple of the minimum, so double width is not legal there. Below M6, where the trunk only
+drops to the repeaters' pins, it keeps the default rule, because a wide wire broke the Rect Only rule at the
+pins and vias. The clock port nets at the corner also keep the default rule, because wide wires on the two
+corner pins, 128 nm apart, broke the Rect Only and M6 spacing rules at the die's edge.
 
 The ``core_clk`` insertion limit of 595 ps and skew limit of 100 ps hold from the corner pin through both levels
 at SS with the 5% late derate. The insertion budget is split in the following table.
@@ -583,7 +598,7 @@ activity.
    top cells, clock trunks and spine buses                                             20.0 mW
    cluster                                           8 x 30.0 + 20.0                   260 mW
    cluster current at 0.7 V nominal                  260 / 0.7                         371 mA
-   density over a partition                          30.0 mW / 9,539 um2               3.15 W/mm2
+   density over a partition's core                   30.0 mW / 9,473 um2               3.17 W/mm2
    ================================================= ================================= ==========
 
 IR-drop split
@@ -611,15 +626,16 @@ resistance from its M6 pins to its cells below 2.8 mV / 42.9 mA = 65 mohm.
 Bumps and top grid
 ------------------
 
-VDD and VSS bumps alternate on a 50 um pitch over the whole outline. On the die of 483.944 x 241.960 um the
-array is 10 columns by 5 rows, 50 bumps with 25 on each rail and 20 um pads, and the bump map is a committed
-file of the project, written by its generator in the top's flow settings. The top grid runs M7 straps down onto the partitions' M6 pins and M8 and M9 meshes up to the bumps.
-Each bump feeds the mesh over its whole pad, and the M8 and M9 straps take at least 15% of each layer for each
-rail.
+VDD and VSS bumps alternate on a 50 um pitch over the whole outline. On the die of 461.912 x 232.240 um the
+array holds floor((461.912 - 20) / 50) + 1 = 9 columns and floor((232.240 - 20) / 50) + 1 = 5 rows of 20 um
+pads, centred on the die, 45 bumps with 23 on VDD and 22 on VSS. The bump map is a committed file of the
+project, written by its generator in the top's flow settings. The top grid runs M7 straps down onto the
+partitions' M6 pins and M8 and M9 meshes up to the bumps. Each bump feeds the mesh over its whole pad, and the
+M8 and M9 straps take at least 15% of each layer for each rail.
 
 The current per VDD bump is taken over a partition, where the density is highest. A VDD bump serves two pitch
-cells, 2 x 50 x 50 = 5,000 um2, which draw 3.15 W/mm2 x 5,000 um2 = 15.7 mW, or 22.5 mA at 0.7 V. The average
-over the die is 371 mA / 25 = 14.8 mA. The top's 14.0 mV then allow 14.0 mV / 22.5 mA = 0.62 ohm from a bump
+cells, 2 x 50 x 50 = 5,000 um2, which draw 3.17 W/mm2 x 5,000 um2 = 15.8 mW, or 22.6 mA at 0.7 V. The average
+over the die is 371 mA / 23 = 16.1 mA. The top's 14.0 mV then allow 14.0 mV / 22.6 mA = 0.62 ohm from a bump
 to the partition pins it feeds, shared as in the following table.
 
 .. table:: Top grid resistance budget for one VDD bump (estimate)
@@ -674,10 +690,9 @@ Open points and estimates
 
 The following figures are estimates and are replaced as the flow measures them:
 
-* the 10% allowance for repair on the measured cell area, which sets the partition outline, the die outline
-  and the channel widths
-* the macro halo of 2 um and the planned macro positions
-* the five hold buffers on each SRAM input, which rest on the typical-only SRAM view
+* the routed utilization of about 55%, which rests on the hold buffers that the typical-only SRAM view calls
+  for on every SRAM input
+* the macro halo of 2 um
 * the credit round trip of about 20 bus cycles
 * the top route allowance of 40 ps and the spine budgets of 300 ps
 * the clock insertion split (290 ps and 240 ps) and the unshared path length of 350 ps
