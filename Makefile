@@ -23,6 +23,7 @@ help:
 
 -include flow/flow.mk
 -include flow/rf_cluster/rf_cluster.mk
+-include flow/handoff.mk
 -include flow/scan.mk
 -include flow/ir.mk
 -include flow/gate.mk
@@ -87,12 +88,11 @@ RELEASE_CHECKS = \
   "$(MAKE) --no-print-directory vt-share DATABASE=build/rf_cluster/8_final.odb" \
   "$(MAKE) --no-print-directory flat-ir flat-ir-bad" \
   "$(MAKE) --no-print-directory utilization utilization-bad" \
-  "$(MAKE) --no-print-directory rf_cluster-handoff-check rf_cluster-handoff-check-bad" \
+  "$(MAKE) --no-print-directory handoff-check handoff-check-bad" \
   "$(MAKE) --no-print-directory xcheck xcheck-bad"
 
 signoff:
-	$(MAKE) -f flow/flow.mk LEVEL=rf_part build/rf_part/8_final.gds views
-	$(MAKE) rf_cluster-final rf_cluster-handoff RFC_PART_ODB=build/rf_part/6_grt.odb
+	$(MAKE) handoff
 	@failed=""; \
 	for check in $(RELEASE_CHECKS); do \
 	  echo "== $$check"; \

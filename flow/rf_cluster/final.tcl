@@ -4,18 +4,17 @@
 
 source [file join [file dirname [info script]] session.tcl]
 
-open_stage $build/7_fix.odb
+open_stage $build/$::env(FINAL_INPUT).odb
 set ::clock_tree_built 1
 read_constraints
 
-# The ECO and its fix rounds routed their nets in a scratch database, so the routing checks are
-# made here
+# Routing checks of the database that the final stage reads
 set_layers
 if {[check_antennas -report_file $reports/8_final_antennas.txt]} {
-  error "antenna violations after the ECO route"
+  error "antenna violations in $::env(FINAL_INPUT)"
 }
 if {![design_is_routed]} {
-  error "nets left unrouted after the ECO route"
+  error "nets left unrouted in $::env(FINAL_INPUT)"
 }
 file delete $reports/8_final_timing.txt
 

@@ -166,8 +166,12 @@ $(RFC_OUT)/7_fix.sha: $(RFC_OUT)/7_eco.odb FORCE
 	$(call rfc_stamp,$(RFC_OUT)/7_eco.odb $(RFC_OUT)/reports/7_eco_drc.rpt flow/scripts/eco_fix.tcl \
 	  flow/scripts/eco_fix_rounds.tcl flow/scripts/eco_check.tcl flow/scripts/eco_route.tcl $(RFC_FLOW)/eco_fix_settings.tcl $(RFC_SETTINGS))
 
-$(RFC_OUT)/8_final.sha: $(RFC_OUT)/7_fix.odb FORCE
-	$(call rfc_stamp,$(RFC_OUT)/7_fix.odb $(RFC_PART_LIB) $(RFC_PART_LIB_FF) constraints/rf_cluster.sdc \
+# The final stage reads the detailed route, which must end clean; an ECO
+# database is named here only when one is needed
+RFC_FINAL_INPUT ?= 7_route
+
+$(RFC_OUT)/8_final.sha: $(RFC_OUT)/$(RFC_FINAL_INPUT).odb FORCE
+	$(call rfc_stamp,$(RFC_OUT)/$(RFC_FINAL_INPUT).odb $(RFC_PART_LIB) $(RFC_PART_LIB_FF) constraints/rf_cluster.sdc \
 	  $(RFC_FLOW)/final.tcl $(RFC_SESSION))
 
 $(RFC_OUT)/8_final_gds.sha: $(RFC_OUT)/8_final.odb FORCE
@@ -191,7 +195,7 @@ $(RFC_OUT)/7_fix.odb: $(RFC_OUT)/7_fix.sha
 	  LEVEL_BUILD=$(RFC_OUT) THREADS=$(RFC_LATE_THREADS) tclsh flow/scripts/eco_fix_rounds.tcl)
 
 $(RFC_OUT)/8_final.odb: $(RFC_OUT)/8_final.sha
-	$(call rfc_run,8_final,$(RFC_LATE_ENV) $(RFC_LATE_OPENROAD) $(RFC_FLOW)/final.tcl)
+	$(call rfc_run,8_final,$(RFC_LATE_ENV) FINAL_INPUT=$(RFC_FINAL_INPUT) $(RFC_LATE_OPENROAD) $(RFC_FLOW)/final.tcl)
 
 $(RFC_OUT)/8_final.gds: $(RFC_OUT)/8_final_gds.sha
 	$(call rfc_run,8_final_gds,$(RFC_LATE_ENV) PART_GDS=$(RFC_PART_GDS) $(RFC_LATE_OPENROAD) $(RFC_FLOW)/gds.tcl)
