@@ -146,8 +146,21 @@ foreach {clock x_north y_east} $trunks {
     }
     $iterm connect [[block] findNet ${clock}_tap$nearest]
   }
-  puts [format "%s: %d partition pins, %d flip-flops on four taps" \
-    $clock [llength $part_pins] [llength $flop_pins]]
+
+  # A column with none of the top's flip-flops nearest to it keeps no tap
+  dict for {column tap} [dict get $taps $clock] {
+    set tap_net [[block] findNet ${clock}_tap$column]
+    if {[llength [$tap_net getITerms]] > 1} {
+      continue
+    }
+    set head [dict get $tap head]
+    set tap_nets [lsearch -all -inline -not -exact $tap_nets $tap_net]
+    odb::dbInst_destroy $head
+    odb::dbNet_destroy $tap_net
+    dict unset taps $clock $column
+  }
+  puts [format "%s: %d partition pins, %d flip-flops on %d taps" \
+    $clock [llength $part_pins] [llength $flop_pins] [dict size [dict get $taps $clock]]]
 }
 
 # The port nets keep the default rule. Wide wires on the two corner pins,
