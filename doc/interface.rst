@@ -228,6 +228,16 @@ listed in the following table. "Same cycle" means that both are sampled at the s
    write-back with destination 3                            nothing is written
    ======================================================== ==========================================
 
+SRAM reads
+----------
+
+Each read of an SRAM costs the macro's read energy, so a bank's SRAM is read only for an operand read of that
+bank. Its read enable is high at edge 2 exactly when an operand read of the bank was sampled at edge 1, and low
+at every other edge. The same holds for a read-transfer copy, which is read (chip enable high with write enable
+low) only at the edge after a read of the read-transfer file is sampled on its port. A read of the
+read-transfer file therefore leaves the bank of that port idle, and a bank read leaves the copy free for the
+drain. While the memory BIST runs, it owns all five SRAMs.
+
 Fills and the fill buffer
 =========================
 
@@ -299,6 +309,43 @@ counters against each partition's fill buffer, and the same for pull requests an
 one push counter for each partition, shared by push0 and push1, and forwards a beat only while that counter is
 above zero. When both ingress heads want the last credit of one partition, the bus that lost the previous
 such contest goes first.
+
+Push credit return
+------------------
+
+A fill-buffer entry is freed at the core edge after both read-transfer copies hold both of its registers. The
+partition counts freed entries on ``core_clk``, and its Gray-coded copy of the count changes at the next core
+edge, F+1 for an entry freed at edge F. On ``bus_clk`` the count passes a two-stage synchronizer and one
+register before the credit register, so the credit is asserted on ``push_credit`` at the fourth ``bus_clk``
+edge after edge F+1. The first of these four edges falls up to one bus cycle after edge F+1, and a bus edge that
+meets edge F+1 samples the old count. The credit is therefore high no later than one core cycle and four bus
+cycles after edge F, and the latest case is met exactly when a bus edge meets edge F+1. It is never high
+earlier than one core cycle and three bus cycles after edge F.
+
+The partition returns at most one credit in each bus cycle, in the order in which its entries are freed. After a
+link reset the ``FILL_ENTRIES`` credits of the grant go first, and a credit that finds another one still to be
+sent is asserted one bus cycle after that one.
+
+At the top, the credit of partition k passes k mod 4 + 1 spine stages to the partition's counter. A beat
+waiting for it at the head of an ingress queue leaves the queue at the edge after the counter takes the
+credit, and the queue asserts the sender's credit on ``push<n>_credit`` one edge later. The following
+table gives the latest edge at which the credit is asserted after the entry is freed at core edge F, for a
+credit that waits behind no other one and, at the top, lets a waiting beat through.
+
+.. table:: Latest push credit after a freed entry
+
+   ======================================= ========================== ==========================
+   Credit port                             Latest after core edge F   At 1.0 GHz and 667 MHz
+   ======================================= ========================== ==========================
+   ``push_credit`` of the partition        1 core and 4 bus cycles    7.0 ns
+   ``push<n>_credit``, partitions 0 and 4  1 core and 8 bus cycles    13.0 ns
+   ``push<n>_credit``, partitions 1 and 5  1 core and 9 bus cycles    14.5 ns
+   ``push<n>_credit``, partitions 2 and 6  1 core and 10 bus cycles   16.0 ns
+   ``push<n>_credit``, partitions 3 and 7  1 core and 11 bus cycles   17.5 ns
+   ======================================= ========================== ==========================
+
+Link reset
+----------
 
 The link between the top and a partition lives in the bus clock domain on both sides and is reset by the
 partition's ``bus_rst_n``, which the top asserts for a reset of either clock domain. The top's counters and
