@@ -9,10 +9,12 @@ BUILD        := build
 
 export TMPDIR := /tmp
 
-.PHONY: help test test-function test-flow test-early model xcheck xcheck-bad signoff clean
+.PHONY: help test test-function test-flow test-early test-sram-reads test-sram-reads-bad model xcheck xcheck-bad \
+  signoff clean
 
 help:
-	@echo "make test        the CI checks (bench, mutants, flow to placement, early sign-off, floorplan check)"
+	@echo "make test        the CI checks (bench, coverage, mutants, SRAM reads, flow to placement, early sign-off,"
+	@echo "                 floorplan check), in four lanes side by side"
 	@echo "make model       the Murphi models (outside CI)"
 	@echo "make xcheck      four-state reset run of the cluster (Icarus)"
 	@echo "make signoff     every level to GDS and the full sign-off run (hours)"
@@ -31,12 +33,61 @@ help:
 -include flow/measure.mk
 
 # -----------------------------------------------------------------------------
-# Function: bench, mutants
+# Function: bench, coverage, mutants
 # -----------------------------------------------------------------------------
 
+# The levels run side by side, so each sign-off run takes half of THREADS
+LEVELS          := rf_part rf_cluster
+HALF_THREADS    := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+.PHONY: $(LEVELS:%=function-%) $(LEVELS:%=early-%) lane-flow lane-top
+
 test-function:
-	$(SIGNOFF) run signoff/rf_part.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_rf_part_function
-	$(SIGNOFF) run signoff/rf_cluster.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_rf_cluster_function
+	$(MAKE) --no-print-directory -j 2 --output-sync=target $(LEVELS:%=function-%)
+
+$(LEVELS:%=function-%): function-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(HALF_THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_$*_function
+
+# -----------------------------------------------------------------------------
+# SRAM reads: the partition bench with a checker bound to the SRAM pins
+# -----------------------------------------------------------------------------
+
+SRAM_READS      := $(BUILD)/sram_reads
+SRAM_READS_RUNS := "+test=workload" "+test=fills" "+test=mbist" "+test=random +seed=1"
+PART_RTL         = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rf_part.json"))["files"]))')
+SRAM_READS_TB   := macros/fakeregfile_64x64.sv macros/fakeram7_256x32.sv tb/scan/scan_cells.sv \
+  tb/part/rf_part_sram_reads.sv tb/model/rf_model_pkg.sv tb/part/rf_part_tb.sv
+SRAM_READS_BAD  := $(SRAM_READS)/bad/gpr_file.sv
+
+# $(1): build folder, $(2): RTL files
+define sram_reads_bench
+	@mkdir -p $(1)
+	verilator --binary --timing -j $(HALF_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique --top-module rf_part_tb -Itb/part --Mdir $(1) -o bench \
+	  $(2) $(SRAM_READS_TB) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+test-sram-reads:
+	$(call sram_reads_bench,$(SRAM_READS)/good,$(PART_RTL))
+	@for run in $(SRAM_READS_RUNS); do \
+	  log=$(SRAM_READS)/good/$$(echo $$run | tr -d '+ ').log; \
+	  $(SRAM_READS)/good/bench $$run +period_ns=1 > $$log 2>&1; \
+	  grep -q "^BENCH PASS" $$log && grep -q "^SRAM READS PASS" $$log && ! grep -q "SRAM READS FAIL" $$log || \
+	    { grep -h "FAIL" $$log | head -5; echo "test-sram-reads: $$run failed"; exit 1; }; \
+	  echo "$$run: $$(grep -h "^SRAM READS PASS" $$log)"; \
+	done
+
+# Bank B read also for a read-transfer read, which changes no port
+test-sram-reads-bad:
+	@mkdir -p $(dir $(SRAM_READS_BAD))
+	sed 's/read_b_valid & ~read_b_xfer/read_b_valid/' rtl/part/gpr_file.sv > $(SRAM_READS_BAD)
+	! cmp -s rtl/part/gpr_file.sv $(SRAM_READS_BAD)
+	$(call sram_reads_bench,$(SRAM_READS)/bad,$(subst rtl/part/gpr_file.sv,$(SRAM_READS_BAD),$(PART_RTL)))
+	-$(SRAM_READS)/bad/bench +test=workload +period_ns=1 > $(SRAM_READS)/bad/workload.log 2>&1
+	grep -q "SRAM READS FAIL.*bank B read enable 1" $(SRAM_READS)/bad/workload.log
+	! grep -q "^SRAM READS PASS" $(SRAM_READS)/bad/workload.log
+	@echo "test-sram-reads-bad: fails as expected ($$(grep -m1 -o 'bank B read enable 1.*' $(SRAM_READS)/bad/workload.log))"
 
 # -----------------------------------------------------------------------------
 # Models and own simulations
@@ -57,16 +108,36 @@ xcheck-bad:
 # CI
 # -----------------------------------------------------------------------------
 
-test: test-function xcheck xcheck-bad test-flow test-early
+# Four lanes side by side: each level's function run, the partition's flow
+# to placement with its early run, and the top's synthesis with its early
+# run, the four-state run and the SRAM read check. The flow keeps its own
+# thread count, and runs one stage at a time.
+test:
+	$(MAKE) --no-print-directory -j 4 --output-sync=target $(LEVELS:%=function-%) lane-flow lane-top
+
+lane-flow:
+	$(MAKE) --no-print-directory -j 1 test-flow
+	$(MAKE) --no-print-directory early-rf_part
+
+lane-top:
+	$(MAKE) --no-print-directory early-rf_cluster
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory xcheck-bad
+	$(MAKE) --no-print-directory test-sram-reads
+	$(MAKE) --no-print-directory test-sram-reads-bad
 
 # -----------------------------------------------------------------------------
 # Early sign-off: constraints and taps of the placed partition and of the
 # synthesized top
 # -----------------------------------------------------------------------------
 
-test-early: build/rf_part/4_place.odb build/rf_cluster/1_synth.v
-	$(SIGNOFF) run signoff/rf_part.toml -j $(THREADS) --early build/rf_part/4_place.odb --out $(BUILD)/signoff/ci_rf_part_early
-	$(SIGNOFF) run signoff/rf_cluster.toml -j $(THREADS) --early build/rf_cluster/1_synth.v --out $(BUILD)/signoff/ci_rf_cluster_early
+test-early: $(LEVELS:%=early-%)
+
+early-rf_part: build/rf_part/4_place.odb
+	$(SIGNOFF) run signoff/rf_part.toml -j $(HALF_THREADS) --early $< --out $(BUILD)/signoff/ci_rf_part_early
+
+early-rf_cluster: build/rf_cluster/1_synth.v
+	$(SIGNOFF) run signoff/rf_cluster.toml -j $(HALF_THREADS) --early $< --out $(BUILD)/signoff/ci_rf_cluster_early
 
 # -----------------------------------------------------------------------------
 # Release: both levels to GDS, sign-off and the project's own checks
