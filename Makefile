@@ -160,6 +160,7 @@ RELEASE_CHECKS = \
   "$(MAKE) --no-print-directory flat-ir flat-ir-bad" \
   "$(MAKE) --no-print-directory utilization utilization-bad" \
   "$(MAKE) --no-print-directory handoff-check handoff-check-bad" \
+  "$(MAKE) --no-print-directory test-sram-reads test-sram-reads-bad" \
   "$(MAKE) --no-print-directory xcheck xcheck-bad"
 
 signoff:
