@@ -85,13 +85,17 @@ set bump_file  [file join [file dirname [file normalize [info script]]] bumps.cs
 # Power grid
 # -----------------------------------------------------------------------------
 
-# width, pitch and offset of each VDD and VSS pair
+# width, pitch and offset of each VDD and VSS pair. The M7 straps run to
+# the outermost M8 strap, so the M8 offset keeps the last M8 strap inside the
+# core. At 2.0 it overran the core's north edge by 0.95 um and took the M7
+# straps to within 0.09 um of the north engine pins on M7, which the router
+# could not reach without breaking M7 spacing (25 violations).
 set rail_width 0.018
 set rail_pitch 0.54
 set strap_m5   {0.12  2.7  0.300}
 set strap_m6   {0.288 2.7  0.513}
 set strap_m7   {0.544 5.4  2.0}
-set strap_m8   {2.0   6.0  2.0}
+set strap_m8   {2.0   6.0  1.0}
 set strap_m9   {2.0   6.0  2.0}
 set min_share  15.0
 
