@@ -72,6 +72,14 @@ set route_adjustments {
 }
 set congestion_iterations 30
 
+# Margins of the repairs on global-route parasitics. Without them the routed
+# top had 22 pins up to 363 ps of slew against 320 ps and one engine event
+# input 8.3 ps short of hold at SS (run outline52), where the tree's routed
+# taps came out later than their estimate.
+set repair_slew_margin 20
+set repair_cap_margin  20
+set route_hold_margin  15
+
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
