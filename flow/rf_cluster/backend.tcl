@@ -80,6 +80,13 @@ set repair_slew_margin 20
 set repair_cap_margin  20
 set route_hold_margin  15
 
+# The engine event inputs go straight to top flip-flops whose routed clock
+# arrived up to 18 ps later than estimated here, so core_clk is repaired with
+# a hold uncertainty of 28 ps, the SDC's 8 ps and 20 ps more, and the SDC is
+# read again after the repair. bus_clk's 6,300 flip-flops keep the common
+# margin.
+set core_clk_repair_hold_uncertainty 28
+
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------

@@ -57,7 +57,9 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -verbose
+set_clock_uncertainty -hold $core_clk_repair_hold_uncertainty [get_clocks core_clk]
 repair_timing -hold -hold_margin $route_hold_margin -verbose
+read_constraints
 
 # Timing repair resizes and adds loads after the first slew repair
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
