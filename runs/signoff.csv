@@ -20,16 +20,16 @@ rf_part,bench_cycles,3000
 rf_part,bench_operand_reads_per_cycle,2
 rf_part,bench_read_latency_cycles,4
 rf_part,bench_writebacks_per_cycle,1
-rf_part,cell_area_um2,3818.72
-rf_part,core_area_um2,10507.1
-rf_part,die_area_um2,10954.9
+rf_part,cell_area_um2,3821.29
+rf_part,core_area_um2,9472.86
+rf_part,die_area_um2,9898.25
 rf_part,excepted_endpoints,1488
 rf_part,exceptions,6
-rf_part,hold_slack_ns,0.005452
+rf_part,hold_slack_ns,0.004336
 rf_part,max_delays_ns,1
 rf_part,period_ns,1
-rf_part,power_mw,38.8511
-rf_part,setup_slack_ns,0.007743
+rf_part,power_mw,38.8961
+rf_part,setup_slack_ns,0.00443
 rf_part,synth_cells,24045
 rf_part,timed_endpoints,27237
-rf_part,wire_length_um,214062
+rf_part,wire_length_um,211660
