@@ -112,7 +112,7 @@ Sign-off
 The first whole sign-off run (``signoff run signoff/rf_part.toml -j 8 --record``, 20 minutes) passed every
 check. Its verdict was SIGNOFF FAIL only because the pending rows for routing, ir and electrical no longer had
 anything under them, and the command asks for such rows to be removed. With the rows removed, the second whole
-run on the same database (``-j 6 --record``, commit ba7d7bd, whose changes since 167dede touch only the top)
+run on the same database (``-j 6 --record``, commit c727206, whose changes since 167dede touch only the top)
 is the partition's sign-off of record:
 
 .. code-block:: text
