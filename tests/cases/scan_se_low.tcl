@@ -6,12 +6,21 @@
 
 # Expect: FLUSH FAIL  chain 0
 
+# The port can reach the chain through its port buffer and hold buffers
 set block [ord::get_db_block]
 set first ""
-foreach iterm [[[$block findBTerm "scan_in\[0\]"] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    set first [$iterm getInst]
+set net [[$block findBTerm "scan_in\[0\]"] getNet]
+while {$first eq "" && $net ne "NULL"} {
+  set next "NULL"
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
+      set first [$iterm getInst]
+    } elseif {$pin eq "A" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+    }
   }
+  set net $next
 }
 if {$first eq ""} {
   error "no flip-flop on scan_in\[0\]"
