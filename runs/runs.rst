@@ -169,3 +169,43 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
      - 0
      - 125 by the check after round 1 (169 before, 137 after round 2)
      - not measured
+   * - rf_part_outline
+     - 167dede (sign-off at c727206)
+     - rf_part
+     - GDS and whole sign-off run: SIGNOFF PASS
+     - +4.4 (sign-off, SS)
+     - 0
+     - +4.3 FF (sign-off)
+     - 0
+     - 0 by the router (pass 7); 0 at sign-off, drc clean (36 of 110 windows)
+     - 3,821.3 cells, 1,404.5 macros (55.5% of the core)
+   * - rf_cluster_outline (first route)
+     - 9ace1c0
+     - rf_cluster
+     - detailed route, stopped
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 25 after 5 passes (M7 spacing at the north engine pins)
+     - not measured
+   * - rf_cluster_outline
+     - 502214c (sign-off at c727206)
+     - rf_cluster
+     - GDS and whole sign-off run
+     - +141.8 (sign-off, SS)
+     - 0
+     - -8.3 SS (sign-off, one endpoint)
+     - 0
+     - 0 by the router (pass 4); 0 at sign-off, drc clean (226 of 1,128 windows); 22 slew pins
+     - 4,946.4 (top's own cells)
+   * - flat_outline
+     - 502214c
+     - both
+     - flat timing on the final netlists of rf_part_outline and rf_cluster_outline
+     - +4.4 (SS)
+     - 0
+     - -15.4 SS, -9.2 FF (top input ports)
+     - not run
+     - not run
+     - not measured
