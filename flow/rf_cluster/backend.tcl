@@ -80,11 +80,12 @@ set repair_slew_margin 20
 set repair_cap_margin  20
 set route_hold_margin  15
 
-# The engine event inputs go straight to top flip-flops whose routed clock
-# arrived up to 18 ps later than estimated here, so core_clk is repaired with
-# a hold uncertainty of 28 ps, the SDC's 8 ps and 20 ps more, and the SDC is
-# read again after the repair. bus_clk's 6,300 flip-flops keep the common
-# margin.
+# The engine event inputs go straight to the top's own core_clk flip-flops,
+# whose routed clock arrived up to 18 ps later than estimated here. Their
+# clock pins are repaired with a hold uncertainty of 28 ps, the SDC's 8 ps and
+# 20 ps more, and the SDC is read again after the repair. On every core_clk
+# endpoint the same margin asked for buffers on 1,588 paths into the
+# partitions.
 set core_clk_repair_hold_uncertainty 28
 
 # -----------------------------------------------------------------------------

@@ -57,7 +57,13 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -verbose
-set_clock_uncertainty -hold $core_clk_repair_hold_uncertainty [get_clocks core_clk]
+set top_clock_pins {}
+foreach cell [get_cells [all_registers -clock core_clk]] {
+  if {[string match SDFH* [get_property $cell ref_name]]} {
+    lappend top_clock_pins [get_pins [get_full_name $cell]/CLK]
+  }
+}
+set_clock_uncertainty -hold $core_clk_repair_hold_uncertainty $top_clock_pins
 repair_timing -hold -hold_margin $route_hold_margin -verbose
 read_constraints
 
