@@ -13,9 +13,14 @@ the chip's clock spine ends at the southwest corner. Supply comes from the bump 
 Ports and transfer rules are defined in the Okushiri-RF Interface Specification, and budgets and plans in the
 Okushiri-RF Specification. These notes repeat only what the chip must provide and what it receives.
 
-The layout of both levels is being rebuilt at a smaller partition outline. Every figure that the layout sets
-is therefore marked **pending** in the tables below, with the make target or report that gives it. Figures
-that the RTL, the constraints or the flow settings fix are final.
+The layout figures below come from three runs at the partition outline of 52% utilization. Run
+rf_part_outline (commit 167dede, sign-off at c727206) gives the partition, which is signed off. Run
+rf_cluster_outline (commit 502214c, sign-off at c727206) gives the top's first rebuilt database, and run
+flat_outline gives flat timing on the final netlists of both. The top is not yet signed off. Its first
+rebuilt database routed clean and passed drc, routing, IR and LVS, but missed hold by 8.3 ps on one engine
+event input (``eng5_evt_engine[0]``) and slew on 22 pins. A rebuild with larger repair margins is in progress.
+A figure that no run has measured at this outline is marked **pending**, with the reason and the make target or
+report that will give it. Figures that the RTL, the constraints or the flow settings fix are final.
 
 Deliverables
 ============
@@ -126,15 +131,41 @@ built outlines are given in the following table.
 
 .. table:: Outlines as built
 
-   ============================== ============== ======================================================
-   Figure                         Value          Source
-   ============================== ============== ======================================================
-   partition die                  **pending**    ``make handoff-check``, line ``LEF:`` of ``rf_part``
-   top die                        **pending**    ``make handoff-check``, line ``LEF:`` of ``rf_cluster``
-   partition origins              **pending**    ``make rf_cluster-floorplan``,
-                                                 ``build/rf_cluster/reports/floorplan.txt``
-   channels between partitions    **pending**    ``make utilization``, limit 12 um
-   ============================== ============== ======================================================
+   ============================== =============================== ==================================================
+   Figure                         Value                           Source
+   ============================== =============================== ==================================================
+   partition die                  102.978 x 96.120 um, 9,898 um2  run rf_part_outline, ``make handoff-check``,
+                                                                  line ``LEF:`` of ``rf_part``
+   partition core                 100.818 x 93.960 um             run rf_part_outline,
+                                                                  ``build/rf_part/reports/2_floorplan_outline.txt``
+   partition utilization          51.3% placed, 55.5% routed      run rf_part_outline, placement and sign-off
+   top die                        461.912 x 232.240 um,           run rf_cluster_outline,
+                                  107,274 um2                     ``build/rf_cluster/reports/floorplan.txt``
+   channels between partitions    9.774, 10.206 and 9.774 um      run rf_cluster_outline, ``make utilization``,
+                                  (limit 12 um)                   ``floorplan.txt``
+   ============================== =============================== ==================================================
+
+The routed partition's utilization includes the tap cells. ``make utilization`` leaves them out and reads
+55.2%.
+
+The partitions are placed as in the following table (``make rf_cluster-floorplan``,
+``build/rf_cluster/reports/floorplan.txt``, run rf_cluster_outline). The south row is placed as drawn and the
+north row mirrored, with the 30 um spine between the rows. The channels are the same in both rows.
+
+.. table:: Partition placement in the top
+
+   ============ ============ ====================== ======================
+   Instance     Orientation  Lower left (um)        Upper right (um)
+   ============ ============ ====================== ======================
+   ``u_part0``  R0           (15.120, 5.000)        (118.098, 101.120)
+   ``u_part1``  R0           (127.872, 5.000)       (230.850, 101.120)
+   ``u_part2``  R0           (241.056, 5.000)       (344.034, 101.120)
+   ``u_part3``  R0           (353.808, 5.000)       (456.786, 101.120)
+   ``u_part4``  MX           (15.120, 131.120)      (118.098, 227.240)
+   ``u_part5``  MX           (127.872, 131.120)     (230.850, 227.240)
+   ``u_part6``  MX           (241.056, 131.120)     (344.034, 227.240)
+   ``u_part7``  MX           (353.808, 131.120)     (456.786, 227.240)
+   ============ ============ ====================== ======================
 
 Pins
 ====
@@ -166,7 +197,9 @@ apart. The counts come from the ports of ``rf_cluster`` and the regions from the
 
 Each engine group holds 69 inputs and 72 outputs: the two operand reads (2 x 10 in, 2 x 32 out), the write-back
 (42 in), the ready vector (8 out) and the event port (7 in). The pin positions and the split between the two
-layers of each edge are set by the pin placer and are given in the following table.
+layers of each edge are set by the pin placer and are given in the following table. They are still pending,
+because the top's hand-off LEF was last written from the previous outline (``SIZE 483.944 BY 241.96``) and
+has not yet been written from a database at 461.912 x 232.240 um.
 
 .. table:: Top pin positions as built
 
@@ -174,10 +207,11 @@ layers of each edge are set by the pin placer and are given in the following tab
    Figure                             Value          Source
    ================================== ============== ==================================================
    pins per edge and layer            **pending**    ``make handoff-check``, line ``LEF:`` of
-                                                     ``rf_cluster``
+                                                     ``rf_cluster``, once the LEF is of this outline
    clock and reset pins, y range      **pending**    ``make handoff-check``, line ``LEF: core_clk,
-                                                     bus_clk, ...``
-   every pin's coordinates            **pending**    ``build/rf_cluster/handoff/rf_cluster.lef``
+                                                     bus_clk, ...``, likewise
+   every pin's coordinates            **pending**    ``build/rf_cluster/handoff/rf_cluster.lef``,
+                                                     likewise
    ================================== ============== ==================================================
 
 Partition
@@ -203,7 +237,29 @@ north there as well. The groups are spread over the span between the macro colum
    north    ``pull_*``                                                 86      0.44
    ======== ========================================================== ======= =========================
 
-Every pin's coordinates are pending from ``build/rf_part/views/rf_part.lef``.
+The partition's abstract ``build/rf_part/views/rf_part.lef`` (run rf_part_outline) has 254 signal pins on the
+north edge and 134 on the south edge, all on M5. Each pin is a rectangle 0.024 um wide that reaches 0.192 um in
+from the edge, at y = 0 on the south edge and at y = 96.120 um on the north edge. The pin centres of each group
+lie in the x ranges of the following table, in the partition's own coordinates. In the north row (MX) the
+x values are kept and the edges exchange their places.
+
+.. table:: Partition pin positions as built
+
+   ======== =========================================== ======= ===================== ==============
+   Edge     Ports                                       Pins    Centres, x (um)       Least pitch
+                                                                                      (um)
+   ======== =========================================== ======= ===================== ==============
+   south    ``eng_rd_a_*``                              42      11.820 to 43.116      0.720
+   south    ``eng_wb_*``, ``eng_ready``                 50      43.644 to 59.340      0.288
+   south    ``eng_rd_b_*``                              42      59.868 to 91.164      0.720
+   north    ``push0_*``, ``push1_*``, ``push_credit``   147     11.580 to 46.572      0.192
+   north    ``event_wake``, ``mbist_*``                 11      46.860 to 50.508      0.336
+   north    ``core_clk``, ``bus_clk``                   2       51.084, 51.900
+   north    ``core_rst_n`` to ``scan_out[1:0]``         8       52.524 to 56.028      0.480
+   north    ``pull_*``                                  86      56.508 to 91.356      0.384
+   ======== =========================================== ======= ===================== ==============
+
+Every pin's coordinates are given by the LEF.
 
 Clocks
 ======
@@ -248,32 +304,41 @@ both levels. The measured figures are given in the following table.
      - Source
    * - ``core_clk`` insertion, corner pin to the latest flip-flop, late
      - 595 ps
-     - **pending**
-     - ``make rf_cluster-insertion``, line ``insertion`` of ``build/rf_cluster/reports/clock_insertion.txt``;
-       ``make flat-timing``, column ``late`` of ``build/flat/summary.txt``
+     - 569.8 ps
+     - run flat_outline, ``make flat-timing``, column ``late`` of ``build/flat/summary.txt``
    * - ``core_clk`` earliest arrival at a flip-flop, early
      -
-     - **pending**
-     - ``make flat-timing``, column ``early`` of ``build/flat/summary.txt``
+     - 424.9 ps
+     - run flat_outline, column ``early`` of ``summary.txt``
    * - ``core_clk`` skew between any two flip-flops of both levels
      - 100 ps
-     - **pending**
-     - ``clock_insertion.txt``, line ``all flip-flops``; ``summary.txt``, column ``skew``
+     - 119.4 ps, fails
+     - run flat_outline, column ``skew`` of ``summary.txt``
    * - ``core_clk`` spread between the eight partition pins, late
      - 20 ps
-     - **pending**
-     - ``clock_insertion.txt``, line ``partition pins``
-   * - ``core_clk`` from a partition pin to its flip-flops, late and early
+     - 9.9 ps
+     - run rf_cluster_outline, at global route, ``make rf_cluster-insertion``, line ``partition pins`` of
+       ``build/rf_cluster/reports/clock_insertion.txt``
+   * - ``core_clk`` from a partition pin to its flip-flops
      -
-     - **pending**
-     - ``clock_insertion.txt``, line ``partition latency``
+     - 209.3 ps
+     - run rf_part_outline, sign-off figure ``clock_arrival_core_clk_func_SS``
+   * - ``core_clk`` skew between the flip-flops of one partition
+     -
+     - 36.2 ps
+     - run rf_part_outline, sign-off figure ``clock_skew``
    * - ``bus_clk`` insertion and skew
      - none
      - **pending**
-     - ``make rf_cluster-cts``, ``build/rf_cluster/reports/5_cts_latency.txt``
+     - ``make rf_cluster-cts``, ``build/rf_cluster/reports/5_cts_latency.txt``. Pending because neither run
+       rf_cluster_outline nor run flat_outline reports ``bus_clk``.
 
 The insertion limit is planned as 290 ps from the corner pin to a partition pin, 240 ps inside the partition
 and 65 ps of margin, all estimates at SS with the late derate.
+
+The flat skew is 91.1 ps at FF and 101.0 ps at TT. At SS it exceeds its limit inside the partition, where
+the flip-flops behind the fill entries' clock gates are the earliest and the register files' clock pins the
+latest (run flat_outline). The fix lies in the partition's clock tree, which must then be routed again.
 
 Port timing
 ===========
@@ -443,10 +508,13 @@ Memory BIST
 
 With ``test_mode`` at 1 and ``scan_en`` at 0, a 1 shifted into bit 0 of the MBIST register starts March C- on
 all 40 SRAMs at Update-DR. The start is ignored in any other mode. A run takes about 2,600 core cycles
-(2,565 in the gate-level run of ``make gate-bist``, run flat_checks), during which the engine ports must be
-idle. Capture-DR of the MBIST register then gives the done and fail bits of each partition, and the same bits
-can be read on the pull bus from the configuration register ``BIST_STATUS`` (target 8, register 2: bits 7:0
-done, bits 15:8 fail).
+(2,565 in the gate-level run of ``make gate-bist``, run flat_checks, on the netlists of the previous outline),
+during which the engine ports must be idle. Capture-DR of the MBIST register then gives the done and fail bits
+of each partition, and the same bits can be read on the pull bus from the configuration register
+``BIST_STATUS`` (target 8, register 2: bits 7:0 done, bits 15:8 fail).
+
+The gate-level BIST run and the scan flush are pending on the netlists of this outline, because the top was
+being rebuilt.
 
 Scan chains
 -----------
@@ -494,17 +562,21 @@ and is written again whenever those settings change. Its rules are given in the 
    file                       one line a pad: name, net, x and y of the centre in um, size in um
    ========================== ===================================================================
 
-The figures of the array follow from the die, and are given in the following table.
+The figures of the array follow from the die, and are given in the following table. The map was written for
+the 461.912 x 232.240 um die at commit 31c6205 and feeds the top's IR check in run rf_cluster_outline.
 
 .. table:: Bump array as built
 
-   ============================== ============== ====================================================
-   Figure                         Value          Source
-   ============================== ============== ====================================================
-   columns x rows                 **pending**    ``make handoff-check``, line ``Bump map:``
-   VDD and VSS pads               **pending**    ``make handoff-check``, line ``Bump map:``
-   pad centres                    **pending**    ``flow/rf_cluster/bumps.csv``
-   ============================== ============== ====================================================
+   ============================== ================================ ========================================
+   Figure                         Value                            Source
+   ============================== ================================ ========================================
+   columns x rows                 9 x 5                            ``flow/rf_cluster/bumps.csv``,
+                                                                   ``make handoff-check``, line
+                                                                   ``Bump map:``
+   VDD and VSS pads               23 VDD, 22 VSS                   the same
+   pad centres                    x = 30.956 to 430.956 um,        ``flow/rf_cluster/bumps.csv``
+                                  y = 16.120 to 216.120 um
+   ============================== ================================ ========================================
 
 Power and current
 -----------------
@@ -518,14 +590,24 @@ write back every cycle while both push buses run full and the pull bus drains. T
    ============================================= ============== ===========================================
    Figure                                        Value          Source
    ============================================= ============== ===========================================
-   block power at the workload                   **pending**    ``make signoff``, ``power_mw`` of
-                                                                ``rf_cluster`` in ``runs/signoff.csv``
-   partition power at the workload               **pending**    the same, ``power_mw`` of ``rf_part``
+   partition power at the workload               38.9 mW        run rf_part_outline, ``make signoff``,
+                                                                ``power_mw`` of ``rf_part`` in
+                                                                ``runs/signoff.csv``
+   the partition's macros, of the above          31.3 mW        the same run
+   top's own cells at the workload               12.0 mW        run rf_cluster_outline, ``power_mw`` of
+                                                                ``rf_cluster``
+   block power at the workload                   about 323 mW   the sum 8 x 38.9 + 12.0 mW of the two
+                                                                runs above
    block peak power                              **pending**    ``make flat-ir``, line ``power`` of
-                                                                ``rf_cluster`` in ``build/ir/flat_ir.txt``
+                                                                ``rf_cluster`` in ``build/ir/flat_ir.txt``.
+                                                                Not run at this outline, because the top
+                                                                was being rebuilt.
    block peak current at 0.7 V                   **pending**    peak power / 0.7 V
    peak current per VDD bump, average            **pending**    peak current / VDD pads
    ============================================= ============== ===========================================
+
+The top's own run counted only the top's cells, so the block's power at the workload is given as the sum of the
+two levels. Run rf_cluster_signoff, on the previous outline with the partitions counted, read 323.1 mW.
 
 IR drop
 -------
@@ -537,17 +619,28 @@ given in the following table.
 
 .. table:: Static IR drop
 
-   ============================================ ========= ============== ==========================================
-   Figure                                       Limit     Value          Source
-   ============================================ ========= ============== ==========================================
-   partition, VDD and VSS, at the workload      0.4%      **pending**    ``make signoff``, check ``ir`` of
-                                                                         ``rf_part``
-   top, VDD and VSS, at the workload            2.0%      **pending**    ``make signoff``, check ``ir`` of
-                                                                         ``rf_cluster``
-   flat, VDD and VSS, at 1.25 x peak            3.0%      **pending**    ``make flat-ir``,
-                                                                         ``build/ir/flat_ir.txt``
-   IR maps of both levels                                 **pending**    ``build/ir/img/ir_<level>_<rail>.png``
-   ============================================ ========= ============== ==========================================
+   ============================================ ========= ================ ==========================================
+   Figure                                       Limit     Value            Source
+   ============================================ ========= ================ ==========================================
+   partition, VDD, at the workload              0.4%      0.228% (1.6 mV)  run rf_part_outline, ``make signoff``,
+                                                                           check ``ir`` of ``rf_part``
+   partition, VSS, at the workload              0.4%      0.207%           the same
+                                                          (1.45 mV)
+   top, VDD and VSS, at the workload            2.0%      **pending**      ``make signoff``, check ``ir`` of
+                                                                           ``rf_cluster``. Run rf_cluster_outline
+                                                                           counted 12.0 mW without the
+                                                                           partitions, so its 0.187% and 0.246%
+                                                                           are not the drop at the workload.
+   flat, VDD and VSS, at 1.25 x peak            3.0%      **pending**      ``make flat-ir``,
+                                                                           ``build/ir/flat_ir.txt``. Not run at
+                                                                           this outline, because the top was
+                                                                           being rebuilt.
+   IR maps of both levels                                 **pending**      ``build/ir/img/ir_<level>_<rail>.png``,
+                                                                           likewise
+   ============================================ ========= ================ ==========================================
+
+The last top figure with the partitions counted is that of run rf_cluster_signoff, on the previous outline
+(483.944 x 241.960 um): 1.218% on VDD and 1.214% on VSS at 323.1 mW.
 
 SRAM views
 ==========
@@ -564,16 +657,17 @@ Open items
 
 The block is not signed off. The items that are open for integration are the following:
 
-* Every figure marked **pending** above, which the layout at the new outline will give. Until then no
-  insertion, skew, IR, power or pin position of this block can be used.
-* ``core_clk`` skew. On the previous outline the flat skew was 102.6 ps at SS against 100 ps (run flat_eco),
-  so the figure that the neighbours balance to is not yet within its limit.
+* Every figure marked **pending** above, for the reason given in its row. The top's pin positions wait for
+  its hand-off LEF at this outline, the top's IR drop for a sign-off run that counts the partitions, and the
+  peak power, the flat IR drop and the IR maps for ``make flat-ir`` at this outline.
+* Hold and slew of the top. Sign-off of the top's first rebuilt database missed hold by 8.3 ps at SS on one
+  engine event input (``eng5_evt_engine[0]``) and slew on 22 pins, worst 362.8 ps against 320 ps. Flat timing
+  misses hold on top input paths by 15.4 ps at SS (run flat_outline). The rebuild in progress repairs slew
+  with a 20% margin and hold with a 15 ps margin.
+* ``core_clk`` skew. The flat skew is 119.4 ps at SS against 100 ps (run flat_outline), so the figure that
+  the neighbours balance to is not yet within its limit.
 * ``bus_clk`` insertion is reported only after clock tree synthesis, not on the final database, and has no
   limit.
-* Routing and DRC. On the previous outline the ECO route left corner spacings between the nets that it
-  rerouted and the nets that it held, and the top's clock trunk, at double width on M6 and M7, broke the width
-  rule at its ends. The rebuilt top draws the trunk at three times the minimum width on those layers. Both
-  are open until the rebuilt layout is checked.
 * The top's stages time the partitions by views of the partition's global-route database, so that the top's
   ECO must read the partition's final views once the partition's final database changes.
 * The shift constraints hold ``scan_en`` at 1, where the timer passes no rising clock through the kit's clock
