@@ -81,18 +81,18 @@ The findings of the first review are numbered R1 to R11.
      - Budget of 20 ps at the top, 40 ps in the partition and 35 ps for variation, judged flat with derates.
      - own insertion and skew script at SS (``make rf_cluster-insertion``); flat timing through both netlists
        (``make flat-timing``)
-     - open (flat timing on both final netlists at SS: 579.4 ps and 95.8 ps before the top's ECO, run
-       flat_checks; 584.9 ps and 102.4 ps after it, skew over the limit, run flat_eco; 585.3 ps and 98.6 ps
-       with the partition's ECO, whose route is not clean yet, run eco_rounds)
+     - open (flat timing on both final netlists at the 52% outline: insertion 569.8 ps, skew 119.4 ps at SS,
+       between the partitions' fill-entry gated flip-flops and the register files' clock pins, run
+       flat_outline; 102.6 ps on the larger outline, run flat_eco)
    * - R9
      - medium
      - The east-west clock trunk cannot run on M7 and was too slow on M6 with RVT repeaters.
      - Trunk north on M7 and east on M6 in LVT ``BUFx12f`` repeaters on a double-width rule.
      - clock tree stage of the top (runs rf_cluster_cts_grt and rf_cluster_route); the top's ECO (run eco_route)
-     - open (trunk built and timed; the rule's double width on every layer left 294 Rect Only violations at the
-       repeaters' pins and vias, and the ECO keeps it on M6 and M7 only. The deck then marks 21 ends of those
-       wires, since double width is an even multiple of the minimum (run rf_cluster_signoff); an odd multiple
-       is needed)
+     - closed (the rule's double width on every layer left 294 Rect Only violations at the repeaters, run
+       rf_cluster_route, and the deck forbids an even multiple of the minimum width on M6 and M7, run
+       rf_cluster_signoff; the trunk is now three times as wide on M6 and M7 only, routed clean and drc clean,
+       run rf_cluster_outline)
    * - R10
      - high
      - The top grid could not hold 2.0% drop with point feeds at the bumps.
@@ -100,16 +100,19 @@ The findings of the first review are numbered R1 to R11.
        per rail, and an early IR run on estimated currents.
      - early IR run and grid changes (run grid_drop); ``signoff`` ir on the partition (run rf_part_final); own flat
        IR figure (``make flat-ir``)
-     - open (partition 0.445% against 0.4% at sign-off, at one SRAM clock buffer that the partition's ECO moves
-       toward its strap; the top's sign-off 1.22% on VDD and 1.21% on VSS against 2.0%, run rf_cluster_signoff;
-       own flat figure 1.76% VDD and 1.05% VSS against 3% at 1.25 x peak, run flat_checks)
+     - open (partition 0.228% VDD and 0.207% VSS at sign-off with the core straps carried to 0.5 um of each
+       SRAM, run rf_part_outline, 0.445% before, run rf_part_final; the top's sign-off 1.22% and 1.21% against
+       2.0% on the larger outline, run rf_cluster_signoff, and not yet measured with the partitions counted on
+       the new one; own flat figure 1.76% VDD and 1.05% VSS against 3% at 1.25 x peak, run flat_checks, not yet
+       run on the new outline)
    * - R11
      - medium
      - ``u_wtf`` did not fit above the east column, and SRAM inputs need hold buffers at every corner.
-     - ``u_wtf`` is placed inboard in the northeast, 6 um clear of ``u_rtf_b``; hold buffers are counted in the
-       area.
-     - floorplan check ``make check-floorplan``; hold at FF after routing (run rf_part_final)
-     - closed (clearance checked; hold at FF met after routing)
+     - ``u_wtf`` is placed inboard in the northeast, 6 um clear of ``u_rtf_b``; room is left for hold buffers.
+     - floorplan check ``make check-floorplan``; hold at FF after routing (run rf_part_outline)
+     - closed (clearance checked; the core is sized at 52% of the frozen netlist and its macros, and the 1,447
+       hold buffers of the clock tree stage and the repairs bring the routed partition to 55.5%; hold at FF
+       +4.3 ps at sign-off, run rf_part_outline)
 
 Second review
 =============
