@@ -32,7 +32,7 @@ TOP            := $(call SETTING,top)
 export LEVEL SETTINGS LEVEL_BUILD FLOW_HOME PYTHON_EXE
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts grt route eco reroute final views reports stage-reports \
+.PHONY: synth floorplan pdn place cts grt route eco final views reports stage-reports \
   check-floorplan check-floorplan-bad test-flow FORCE
 
 synth:     $(LEVEL_BUILD)/1_synth.v
@@ -42,8 +42,7 @@ place:     $(LEVEL_BUILD)/4_place.odb reports
 cts:       $(LEVEL_BUILD)/5_cts.odb
 grt:       $(LEVEL_BUILD)/6_grt.odb
 route:     $(LEVEL_BUILD)/7_route.odb
-eco:       $(LEVEL_BUILD)/7_fix.odb
-reroute:   $(LEVEL_BUILD)/7_reroute.odb
+eco:       $(LEVEL_BUILD)/7_eco.odb
 final:     $(LEVEL_BUILD)/8_final.gds stage-reports
 
 # -----------------------------------------------------------------------------
@@ -87,13 +86,7 @@ $(KEYS)/7_route.key: $(LEVEL_BUILD)/6_grt.odb FORCE
 	$(call stage_key,Design$(comma)Placement$(comma)Detailed route,$(FLOW_SCRIPTS)/route.tcl $(COMMON_SCRIPTS) $<,$(OPENROAD_VERSION))
 
 $(KEYS)/7_eco.key: $(LEVEL_BUILD)/7_route.odb FORCE
-	$(call stage_key,Design$(comma)Placement$(comma)Clock tree$(comma)Global route$(comma)Detailed route$(comma)ECO,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/extract.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $<,$(OPENROAD_VERSION))
-
-$(KEYS)/7_fix.key: $(LEVEL_BUILD)/7_eco.odb FORCE
-	$(call stage_key,Design$(comma)Detailed route$(comma)ECO fix,$(FLOW_SCRIPTS)/eco_fix.tcl $(FLOW_SCRIPTS)/eco_fix_rounds.tcl $(FLOW_SCRIPTS)/eco_check.tcl $(FLOW_SCRIPTS)/eco_route.tcl $< $(REPORTS)/7_eco_drc.rpt,$(OPENROAD_VERSION))
-
-$(KEYS)/7_reroute.key: $(LEVEL_BUILD)/7_eco.odb FORCE
-	$(call stage_key,Design$(comma)Placement$(comma)Detailed route,$(FLOW_SCRIPTS)/eco_reroute.tcl $(COMMON_SCRIPTS) $<,$(OPENROAD_VERSION))
+	$(call stage_key,Design$(comma)Placement$(comma)Clock tree$(comma)Global route$(comma)Detailed route$(comma)ECO,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_steps.tcl $(FLOW_SCRIPTS)/extract.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $<,$(OPENROAD_VERSION))
 
 FINAL_INPUT := $(call SETTING,final_input)
 
@@ -138,16 +131,6 @@ $(LEVEL_BUILD)/7_route.odb: $(KEYS)/7_route.key
 $(LEVEL_BUILD)/7_eco.odb: $(KEYS)/7_eco.key
 	@mkdir -p $(LOGS)
 	$(call TIMED,7_eco) env CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl $(call LOGGED,7_eco)
-
-# Rounds of routing again the nets at the ECO route's violations
-$(LEVEL_BUILD)/7_fix.odb: $(KEYS)/7_fix.key
-	@mkdir -p $(LOGS)
-	$(call TIMED,7_fix) env THREADS=$(FLOW_THREADS) tclsh $(FLOW_SCRIPTS)/eco_fix_rounds.tcl $(call LOGGED,7_fix)
-
-# Every net of the ECO database routed again, all as ordinary nets
-$(LEVEL_BUILD)/7_reroute.odb: $(KEYS)/7_reroute.key
-	@mkdir -p $(LOGS)
-	$(call TIMED,7_reroute) $(OPENROAD) $(FLOW_SCRIPTS)/eco_reroute.tcl $(call LOGGED,7_reroute)
 
 $(LEVEL_BUILD)/8_final.odb: $(KEYS)/8_final.key
 	@mkdir -p $(LOGS)

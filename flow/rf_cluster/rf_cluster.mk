@@ -144,7 +144,7 @@ RFC_SESSION = $(RFC_FLOW)/session.tcl $(RFC_FLOW)/backend.tcl $(RFC_SETTINGS) fl
 rf_cluster-cts:   $(RFC_OUT)/5_cts.odb
 rf_cluster-grt:   $(RFC_OUT)/6_grt.odb
 rf_cluster-route: $(RFC_OUT)/7_route.odb
-rf_cluster-eco:   $(RFC_OUT)/7_fix.odb
+rf_cluster-eco:   $(RFC_OUT)/7_eco.odb
 rf_cluster-final: $(RFC_OUT)/8_final.gds
 
 $(RFC_OUT)/5_cts.sha: $(RFC_OUT)/4_place.odb $(RFC_PART_LIB) $(RFC_PART_LIB_FF) FORCE
@@ -160,11 +160,7 @@ $(RFC_OUT)/7_route.sha: $(RFC_OUT)/6_grt.odb FORCE
 
 $(RFC_OUT)/7_eco.sha: $(RFC_OUT)/7_route.odb FORCE
 	$(call rfc_stamp,$(RFC_OUT)/7_route.odb $(RFC_PART_LIB) $(RFC_PART_LIB_FF) constraints/rf_cluster.sdc \
-	  $(RFC_FLOW)/eco.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl $(RFC_SESSION))
-
-$(RFC_OUT)/7_fix.sha: $(RFC_OUT)/7_eco.odb FORCE
-	$(call rfc_stamp,$(RFC_OUT)/7_eco.odb $(RFC_OUT)/reports/7_eco_drc.rpt flow/scripts/eco_fix.tcl \
-	  flow/scripts/eco_fix_rounds.tcl flow/scripts/eco_check.tcl flow/scripts/eco_route.tcl $(RFC_FLOW)/eco_fix_settings.tcl $(RFC_SETTINGS))
+	  $(RFC_FLOW)/eco.tcl flow/scripts/eco_steps.tcl flow/scripts/extract.tcl $(RFC_SESSION))
 
 # The final stage reads the detailed route, which must end clean; an ECO
 # database is named here only when one is needed
@@ -189,10 +185,6 @@ $(RFC_OUT)/7_route.odb: $(RFC_OUT)/7_route.sha
 
 $(RFC_OUT)/7_eco.odb: $(RFC_OUT)/7_eco.sha
 	$(call rfc_run,7_eco,$(RFC_LATE_ENV) $(RFC_LATE_OPENROAD) $(RFC_FLOW)/eco.tcl)
-
-$(RFC_OUT)/7_fix.odb: $(RFC_OUT)/7_fix.sha
-	$(call rfc_run,7_fix,env SETTINGS=$(RFC_SETTINGS) FIX_SETTINGS=$(RFC_FLOW)/eco_fix_settings.tcl \
-	  LEVEL_BUILD=$(RFC_OUT) THREADS=$(RFC_LATE_THREADS) tclsh flow/scripts/eco_fix_rounds.tcl)
 
 $(RFC_OUT)/8_final.odb: $(RFC_OUT)/8_final.sha
 	$(call rfc_run,8_final,$(RFC_LATE_ENV) FINAL_INPUT=$(RFC_FINAL_INPUT) $(RFC_LATE_OPENROAD) $(RFC_FLOW)/final.tcl)

@@ -185,54 +185,16 @@ set route_iterations 12
 # ECO
 # -----------------------------------------------------------------------------
 
-# Repair on extracted parasitics after routing. Hold is repaired only where
-# it misses: the routed partition has +5.5 ps at FF, and flat timing on the
-# final netlists met hold inside the partitions (run flat_checks). A 10 ps
-# margin asked for 60 hold buffers, whose nets with their neighbours' took
-# the ECO route past 40 minutes.
-set eco_hold_margin 0
+# Repair on extracted parasitics after routing. Flat timing read FF hold
+# inside the partition 5.2 ps worse than the partition alone (+0.3 against
+# +5.5 ps, run flat_checks), so hold keeps 6 ps here.
+set eco_hold_margin 6
 set eco_slew_margin 10
 set eco_cap_margin  10
 
-# SRAMs whose read clock pin gets a buffer of its own. Both 25 fF clock
-# pins of a register file on one BUFx12f took 47 ps through it and made
-# u_gpr_a's and u_gpr_b's the latest pins of core_clk (251.4 ps at SS from
-# the partition's pin), where the flat skew missed its limit by 2.4 ps (run
-# flat_eco). The second buffer stands 3 um further from the macro, clear of
-# the macro's strap halo.
-set eco_split_sram_clocks {u_gpr_a.u_ram u_gpr_b.u_ram}
-set eco_sram_clock_offset 3.0
-
-# Cells that trade places in their row, the west one first. The SRAM clock
-# buffer beside u_wtf sat at the row's end, 2.3 um of M1 rail east of the
-# last M5 strap outside the macro's halo, and its VDD pin dropped 3.11 mV
-# (0.445%) at the workload's power (run rf_part_final). The flip-flop west
-# of it takes the row's end, and the buffer moves 1.5 um toward the strap.
-set eco_swaps {
-  {u_pull.u_reply_fifo.storage\[2\]\[49\]_reg} clkbuf_sram_u_wtf_u_ram
-}
-
-# The nets of cells within eco_neighbour_margin (um) of a changed cell are
-# routed again with the changed ones: held fixed, they left shorts beside
-# the new cells' pins on M2 (16 violations after 6 passes). The route stops
-# after pass 10, since the stubborn-tile passes that follow took 10 minutes
-# and 27 GB each.
-set eco_neighbour_margin 1.0
-set eco_route_iterations 11
-
-# -----------------------------------------------------------------------------
-# ECO fix
-# -----------------------------------------------------------------------------
-
-# Markers of the whole partition's check after the ECO route get up to four
-# rounds, each reopening the nets named at the markers and those of the
-# cells under them (eco_fix.tcl). Every reopened net can leave new corner
-# spacings against held nets, which the router does not see, so a round
-# takes no neighbours.
-set eco_fix_rounds     4
-set eco_fix_margin     0.0
-set eco_fix_fanout     8
-set eco_fix_iterations 11
+# Routes again after DRT-1231 on an untouched net, each after destroying
+# one more net's wire
+set eco_route_retries 3
 
 # -----------------------------------------------------------------------------
 # Final
@@ -245,12 +207,10 @@ set fill_cells {
 }
 set gds_allow_empty {fake.*}
 
-# The final stage reads the routed database and not the ECO's. The ECO route
-# holds the other nets as special nets, and the router did not keep its new
-# wires at the corner spacing (M2 to M4) from those: sign-off counted 257
-# Corner Spacing markers and 174 M2.S.6 and M3.S.6 shapes on the ECO'd
-# partition, against 3 markers and a clean deck on the routed one (run
-# eco_route).
+# The final stage reads the routed database: the main flow routes it clean
+# with slew, hold and IR met (run rf_part_outline), so no ECO runs. An ECO,
+# where one is needed, is routed by the router's incremental mode (eco.tcl)
+# and named here by its stage, 7_eco.
 set final_input 7_route
 
 # -----------------------------------------------------------------------------
