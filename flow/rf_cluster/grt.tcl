@@ -50,7 +50,8 @@ if {$congested} {
 estimate_parasitics -global_routing
 report_clock_slack "global route" $reports/6_grt_timing.txt
 
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+  -max_wire_length $repair_max_wire_length
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -58,17 +59,18 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -verbose
 set top_clock_pins {}
-foreach cell [get_cells [all_registers -clock core_clk]] {
+foreach cell [get_cells [all_registers -clock {core_clk bus_clk}]] {
   if {[string match SDFH* [get_property $cell ref_name]]} {
     lappend top_clock_pins [get_pins [get_full_name $cell]/CLK]
   }
 }
-set_clock_uncertainty -hold $core_clk_repair_hold_uncertainty $top_clock_pins
+set_clock_uncertainty -hold $top_repair_hold_uncertainty $top_clock_pins
 repair_timing -hold -hold_margin $route_hold_margin -verbose
 read_constraints
 
 # Timing repair resizes and adds loads after the first slew repair
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+  -max_wire_length $repair_max_wire_length
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_repair.rpt
