@@ -62,6 +62,24 @@ The fix lies in the partition's clock tree: the fill-entry gates' branches must 
 ungated ones, and the register files' clock buffers fed from higher in the tree. Both need the partition to be
 routed again, which did not fit in this run. Skew stays on the pending list with this figure.
 
+Second top
+==========
+
+On the top of the second rebuild (run rf_cluster_outline, commit e0873f8) with the same partition, flat hold at
+SS is +21.8 ps, and one path misses at FF:
+
+.. code-block:: text
+
+    corner mode       setup  fails      hold  fails   open      late     early     skew
+    SS     func         4.4      0      21.8      0      0     569.9     426.4    118.1
+    FF     func       379.4      0      -3.1      1      0     367.1     262.0     89.7
+    Startpoint: pull_req_thread[2] (input port clocked by bus_clk)
+    Endpoint: _53506_ (rising edge-triggered flip-flop clocked by bus_clk)
+                                  -3.1   slack (VIOLATED)
+
+The top alone passes this path at FF (sign-off slack passes, flow +2.5 ps on bus_clk); flat timing reads it
+about 5 ps worse. Skew is 118.1 ps, unchanged in cause.
+
 Not run
 =======
 

@@ -143,8 +143,40 @@ This run's IR figures therefore rest on a current far below the cluster's, and a
 workload; the levels failure above is the likely cause, since the partition's run had not judged the merged
 GDS when this one started.
 
+Second rebuild
+==============
+
+The top was rebuilt from the clock tree with the new margins (commit e0873f8; the clock tree stage reran
+because its settings file changed, and gave the same tree). Global route added 1,187 hold buffers and left
++13.6 ps (core_clk) and +13.9 ps (bus_clk) at FF. The detailed route ended clean at its seventh pass in 47
+minutes (13,213, 1,339, 666, 17, 2, 2, 0 violations). The final stage read, with extracted parasitics:
+
+.. code-block:: text
+
+    routed       SS core_clk  setup endpoints   1485  WNS     100.1 ps  TNS         0.0 ps
+    routed       SS core_clk  hold  endpoints   1485  WNS      32.2 ps  TNS         0.0 ps
+    routed       FF core_clk  hold  endpoints   1485  WNS      14.2 ps  TNS         0.0 ps
+    routed       FF bus_clk   hold  endpoints  14033  WNS       2.5 ps  TNS         0.0 ps
+
+The whole sign-off run on this database (``-j 10 --record``) passed slack in every mode and corner. Slew still
+failed on three pins:
+
+.. code-block:: text
+
+    PASS  slack        54 of 54 items passed, 671 s
+    fail slew/func/SS: 3 pins over; worst output4664/A 0.333 ns (at most 0.32), wire392/A 0.3318 ns (at most 0.32)
+
+Both are long nets between the west edge and the middle of the spine. ``tdo``'s output buffer at the west
+edge (1.5, 95.6) is driven by an INVx2 of the test access port placed at (158.9, 103.4), and the port
+``scan_in[11]`` drives a repeater that repair placed at (171.6, 103.1). The global route's slew estimate kept
+both under its 20% margin. A maximum wire length for repair, or port buffers held beside their pins, is the fix,
+with the top routed again; it did not fit in this run, and the three pins stand in ``signoff/pending``.
+
+The run was cut off with the machine that ran it, before lvs, routing, ir, drc and levels had reported, and its
+report was lost with the build folder. The figures above are those that its log had printed; the rebuild with
+the slew fix (run rf_cluster_release) replaces it.
+
 Not checked
 ===========
 
-The drc deck ran on 226 of the die's 1,128 windows. The rebuilt top with the new repair margins was being
-routed when this record was written; its figures are in the table of runs once it ends.
+The drc deck ran on 226 of the die's 1,128 windows in the first run, and draws its own windows in each run.

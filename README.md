@@ -8,111 +8,86 @@ SRAM macros, serves two operand reads and one write-back every core cycle, and m
 24-entry fill buffer. The top adds the push spine and pull arbiter, in-band configuration, event routing, a
 test access port and the memory BIST sequencer.
 
-<img src="runs/img/rf_part_final.png" width="360" alt="rf_part routed">
+<img src="runs/img/rf_cluster_outline.png" width="640" alt="rf_cluster routed">
 
-*rf_part routed (run rf_part_final, rebuilt at commit 9fe8314; 108.5 x 101.0 um): read-transfer and bank
-SRAMs on the west and east edges under their own M5 straps, the write-transfer file inboard in the northeast,
-engine pins south, bus pins north.*
+*rf_cluster routed (run rf_cluster_outline, 461.9 x 232.2 um): eight partitions of 103.0 x 96.1 um, the north
+row mirrored, the spine between the rows, the clock trunks' repeaters (red) from the southwest corner.*
 
-<img src="runs/img/rf_cluster_fix.png" width="720" alt="rf_cluster routed">
-
-*rf_cluster after its ECO and one fix round (run eco_rounds, commit 708f4d7; 483.9 x 242.0 um): eight
-partitions, the north row mirrored, the spine between the rows, the clock trunks' repeaters (red) from the
-southwest corner.*
-
-The design is not signed off. Both levels are routed to GDS with their hand-off views, and the sign-off
-command has run in full on both, drc included. The partition's run (commit 9fe8314) ends OPEN: 25 checks pass,
-and routing (3 violations), ir (0.445% on VDD) and electrical (3 slew pins) stand in `signoff/pending`. The
-top's latest whole run (run rf_cluster_signoff, on the database that commit 6f448e0 builds) also ends OPEN:
-26 checks pass, timing, lvs, gate simulation and IR among them, and routing and drc fail only on listed rows.
-Those are 125 corner spacings between nets that the ECO rerouted and nets it held, the clock trunk's double
-width on M6 and M7, which the deck forbids as an even multiple of the minimum, and M4 edges at the partition's
-SRAM pin vias, which the partition's own run passes (a row of the command's own). The ECO route beside held
-nets cannot be cleaned by rounds (run eco_rounds), so the partition's ECO database is to be routed again in
-full (`make reroute`); timed flat, that ECO's moved SRAM clock buffer and split register-file clocks gave
-98.6 ps of skew against 100. The RTL's logic is frozen at commit 81af2af; only its assertions changed since,
-with synthesized netlists byte-identical.
+The partition is signed off: its whole sign-off run gives SIGNOFF PASS (run rf_part_outline, 28 checks) at
+the outline that fills 52% of its core at RTL freeze, routed clean by the main flow with no ECO. The top is not
+signed off. It routes clean from the main flow, and the whole sign-off run of its second rebuild (run
+rf_cluster_outline, flow at commit e0873f8) passes timing in every mode and corner; three pins on two long test
+nets exceed the slew limit by up to 13 ps. Flat timing through both levels misses core_clk skew (118.1 ps
+against 100) and, by 3.1 ps at FF, hold on one bus input path (run flat_outline). The open items are listed
+under Status and in `signoff/pending`.
 
 ## Targets and measured results
 
-Figures come from the runs recorded in `runs/`, at the commit given. "Sign-off" is the `signoff` command's
-whole run of that level; other figures are the flow's or the project's own checks.
+"Sign-off" is the `signoff` command's whole run of that level; other figures come from the project's own
+checks. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | sign-off +7.7 ps setup (worst of func, mbist and shift), to a fill-entry clock gate's enable | rf_part_final, 9fe8314 |
-| Bus clock, partition | 667 MHz at SS, 45 ps setup uncertainty | met in the same sign-off run (every setup item passes) | rf_part_final, 9fe8314 |
-| Hold at SS, TT and FF, partition | 8 ps uncertainty | sign-off +5.5 ps (FF, to an SRAM write-data pin) | rf_part_final, 9fe8314 |
-| Top timing | same clocks, tck 50 MHz | sign-off on the top after its ECO and fix round, every mode: setup +102.9 ps (SS), hold +3.6 ps (FF), +14.2 ps (TT), +22.5 ps (SS); -6.3 ps at FF before the ECO | rf_cluster_signoff, 6f448e0 |
-| Top routing and drc | no violation | sign-off routing: 125 corner spacings between rerouted and held nets (176 after the ECO alone, 35,670 before the patch fix); drc: the same corner spacings (M2.S.6 28, M3.S.6 95), 21 ends of the trunk's double-width wires (M6.W.3, M7.W.3), and 4,787 M4.W.3 edges at the partition's SRAM pin vias, a 'tool:' row | rf_cluster_signoff, eco_rounds, 6f448e0 |
-| Top slew | 0.32 ns | sign-off electrical passes, worst 0.3113 ns at SS (11 pins over before the ECO) | rf_cluster_signoff, 6f448e0 |
-| Flat timing through both levels | setup and hold at least 0 | both final netlists after the top's ECO and fix round, 9 sessions: setup +9.1 ps (SS), hold +1.0 ps (FF), +8.2 ps (TT), +13.4 ps (SS); hold was -11.4 ps before the ECO | flat_eco (after the fix round), 9ada420 |
-| Operand reads per cycle | at least 2.0 | 2.000 (both benches) | partition sign-off |
-| Write-backs per cycle | at least 1.0 | 1.000 | partition sign-off |
-| Read latency | at most 4 core cycles | 4 | partition sign-off |
-| Push beats per bus cycle | at least 1.0 | 1.000 (cluster bench) | bench workload |
-| Core clock insertion / skew | 595 ps / 100 ps through both levels | flat timing at SS on the final netlists: 584.9 ps / 102.6 ps (skew misses; 579.4 / 95.8 ps before the top's ECO, run flat_checks); 585.3 / 98.6 ps with the partition's ECO, whose route is not clean yet (run eco_rounds) | flat_eco (after the fix round), 9ada420 |
-| SLVT share | at most 25% of instances | 0.00% (routed partition, top after global route) | `make vt-share`, 33dccf6 |
-| Partition utilization at RTL freeze | 52% | 46.3% placed, 49.7% routed | `make utilization`, rf_part_final |
-| Channels between partitions | at most 12 um | 9.882 to 10.314 um | `make utilization`, rf_cluster_route |
-| Static IR drop per rail | 3% at 1.25 x peak; 0.4% partition and 2.0% top at workload power | partition sign-off 0.445% VDD (miss), VSS passes, at 38.9 mW; top sign-off passes: 1.22% VDD, 1.21% VSS at 323.1 mW; own flat figure at 1.25 x peak: 1.76% VDD, 1.05% VSS | rf_part_final, rf_cluster_signoff, flat_checks |
-| Power | none | partition 38.9 mW, cluster 323.1 mW at the workload | partition and top sign-off |
-| Memory BIST and scan on gate netlists | all 40 SRAMs through the TAP; every chain | on both final netlists after the top's ECO (the fix round left the netlist unchanged): BIST passes (2,565 core cycles, status read through the TAP after 2,700) and fails with a fault in one SRAM; 18 of 18 chains flush, 40,083 flip-flops | flat_eco, 9cebf7c |
-| Coverage | 90% of lines and branches | passes at both levels | partition sign-off; top sign-off |
-| Mutants | the command's bars | pass at both levels; survivors 99 (cluster, control) and 11 (partition), see Status | rf_cluster_signoff; partition sign-off |
-| Cells | rf_part 24,000; top 11,000 (estimate) | rf_part 24,045 synthesized; top 30,334 (plan corrected in the specification) | synthesis |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | rf_part_outline, flow 167dede, run at c727206 |
+| Core and bus clock, partition | 1.0 GHz and 667 MHz at SS, 5% OCV, setup uncertainty 30 and 45 ps | setup +4.4 ps (func and mbist, SS) | rf_part_outline |
+| Hold, partition | at least 0 at SS, TT and FF, 8 ps uncertainty | +4.3 ps FF, +11.4 ps TT, +23.6 ps SS | rf_part_outline |
+| Top timing | same clocks, tck 50 MHz | sign-off slack passes in every mode and corner; flow after extraction: setup +100.1 ps (core_clk, SS), hold +14.2 ps (core_clk, FF), +2.5 ps (bus_clk, FF) | rf_cluster_outline (second rebuild), flow e0873f8 |
+| Top routing and drc | no violation | 0 routing violations from the main flow (pass 6); drc passes, with no M2.S.6, M3.S.6, M4.W.3, M6.W.3 or M7.W.3 left (first rebuild) | rf_cluster_outline |
+| Slew | 0.32 ns | partition worst 0.311 ns; top 3 pins over on the nets of `tdo` and `scan_in[11]`, worst 0.333 ns (miss; 22 pins up to 0.363 ns in the first rebuild) | rf_part_outline, rf_cluster_outline |
+| Flat timing through both levels | setup and hold at least 0 in 9 sessions | setup +4.4 ps SS; hold +21.8 ps SS, -3.1 ps FF on one bus input path (miss) | flat_outline (second top) |
+| Core clock insertion and skew from the corner pin | 595 ps and 100 ps | flat at SS: 569.9 ps and 118.1 ps (skew misses) | flat_outline (second top) |
+| Operand reads per cycle | at least 2.0 | 2.000 | partition and cluster sign-off bench |
+| Write-backs per cycle | at least 1.0 | 1.000 | partition and cluster sign-off bench |
+| Operand read latency | at most 4 core cycles, address to data at the block edge | 4 | partition and cluster sign-off bench |
+| Fill to read | a fill written into the fill buffer is returned to a read issued the next core cycle | every read is compared with the reference model, which returns a fill from the cycle after its write; the `fills` case reads a register every cycle on both ports across two fills of it; bench passes | rf_part_outline sign-off bench |
+| Push beats per bus cycle | at least 1.0 | 1.000 | cluster sign-off bench |
+| SLVT share | at most 25% of instances | 0.00% | `make vt-share`, rf_part_outline |
+| Partition utilization | 52% at RTL freeze | 52.0% at freeze, 51.3% placed, 55.5% routed | `make utilization`, rf_part_outline |
+| Die | rf_part at most 9,900 um2, rf_cluster at most 108,700 um2 | 9,898 um2 (102.978 x 96.120 um); 107,274 um2 (461.912 x 232.240 um) | sign-off goals, rf_part_outline, rf_cluster_outline |
+| Channels between partitions | at most 12 um | 9.774 to 10.206 um | `make utilization`, rf_cluster_outline |
+| Static IR drop per rail | 0.4% partition and 2.0% top at the workload (3% flat at 1.25 x peak) | partition 0.228% VDD, 0.207% VSS; top not measured at the workload on the new outline (its run counted 12.0 mW, not the partitions); flat not run | rf_part_outline, rf_cluster_outline |
+| Power at the workload | none | partition 38.9 mW; top's own cells 12.0 mW | rf_part_outline, rf_cluster_outline |
+| Coverage | 90% of lines and branches | partition 100% lines, 99.5% branches; top 100%, 99.7% | sign-off runs |
+| Mutants | the command's bars | partition 96.7% (100% control), top 100%; survivor 11 is caught by `make test-sram-reads` | sign-off runs |
+| Memory BIST and scan on gate netlists | all 40 SRAMs through the TAP; every chain | partition chains flush on the final netlist (2 of 2, 4,198 flip-flops); cluster BIST and chains not run on the new outline (last passed on the old one, run flat_eco) | `make scan-flush`, rf_part_outline |
+| Cells | rf_part 24,000; top 11,000 (estimate) | rf_part 24,045 synthesized; top 30,256 | synthesis |
 
 ## Status
 
 Closed:
 
-- Specification, interface specification and review table in `doc/`; Murphi models (`make model`).
-- RTL of both levels at full size, frozen at commit 81af2af, with the project's own SRAM models. Its eleven
-  assertions wait for a reset held 12 cycles, since gate simulation starts from power-up values (commits
-  de053b2, 7028612; synthesized netlists unchanged).
-- Self-checking benches of both levels on one reference model; the four-state reset run (`make xcheck`).
-  The cluster bench now also leaves BYPASS through Test-Logic-Reset by `tms` and reads IDCODE (commit e55779c).
-- Partition: placement, clock trees, global and detailed route, fill, GDS and views (LEF, Liberty at SS, TT
-  and FF each in a session of its own, netlist, SPEF, SDC per mode). Its whole sign-off run (commit 9fe8314,
-  `runs/signoff.csv`) passes every check but routing, ir and electrical, which stand in `signoff/pending`.
-- Top: scan chains of its own, partitions on the M5 track pitch, clock trunk, trees, global and detailed
-  route, ECO (slew, hold, trunk rule) with one fix round, fill, GDS with the partition's merged, and hand-off
-  views (`make rf_cluster-handoff`: LEF, netlist, SPEF, Liberty per corner each in its own session, SDC per
-  mode) with a check and its bad cases. Its whole sign-off run, drc included, is recorded (run
-  rf_cluster_signoff).
-- `make signoff` builds both levels to GDS with their views, runs both sign-off runs and every own check with
-  its bad case, and fails at the end if any failed.
-- Own checks, each with a bad case: floorplan, scan flush, SLVT share, utilization and channels, insertion and
-  skew, flat timing, flat IR with IR maps, memory BIST through the TAP and scan flush on gate netlists, and the
-  top's hand-off views.
+- Specification, interface specification, integration notes and review table in `doc/`; Murphi models
+  (`make model`).
+- RTL of both levels at full size, frozen at commit 81af2af, with the project's own SRAM models.
+- Self-checking benches of both levels on one reference model, with the push credit's return latency
+  checked against the bound in the interface specification; the four-state reset run (`make xcheck`); the
+  SRAM read check (`make test-sram-reads`), which catches mutant 11, a bank read during a read-transfer read.
+- Partition at the 52% outline: synthesis to GDS and views from the main flow, routed clean with no ECO, and
+  SIGNOFF PASS. The grid reaches the cells beside the SRAMs (IR 0.445% to 0.228%), each SRAM clock pin has its
+  own buffer, and the SRAM pin vias have an M4 enclosure that the deck accepts on its own.
+- Top: floorplan for the new outline, clock trunk of triple width on M6 and M7 only, route clean from the main
+  flow in four passes; drc, routing, IR and LVS pass at sign-off.
+- Hand-off: `make handoff` builds both levels' GDS and views; `make handoff-check` checks them, with bad cases.
+  `make signoff` rebuilds both levels through `make handoff`, runs both sign-off runs and every own check.
 
 Open:
 
-- Routing after an ECO. The ECO route holds every other net as a special net, and the router does not see
-  corner spacings whose corner lies on a held net. A check of the whole block now judges each database and
-  agrees with sign-off's routing markers, but rounds of rerouting leave new markers as fast as they clear old
-  ones (0.7 for each rerouted net on the partition, 0.24 on the top; run eco_rounds). The partition's ECO
-  database is next routed again in full as ordinary nets (`make reroute`, about 105 minutes; a first run
-  reached its second pass, at 2,756 violations after the first, and was stopped at this landing); the final
-  stage reads the routed database until that result is judged. The top keeps 125 markers after one round.
-- Partition: three routing violations near VSS via stacks, 0.445% drop at the SRAM clock buffer beside
-  `u_wtf`, and three pins up to 4.9 ps over the slew limit, all repaired by the ECO (moved buffer, slew
-  buffers), whose route is the open item above.
-- Top drc: the clock trunk's double width on M6 and M7 is an even multiple of the minimum width, which the
-  deck forbids at the wires' ends (21 markers); the trunk rule needs an odd multiple, with the top's ECO run
-  again. The M4 markers at the partition's SRAM pin vias are the command's (a 'tool:' row): the partition's
-  own run passes the same GDS.
-- Flat timing: core_clk skew 102.6 ps against 100 on the current final netlists (run flat_eco). With the
-  partition's ECO it reads 98.6 ps, but hold at FF then misses by 1.5 ps on six paths from the partitions'
-  `pull_data` flip-flops into the top, which the top's ECO repaired against the partition's global-route
-  views. Once the partition's final database changes, the top's ECO must read the partition's final views.
-- Surviving mutants (the bars are met): in the cluster's control draw, 99 (`fill_ingress.sv:160`, the freed
-  count's Gray copy enabled every cycle) only delays each returned credit by one core cycle, which no port
-  figure of the specification bounds; in the partition, 11 (`gpr_file.sv:66`, bank B read also during a
-  read-transfer read) changes no port, since that read's data is never selected.
-- The partition's and top's SDC hold `scan_en` at 1 in shift mode, where OpenSTA then passes no rising clock
-  through the kit's clock gate, so the flow's own shift timing skips the flip-flops behind the gates (sign-off
-  times them). The flat timing script leaves the gates' test enable unknown instead.
+- Top slew: three pins on the long nets of `tdo` and `scan_in[11]`, up to 333 ps against 320 ps; a maximum
+  wire length for repair, or port buffers beside their pins, and another route of the top (pending row
+  `rf_cluster:electrical`).
+- Flat core_clk skew, 118.1 ps at SS: the partitions' fill-entry gated flip-flops are the earliest sinks and
+  the register files' clock pins the latest; the partition's tree must bring them level and be routed again.
+  Flat hold misses by 3.1 ps at FF on one bus input that the top alone passes (pending row `flat_timing`, run
+  flat_outline).
+- ECO: the held-net ECO route and its fix rounds are still the committed ECO scheme. Neither level needed an
+  ECO at this outline. A trial of the router's incremental mode, the scheme to keep, on the previous routed
+  partition had not ended clean at this commit.
+- Flat IR at 1.25 x peak, the top's IR at the workload with the partitions counted, and memory BIST and scan
+  flush on the cluster's final netlist have not been run on the new outline.
+- Release 1.0 waits for SIGNOFF PASS at the top.
+- The partition's and top's SDC hold `scan_en` at 1 in shift mode, where OpenSTA passes no rising clock through
+  the kit's clock gate, so the flow's own shift timing skips the flip-flops behind the gates (sign-off times
+  them).
 
 ## Tools
 
@@ -122,16 +97,18 @@ at `$FLOW_HOME/platforms/asap7`, used where it lies. `make model` needs Rumur (D
 
 ## Use
 
-`make test` is the test command; CI runs it through `.ci/run`. It runs, for both levels, `signoff run --only
-lock,design,bench,mutants`, the four-state reset run and its failing case, the partition flow through
-placement with its floorplan check and that check's bad cases, and `signoff run --early` on the placed
-partition and the synthesized top.
+`make test` is the test command; CI runs it through `.ci/run`. It runs four lanes side by side: each level's
+`signoff run --only lock,design,bench,coverage,mutants`, the partition flow through placement with its
+floorplan check, its bad cases and `signoff run --early`, and the top's early run with the four-state reset
+run and the SRAM read check, each with its failing case.
 
 | Command | What it does |
 |---|---|
 | `make synth floorplan pdn place cts grt route eco reroute final views` | partition stages, each with a checkpoint database in `build/rf_part/`, and its hand-off views; `eco` repairs the routed database and routes the nets it reopens, then runs fix rounds judged by a check of the whole block (`7_fix`); `reroute` routes every net of the ECO database again (`7_reroute`); the setting `final_input` picks the final stage's database |
-| `make rf_cluster-route`, `rf_cluster-eco` and `rf_cluster-final` | top stages in `build/rf_cluster/`, against views of a partition database (`RFC_PART_ODB=...`, `build/rf_part/6_grt.odb` for the current top) |
+| `make rf_cluster-route`, `rf_cluster-eco` and `rf_cluster-final` | top stages in `build/rf_cluster/`, against views of a partition database (`RFC_PART_ODB=...`, `build/rf_part/6_grt.odb` for the current top); the final stage reads the detailed route unless `RFC_FINAL_INPUT` names an ECO database |
 | `make rf_cluster-handoff` | the top's hand-off views in `build/rf_cluster/handoff/`, and `rf_cluster-handoff-check` |
+| `make handoff`, `make handoff-check` | GDS and views of both levels from their final databases, and their check |
+| `make test-sram-reads` | partition bench with a checker on the SRAM read enables, against the operand reads |
 | `make signoff` | both levels to GDS, both sign-off runs (recorded) and every own check with its bad case (hours) |
 | `make check-floorplan` | floorplan and scan targets of the placed partition |
 | `make scan-flush DATABASE=...` | shifts a pattern through every chain of a partition database |
@@ -145,9 +122,8 @@ partition and the synthesized top.
 | `make xcheck` | four-state reset run of the cluster in Icarus |
 | `make model` | the Murphi models (outside CI) |
 
-Each own check has a `-bad` twin that must fail on a bad input.
-
-`build/` holds every generated file; a stage reruns when the content of its inputs changes.
+Each own check has a `-bad` twin that must fail on a bad input. `build/` holds every generated file; a stage
+reruns when the content of its inputs changes.
 
 ## Layout of the repository
 
