@@ -81,14 +81,20 @@ set repair_cap_margin  20
 set route_hold_margin  15
 
 # The engine event inputs go straight to the top's own core_clk flip-flops,
-# whose routed clock arrived up to 18 ps later than estimated here. The clock
-# pins of the top's own flip-flops are repaired with a hold uncertainty of
-# 28 ps, the SDC's 8 ps and 20 ps more, and the SDC is read again after the
-# repair. On every core_clk endpoint the same margin asked for buffers on
-# 1,588 paths into the partitions. The bus_clk flip-flops have it too: flat
-# timing of the second rebuild read 3.1 ps short of hold at FF on a pull
-# request input where the top alone read +2.5 ps (run flat_outline).
-set top_repair_hold_uncertainty 28
+# whose routed clock arrived up to 18 ps later than estimated here. Their
+# clock pins are repaired with a hold uncertainty of 28 ps, the SDC's 8 ps and
+# 20 ps more, and the SDC is read again after the repair. On every core_clk
+# endpoint the same margin asked for buffers on 1,588 paths into the
+# partitions, and on the bus_clk flip-flops too on 7,422 endpoints, where
+# repair had added 4,892 buffers and still went on.
+set core_clk_repair_hold_uncertainty 28
+
+# Flat timing of the second rebuild read 3.1 ps short of hold at FF on a pull
+# request input where the top alone read +2.5 ps (run flat_outline): the
+# ports' budgets count from the register nearest the mean clock arrival,
+# which flat timing finds among the partitions' flip-flops. The bus inputs'
+# minimum delay is lowered by this much (ps) for the hold repair only.
+set bus_input_repair_hold_margin 12
 
 # Long nets are buffered at this length (um). The routed top had three pins
 # up to 333 ps of slew on two test nets of about 160 um, a tdo inverter in the

@@ -59,12 +59,13 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -verbose
 set top_clock_pins {}
-foreach cell [get_cells [all_registers -clock {core_clk bus_clk}]] {
+foreach cell [get_cells [all_registers -clock core_clk]] {
   if {[string match SDFH* [get_property $cell ref_name]]} {
     lappend top_clock_pins [get_pins [get_full_name $cell]/CLK]
   }
 }
-set_clock_uncertainty -hold $top_repair_hold_uncertainty $top_clock_pins
+set_clock_uncertainty -hold $core_clk_repair_hold_uncertainty $top_clock_pins
+set_input_delay {*}$::bus_outside -min [expr {-$bus_input_repair_hold_margin}] $::bus_inputs
 repair_timing -hold -hold_margin $route_hold_margin -verbose
 read_constraints
 
