@@ -8,7 +8,7 @@ open_stage $build/5_cts.odb
 set ::clock_tree_built 1
 read_constraints
 set_layers
-file delete $reports/6_grt_timing.txt
+file delete $reports/6_grt_timing.txt $reports/6_grt_congestion.rpt $reports/6_grt_congestion_repair.rpt
 
 # -----------------------------------------------------------------------------
 # Global route
@@ -21,14 +21,19 @@ foreach {layer adjustment} $route_adjustments {
 # The route is allowed to finish congested, so that the congestion can be
 # read before anything else runs. Overflow stops the stage below.
 pin_access
-global_route \
+tee -variable route_log {global_route \
   -congestion_iterations $congestion_iterations \
   -congestion_report_file $reports/6_grt_congestion.rpt \
   -allow_congestion \
-  -verbose
+  -verbose}
 
-# The router writes the congestion report only when an edge overflows
-proc overflow {report} {
+# The overflow that counts is the router's final one, after its extra
+# iterations and layer assignment, from the total line of its last
+# congestion table. The report file is written when the first pass
+# overflows and is not cleared when the extra iterations remove it: one run
+# listed an edge of 18 tracks on 17 whose final table had no overflow. Its
+# edges are counted and printed, and a route with no final table fails.
+proc report_edges {report} {
   if {![file exists $report]} {
     return 0
   }
@@ -37,10 +42,18 @@ proc overflow {report} {
   close $file
   return $count
 }
-set congested [overflow $reports/6_grt_congestion.rpt]
-puts "Global route: $congested congested edges"
+proc final_overflow {log report} {
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log]
+  if {![llength $totals]} {
+    error "global route: no final congestion table in the router's output"
+  }
+  set overflow [lindex $totals end]
+  puts "Global route: final overflow $overflow, [report_edges $report] edges in [file tail $report]"
+  return $overflow
+}
+set congested [final_overflow $route_log $reports/6_grt_congestion.rpt]
 if {$congested} {
-  error "global route overflows on $congested edges, see 6_grt_congestion.rpt"
+  error "global route overflows by $congested, see 6_grt_congestion.rpt"
 }
 
 # -----------------------------------------------------------------------------
@@ -74,10 +87,15 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
   -max_wire_length $repair_max_wire_length
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_repair.rpt
-set congested [overflow $reports/6_grt_congestion_repair.rpt]
+tee -variable route_log {global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_repair.rpt}
+if {[regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%} $route_log]} {
+  set congested [final_overflow $route_log $reports/6_grt_congestion_repair.rpt]
+} else {
+  set congested [report_edges $reports/6_grt_congestion_repair.rpt]
+  puts "Global route after repair: no congestion table, $congested edges in 6_grt_congestion_repair.rpt"
+}
 if {$congested} {
-  error "global route after repair overflows on $congested edges"
+  error "global route after repair overflows by $congested, see 6_grt_congestion_repair.rpt"
 }
 
 global_connect
