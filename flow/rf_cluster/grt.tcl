@@ -21,11 +21,11 @@ foreach {layer adjustment} $route_adjustments {
 # The route is allowed to finish congested, so that the congestion can be
 # read before anything else runs. Overflow stops the stage below.
 pin_access
-tee -variable route_log {global_route \
+tee -variable route_log [list global_route \
   -congestion_iterations $congestion_iterations \
   -congestion_report_file $reports/6_grt_congestion.rpt \
   -allow_congestion \
-  -verbose}
+  -verbose]
 
 # The overflow that counts is the router's final one, after its extra
 # iterations and layer assignment, from the total line of its last
@@ -87,7 +87,8 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
   -max_wire_length $repair_max_wire_length
 global_route -start_incremental
 detailed_placement
-tee -variable route_log {global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_repair.rpt}
+tee -variable route_log [list global_route -end_incremental \
+  -congestion_report_file $reports/6_grt_congestion_repair.rpt]
 if {[regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%} $route_log]} {
   set congested [final_overflow $route_log $reports/6_grt_congestion_repair.rpt]
 } else {
