@@ -104,8 +104,8 @@ run and the SRAM read check, each with its failing case.
 
 | Command | What it does |
 |---|---|
-| `make synth floorplan pdn place cts grt route eco reroute final views` | partition stages, each with a checkpoint database in `build/rf_part/`, and its hand-off views; `eco` repairs the routed database and routes the nets it reopens, then runs fix rounds judged by a check of the whole block (`7_fix`); `reroute` routes every net of the ECO database again (`7_reroute`); the setting `final_input` picks the final stage's database |
-| `make rf_cluster-route`, `rf_cluster-eco` and `rf_cluster-final` | top stages in `build/rf_cluster/`, against views of a partition database (`RFC_PART_ODB=...`, `build/rf_part/6_grt.odb` for the current top); the final stage reads the detailed route unless `RFC_FINAL_INPUT` names an ECO database |
+| `make synth floorplan pdn place cts grt route eco final views` | partition stages (`make -f flow/flow.mk LEVEL=rf_part ...`), each with a checkpoint database in `build/rf_part/`, and its hand-off views; `eco` repairs the routed database on extracted parasitics and routes the changed nets with the router's incremental mode (`7_eco`); the setting `final_input` picks the final stage's database (`7_route`, since the route ends clean) |
+| `make rf_cluster-route`, `rf_cluster-eco` and `rf_cluster-final` | top stages in `build/rf_cluster/`, against views of a partition database (`RFC_PART_ODB=...`, `build/rf_part/6_grt.odb` in `make handoff`); `rf_cluster-eco` is the same incremental ECO, and the final stage reads the detailed route unless `RFC_FINAL_INPUT` names the ECO database |
 | `make rf_cluster-handoff` | the top's hand-off views in `build/rf_cluster/handoff/`, and `rf_cluster-handoff-check` |
 | `make handoff`, `make handoff-check` | GDS and views of both levels from their final databases, and their check |
 | `make test-sram-reads` | partition bench with a checker on the SRAM read enables, against the operand reads |
