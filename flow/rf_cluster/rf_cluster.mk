@@ -6,7 +6,7 @@ RFC_FLOW    := flow/rf_cluster
 RFC_OUT     := build/rf_cluster
 RFC_LOGS    := $(RFC_OUT)/logs
 RFC_VIEWS   := $(RFC_OUT)/views
-RFC_THREADS ?= 4
+RFC_THREADS ?= 7
 
 # Partition views are written here from its placed database, unless the
 # partition's own views are named on the command line
@@ -132,7 +132,7 @@ rf_cluster-sources: $(RFC_OUT)/3_pdn.odb $(RFC_FLOW)/bumps.csv
 # as well. The partition's GDS is merged when it exists.
 RFC_PART_LIB_FF ?= $(RFC_VIEW_FF)
 RFC_PART_GDS    ?= build/rf_part/8_final.gds
-RFC_LATE_THREADS ?= 6
+RFC_LATE_THREADS ?= 7
 RFC_LATE_ENV = $(RFC_ENV) THREADS=$(RFC_LATE_THREADS) PART_LIB_FF=$(RFC_PART_LIB_FF) PYTHON_EXE=$(or $(PYTHON_EXE),python3)
 RFC_LATE_OPENROAD = openroad -no_init -no_splash -threads $(RFC_LATE_THREADS) -exit
 RFC_SESSION = $(RFC_FLOW)/session.tcl $(RFC_FLOW)/backend.tcl $(RFC_SETTINGS) flow/scripts/libraries.tcl
