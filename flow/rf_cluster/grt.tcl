@@ -29,10 +29,11 @@ tee -variable route_log [list global_route \
 
 # The overflow that counts is the router's final one, after its extra
 # iterations and layer assignment, from the total line of its last
-# congestion table. The report file is written when the first pass
-# overflows and is not cleared when the extra iterations remove it: one run
-# listed an edge of 18 tracks on 17 whose final table had no overflow. Its
-# edges are counted and printed, and a route with no final table fails.
+# congestion table. The router keeps the report file's name and adds the
+# edges of this stage's later incremental routes to it, so a file left by an
+# earlier run stopped one run on an edge of 18 tracks on 17 (the report files
+# are now deleted first). Its edges are counted and printed, and a route
+# with no final table fails.
 proc report_edges {report} {
   if {![file exists $report]} {
     return 0
