@@ -8,9 +8,13 @@ RFC_LOGS    := $(RFC_OUT)/logs
 RFC_VIEWS   := $(RFC_OUT)/views
 RFC_THREADS ?= 7
 
-# Partition views are written here from its placed database, unless the
-# partition's own views are named on the command line
-RFC_PART_ODB ?= build/rf_part/4_place.odb
+# Partition views are written here from its global-route database, unless
+# another database or the partition's own views are named on the command
+# line. Every target that reads them (the stages, make handoff and the
+# insertion check of make signoff) must see the same database: with the
+# placed database as the default, the insertion check wrote the views again
+# and started the top's placement over.
+RFC_PART_ODB ?= build/rf_part/6_grt.odb
 RFC_PART_SDC ?= constraints/rf_part.sdc
 RFC_VIEW_LEF := $(RFC_VIEWS)/rf_part.lef
 RFC_VIEW_SS  := $(RFC_VIEWS)/rf_part_ss.lib
