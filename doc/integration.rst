@@ -13,13 +13,12 @@ the chip's clock spine ends at the southwest corner. Supply comes from the bump 
 Ports and transfer rules are defined in the Okushiri-RF Interface Specification, and budgets and plans in the
 Okushiri-RF Specification. These notes repeat only what the chip must provide and what it receives.
 
-The layout figures below come from three runs at the partition outline of 52% utilization. Run
-rf_part_outline (commit 167dede, sign-off at c727206) gives the partition, which is signed off. Run
-rf_cluster_outline (commit 502214c, sign-off at c727206) gives the top's first rebuilt database, and run
-flat_outline gives flat timing on the final netlists of both. The top is not yet signed off. Its first
-rebuilt database routed clean and passed drc, routing, IR and LVS, but missed hold by 8.3 ps on one engine
-event input (``eng5_evt_engine[0]``) and slew on 22 pins. A rebuild with larger repair margins is in progress.
-A figure that no run has measured at this outline is marked **pending**, with the reason and the make target or
+The layout figures below come from the release's runs at the partition outline of 52% utilization, all
+rebuilt from an empty build folder: run rf_part_release gives the partition (SIGNOFF PASS), run
+rf_cluster_release the top after its ECO, and run flat_release flat timing, flat IR and the gate-level runs on
+the final netlists of both. Where a figure is still quoted from an earlier run at this outline
+(rf_part_outline, rf_cluster_outline, flat_outline), the release rebuild repeated that run's database or
+that figure. A figure that no run has measured at this outline is marked **pending**, with the reason and the make target or
 report that will give it. Figures that the RTL, the constraints or the flow settings fix are final.
 
 Deliverables
@@ -197,22 +196,22 @@ apart. The counts come from the ports of ``rf_cluster`` and the regions from the
 
 Each engine group holds 69 inputs and 72 outputs: the two operand reads (2 x 10 in, 2 x 32 out), the write-back
 (42 in), the ready vector (8 out) and the event port (7 in). The pin positions and the split between the two
-layers of each edge are set by the pin placer and are given in the following table. They are still pending,
-because the top's hand-off LEF was last written from the previous outline (``SIZE 483.944 BY 241.96``) and
-has not yet been written from a database at 461.912 x 232.240 um.
+layers of each edge are set by the pin placer and are given in the following table, read from the top's
+hand-off LEF of run rf_cluster_release (``make handoff-check``).
 
 .. table:: Top pin positions as built
 
-   ================================== ============== ==================================================
-   Figure                             Value          Source
-   ================================== ============== ==================================================
-   pins per edge and layer            **pending**    ``make handoff-check``, line ``LEF:`` of
-                                                     ``rf_cluster``, once the LEF is of this outline
-   clock and reset pins, y range      **pending**    ``make handoff-check``, line ``LEF: core_clk,
-                                                     bus_clk, ...``, likewise
-   every pin's coordinates            **pending**    ``build/rf_cluster/handoff/rf_cluster.lef``,
-                                                     likewise
-   ================================== ============== ==================================================
+   ================================== ============================================== ==========================
+   Figure                             Value                                          Source
+   ================================== ============================================== ==========================
+   pins per edge and layer            north M5 360, north M7 204, south M5 359,      ``make handoff-check``,
+                                      south M7 205, west M4 89, west M6 204          line ``LEF:`` of rf_cluster
+   clock and reset pins, y range      core_clk, bus_clk, core_rst_n, bus_rst_n at    likewise, line ``LEF:
+                                      y 4.608 to 4.992 um; next west-edge pin at     core_clk, ...``
+                                      95.040 um
+   every pin's coordinates            as written                                     ``build/rf_cluster/handoff/
+                                                                                     rf_cluster.lef``
+   ================================== ============================================== ==========================
 
 Partition
 ---------
@@ -304,16 +303,16 @@ both levels. The measured figures are given in the following table.
      - Source
    * - ``core_clk`` insertion, corner pin to the latest flip-flop, late
      - 595 ps
-     - 569.8 ps
-     - run flat_outline, ``make flat-timing``, column ``late`` of ``build/flat/summary.txt``
+     - 568.7 ps
+     - run flat_release, ``make flat-timing``, column ``late`` of ``build/flat/summary.txt``
    * - ``core_clk`` earliest arrival at a flip-flop, early
      -
-     - 424.9 ps
-     - run flat_outline, column ``early`` of ``summary.txt``
+     - 426.5 ps
+     - run flat_release, column ``early`` of ``summary.txt``
    * - ``core_clk`` skew between any two flip-flops of both levels
      - 100 ps
-     - 119.4 ps, fails
-     - run flat_outline, column ``skew`` of ``summary.txt``
+     - 116.7 ps, fails
+     - run flat_release, column ``skew`` of ``summary.txt``
    * - ``core_clk`` spread between the eight partition pins, late
      - 20 ps
      - 9.9 ps
@@ -329,16 +328,17 @@ both levels. The measured figures are given in the following table.
      - run rf_part_outline, sign-off figure ``clock_skew``
    * - ``bus_clk`` insertion and skew
      - none
-     - **pending**
-     - ``make rf_cluster-cts``, ``build/rf_cluster/reports/5_cts_latency.txt``. Pending because neither run
-       rf_cluster_outline nor run flat_outline reports ``bus_clk``.
+     - 355.2 to 496.0 ps at SS (140.8 ps apart), OpenSTA's latency without derates or credit
+     - run flat_release, ``report_clock_latency`` in ``build/flat/SS_func/core_clk.txt``
 
 The insertion limit is planned as 290 ps from the corner pin to a partition pin, 240 ps inside the partition
 and 65 ps of margin, all estimates at SS with the late derate.
 
-The flat skew is 91.1 ps at FF and 101.0 ps at TT. At SS it exceeds its limit inside the partition, where
-the flip-flops behind the fill entries' clock gates are the earliest and the register files' clock pins the
-latest (run flat_outline). The fix lies in the partition's clock tree, which must then be routed again.
+The flat skew is 88.7 ps at FF and 98.5 ps at TT. At SS it exceeds its limit inside the partition, where a
+fill entry's gated flip-flop is the earliest sink and a register file's read clock pin the latest (run
+flat_release). The partition's tree spreads its leaves over 83.2 ps at global route, and neither a buffer
+ahead of each early leaf nor the tree builder's level balancing narrowed it (run clock_tree_balance); the fix
+lies in the partition's clock tree, which must then be routed again.
 
 Port timing
 ===========
@@ -513,8 +513,11 @@ during which the engine ports must be idle. Capture-DR of the MBIST register the
 of each partition, and the same bits can be read on the pull bus from the configuration register
 ``BIST_STATUS`` (target 8, register 2: bits 7:0 done, bits 15:8 fail).
 
-The gate-level BIST run and the scan flush are pending on the netlists of this outline, because the top was
-being rebuilt.
+On the final netlists of the release (run flat_release, ``make gate-bist gate-scan``), the BIST started
+through the TAP tests all 40 SRAMs in 2,565 core cycles; its status, read through the TAP 2,700 core cycles
+(135 tck cycles) after the start, shows every done bit set and no fail bit. With one SRAM model faulty the same
+run reports its fail bit. All 18 scan chains of the cluster flush (40,083 flip-flops), and a chain with its
+scan enable held low fails the flush.
 
 Scan chains
 -----------
@@ -598,12 +601,12 @@ write back every cycle while both push buses run full and the pull bus drains. T
                                                                 ``rf_cluster``
    block power at the workload                   about 323 mW   the sum 8 x 38.9 + 12.0 mW of the two
                                                                 runs above
-   block peak power                              **pending**    ``make flat-ir``, line ``power`` of
-                                                                ``rf_cluster`` in ``build/ir/flat_ir.txt``.
-                                                                Not run at this outline, because the top
-                                                                was being rebuilt.
-   block peak current at 0.7 V                   **pending**    peak power / 0.7 V
-   peak current per VDD bump, average            **pending**    peak current / VDD pads
+   block peak power                              311.6 mW       run flat_release, ``make flat-ir``, line
+                                                                ``power`` of ``rf_cluster`` in
+                                                                ``build/ir/flat_ir.txt`` (cells 33.1 mW,
+                                                                partitions 278.5 mW)
+   block peak current at 0.7 V                   445 mA         peak power / 0.7 V
+   peak current per VDD bump, average            19.4 mA        peak current / 23 VDD pads
    ============================================= ============== ===========================================
 
 The top's own run counted only the top's cells, so the block's power at the workload is given as the sum of the
@@ -631,12 +634,13 @@ given in the following table.
                                                                            counted 12.0 mW without the
                                                                            partitions, so its 0.187% and 0.246%
                                                                            are not the drop at the workload.
-   flat, VDD and VSS, at 1.25 x peak            3.0%      **pending**      ``make flat-ir``,
-                                                                           ``build/ir/flat_ir.txt``. Not run at
-                                                                           this outline, because the top was
-                                                                           being rebuilt.
-   IR maps of both levels                                 **pending**      ``build/ir/img/ir_<level>_<rail>.png``,
-                                                                           likewise
+   flat, VDD, at 1.25 x peak                    3.0%      1.22% (8.57 mV)  run flat_release, ``make flat-ir``,
+                                                                           ``build/ir/flat_ir.txt``; worst in
+                                                                           ``u_part3``
+   flat, VSS, at 1.25 x peak                    3.0%      1.34% (9.41 mV)  the same
+   IR maps of both levels                                 committed        ``runs/img/ir_<level>_<rail>.png``,
+                                                                           from ``build/ir/img/`` of run
+                                                                           flat_release
    ============================================ ========= ================ ==========================================
 
 The last top figure with the partitions counted is that of run rf_cluster_signoff, on the previous outline
@@ -655,24 +659,14 @@ their layout, and DRC and LVS inside the SRAM outlines are not covered by this b
 Open items
 ==========
 
-The block is not signed off. The items that are open for integration are the following:
+The partition is signed off; the top gives SIGNOFF PASS on its ECO database (run rf_cluster_release). The items that are open for integration are the following:
 
-* Every figure marked **pending** above, for the reason given in its row. The top's pin positions wait for
-  its hand-off LEF at this outline, the top's IR drop for a sign-off run that counts the partitions, and the
-  peak power, the flat IR drop and the IR maps for ``make flat-ir`` at this outline.
-* Hold and slew of the top. Sign-off of the top's first rebuilt database missed hold by 8.3 ps at SS on one
-  engine event input (``eng5_evt_engine[0]``) and slew on 22 pins, worst 362.8 ps against 320 ps. Flat timing
-  misses hold on top input paths by 15.4 ps at SS (run flat_outline). The rebuild in progress repairs slew
-  with a 20% margin and hold with a 15 ps margin.
-* ``core_clk`` skew. The flat skew is 119.4 ps at SS against 100 ps (run flat_outline), so the figure that
-  the neighbours balance to is not yet within its limit.
-* ``bus_clk`` insertion is reported only after clock tree synthesis, not on the final database, and has no
-  limit.
-* The top's stages time the partitions by views of the partition's global-route database, so that the top's
-  ECO must read the partition's final views once the partition's final database changes.
+* ``core_clk`` skew. The flat skew is 116.7 ps at SS against 100 ps (run flat_release; 88.7 ps at FF and
+  98.5 ps at TT), so the figure that the neighbours balance to is not yet within its limit. The spread lies
+  inside the partition's tree (run clock_tree_balance).
+* The top's stages time the partitions by views of the partition's global-route database; flat timing on the
+  final netlists passes setup and hold in every mode and corner (run flat_release).
 * The shift constraints hold ``scan_en`` at 1, where the timer passes no rising clock through the kit's clock
   gate, so a chip-level run with the shift SDC leaves the flip-flops behind the gates untimed. Sign-off times
   them.
 * The SRAM views and powers are estimates, and the SRAM layout is not part of the GDS (section `SRAM views`_).
-* One surviving mutant (in ``fill_ingress.sv``) delays each returned push credit by one core cycle, which no
-  port figure of the Okushiri-RF Interface Specification bounds.

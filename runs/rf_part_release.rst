@@ -3,9 +3,10 @@ Run rf_part_release: the partition rebuilt from an empty build folder
 =====================================================================
 
 The partition was rebuilt from synthesis in an empty build folder on a new machine, with the flow of run
-rf_part_outline (``make -f flow/flow.mk LEVEL=rf_part FLOW_THREADS=8 build/rf_part/8_final.gds views``,
-commit 84a6dc7; the partition's stages to the detailed route are unchanged since commit 167dede, and only the
-comments of the ECO and final sections of its settings changed since). It is the partition of the release.
+rf_part_outline (``make -f flow/flow.mk LEVEL=rf_part FLOW_THREADS=8 build/rf_part/8_final.gds views``).
+Its stages to the detailed route are those of commit 167dede; the final stage and the views ran with the
+partition flow of commit 10ebc0e, whose changes are the ECO scheme and a comment of the final section, and
+which is unchanged since. It is the partition of the release.
 
 Stages
 ======
@@ -55,3 +56,13 @@ Sign-off
 Every figure equals run rf_part_outline's. The drc deck ran on 36 of the 110 windows that the command drew,
 the SRAMs are black boxes taken as their LEF pins, and their power is what their Liberty states, so power and
 IR drop are estimates, as the command notes.
+
+Release run
+===========
+
+``signoff run signoff/rf_part.toml -j 5 --release --out build/signoff/rf_part_release`` on the same database,
+1,407 s, with the release bars:
+
+.. code-block:: text
+
+    SIGNOFF PASS rf_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -209,3 +209,53 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
      - not run
      - not run
      - not measured
+   * - clock_tree_balance
+     - 08019d8
+     - rf_part
+     - clock tree and global route, two trials of the tree from the placed database
+     - +26.9 unchanged; +0.4 with leaf buffers
+     - 0
+     - +22.6 SS unchanged; +10.3 SS with leaf buffers
+     - 0
+     - not run
+     - not measured
+   * - rf_part_release
+     - 10ebc0e (stages to the route as 167dede)
+     - rf_part
+     - rebuilt from an empty build folder to GDS and views; whole sign-off run: SIGNOFF PASS
+     - +4.4 (sign-off, SS)
+     - 0
+     - +4.3 FF (sign-off)
+     - 0
+     - 0 by the router (pass 7, the same passes as rf_part_outline); drc clean (36 of 110 windows)
+     - 3,821.3 cells, 1,404.5 macros (55.2% of the core)
+   * - rf_cluster_release (route)
+     - 3765c0c
+     - rf_cluster
+     - detailed route; whole sign-off run stopped after routing, IR and slack had passed
+     - +112.6 (flow, SS, extracted)
+     - 0
+     - +5.9 FF bus_clk (flow, extracted)
+     - 0
+     - 0 by the router (pass 6); one slew pin 2.8 ps over at sign-off
+     - not measured
+   * - rf_cluster_release (ECO)
+     - b127a83
+     - rf_cluster
+     - incremental ECO (2 buffers, 4 nets), GDS, views and whole sign-off run
+     - +100.5 (sign-off, SS)
+     - 0
+     - +5.9 FF (sign-off)
+     - 0
+     - 0 by the router (ECO pass 2); 0 at sign-off, drc clean (226 of 1,128 windows); SIGNOFF PASS
+     - not measured
+   * - flat_release
+     - b127a83
+     - both
+     - flat timing on the final netlists of rf_part_release and rf_cluster_release
+     - +4.4 (SS)
+     - 0
+     - +2.4 FF, +10.7 TT, +25.3 SS; skew 116.7 SS (miss)
+     - not run
+     - not run
+     - not measured

@@ -3,19 +3,19 @@ rf_cluster,bench_operand_reads_per_cycle,2
 rf_cluster,bench_push_beats_per_bus_cycle,1
 rf_cluster,bench_read_latency_cycles,4
 rf_cluster,bench_writebacks_per_cycle,1
-rf_cluster,cell_area_um2,4946.41
+rf_cluster,cell_area_um2,5066.74
 rf_cluster,core_area_um2,105750
 rf_cluster,die_area_um2,107274
 rf_cluster,excepted_endpoints,546
 rf_cluster,exceptions,14
-rf_cluster,hold_slack_ns,-0.008295
+rf_cluster,hold_slack_ns,0.005907
 rf_cluster,max_delays_ns,1
 rf_cluster,period_ns,1
-rf_cluster,power_mw,11.9898
-rf_cluster,setup_slack_ns,0.141826
+rf_cluster,power_mw,323.21
+rf_cluster,setup_slack_ns,0.100545
 rf_cluster,synth_cells,30256
 rf_cluster,timed_endpoints,47017
-rf_cluster,wire_length_um,326077
+rf_cluster,wire_length_um,327425
 rf_part,bench_cycles,3000
 rf_part,bench_operand_reads_per_cycle,2
 rf_part,bench_read_latency_cycles,4
