@@ -13,7 +13,7 @@ test access port and the memory BIST sequencer.
 *rf_cluster routed (run rf_cluster_release, 461.9 x 232.2 um): eight partitions of 103.0 x 96.1 um, the north
 row mirrored, the spine between the rows, the clock trunks' repeaters (red) from the southwest corner.*
 
-Release 1.0 is the commit that carries this README (tag v1.0), rebuilt from an empty build folder. Both
+Release 1.0 is commit 73e0aed (tag v1.0), rebuilt from an empty build folder. Both
 levels are signed off: the partition's whole sign-off run gives SIGNOFF PASS (run rf_part_release, 28 checks,
 and 29 with the release bars, `signoff run --release`), and the top's gives SIGNOFF PASS (run
 rf_cluster_release, 29 checks, after one incremental ECO for a slew pin). The design is not closed through
