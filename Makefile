@@ -145,32 +145,53 @@ early-rf_cluster: build/rf_cluster/1_synth.v
 
 # The top's flow times the partitions by views of the partition's
 # global-route database. Sign-off and the own checks read both levels' final
-# databases, netlists and views. Every check runs even when an earlier one
-# fails, and the target fails if any did.
-RELEASE_THREADS ?= 8
-RELEASE_CHECKS = \
-  "$(SIGNOFF) run signoff/rf_part.toml -j $(RELEASE_THREADS) --record" \
-  "$(SIGNOFF) run signoff/rf_cluster.toml -j $(RELEASE_THREADS) --record" \
-  "$(MAKE) --no-print-directory flat-timing flat-timing-bad" \
-  "$(MAKE) --no-print-directory rf_cluster-insertion rf_cluster-insertion-bad" \
-  "$(MAKE) --no-print-directory gate-bist gate-bist-bad gate-scan gate-scan-bad" \
-  "$(MAKE) --no-print-directory scan-flush scan-flush-bad LEVEL=rf_part DATABASE=build/rf_part/8_final.odb" \
-  "$(MAKE) --no-print-directory vt-share vt-share-bad DATABASE=build/rf_part/8_final.odb" \
-  "$(MAKE) --no-print-directory vt-share DATABASE=build/rf_cluster/8_final.odb" \
-  "$(MAKE) --no-print-directory flat-ir flat-ir-bad" \
-  "$(MAKE) --no-print-directory utilization utilization-bad" \
-  "$(MAKE) --no-print-directory handoff-check handoff-check-bad" \
-  "$(MAKE) --no-print-directory test-sram-reads test-sram-reads-bad" \
-  "$(MAKE) --no-print-directory xcheck xcheck-bad"
+# databases, netlists and views. The sign-off runs apply the release bars
+# (an open item fails) and record their figures. The checks run side by
+# side, RELEASE_JOBS at a time, each logging to build/release/NAME.log; every
+# check runs even when another fails, and the target fails if any did.
+RELEASE_JOBS         ?= 3
+RELEASE_TOP_THREADS  ?= 8
+RELEASE_PART_THREADS ?= 4
+RELEASE_OUT          := $(BUILD)/release
+
+# Longest first, so that the top's sign-off run starts at once
+RELEASE_CHECK_NAMES := signoff_rf_cluster signoff_rf_part flat_timing insertion gate scan_flush \
+  vt_share flat_ir utilization handoff_check sram_reads xcheck
+
+RELEASE_CHECK_signoff_rf_cluster = $(SIGNOFF) run signoff/rf_cluster.toml -j $(RELEASE_TOP_THREADS) --release --record
+RELEASE_CHECK_signoff_rf_part    = $(SIGNOFF) run signoff/rf_part.toml -j $(RELEASE_PART_THREADS) --release --record
+RELEASE_CHECK_flat_timing   = $(MAKE) --no-print-directory flat-timing flat-timing-bad
+RELEASE_CHECK_insertion     = $(MAKE) --no-print-directory rf_cluster-insertion rf_cluster-insertion-bad
+RELEASE_CHECK_gate          = $(MAKE) --no-print-directory gate-bist gate-bist-bad gate-scan gate-scan-bad
+RELEASE_CHECK_scan_flush    = $(MAKE) --no-print-directory scan-flush scan-flush-bad LEVEL=rf_part DATABASE=build/rf_part/8_final.odb
+RELEASE_CHECK_vt_share      = $(MAKE) --no-print-directory vt-share vt-share-bad DATABASE=build/rf_part/8_final.odb \
+                              && $(MAKE) --no-print-directory vt-share DATABASE=build/rf_cluster/8_final.odb
+RELEASE_CHECK_flat_ir       = $(MAKE) --no-print-directory flat-ir flat-ir-bad
+RELEASE_CHECK_utilization   = $(MAKE) --no-print-directory utilization utilization-bad
+RELEASE_CHECK_handoff_check = $(MAKE) --no-print-directory handoff-check handoff-check-bad
+RELEASE_CHECK_sram_reads    = $(MAKE) --no-print-directory test-sram-reads test-sram-reads-bad
+RELEASE_CHECK_xcheck        = $(MAKE) --no-print-directory xcheck xcheck-bad
+
+# A check that leaves no status file counts as failed
+release-check-%:
+	@mkdir -p $(RELEASE_OUT)
+	@echo "== $* started: $(RELEASE_CHECK_$*)"
+	@start=$$(date +%s); \
+	if ( $(RELEASE_CHECK_$*) ) > $(RELEASE_OUT)/$*.log 2>&1; then status=pass; else status=FAIL; fi; \
+	echo "$$status $$(( $$(date +%s) - start )) s" > $(RELEASE_OUT)/$*.status; \
+	echo "== $* $$status in $$(( $$(date +%s) - start )) s, log $(RELEASE_OUT)/$*.log"
 
 signoff:
 	$(MAKE) handoff
+	@rm -rf $(RELEASE_OUT)
+	@$(MAKE) --no-print-directory -j$(RELEASE_JOBS) $(RELEASE_CHECK_NAMES:%=release-check-%)
 	@failed=""; \
-	for check in $(RELEASE_CHECKS); do \
-	  echo "== $$check"; \
-	  eval "$$check" || failed="$$failed\n  $$check"; \
+	for check in $(RELEASE_CHECK_NAMES); do \
+	  status=$$(cat $(RELEASE_OUT)/$$check.status 2>/dev/null || echo "missing"); \
+	  echo "  $$check: $$status"; \
+	  case "$$status" in pass*) ;; *) failed="$$failed $$check";; esac; \
 	done; \
-	if [ -n "$$failed" ]; then echo -e "RELEASE FAIL:$$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "RELEASE FAIL:$$failed"; exit 1; fi; \
 	echo "RELEASE PASS"
 
 clean:

@@ -19,6 +19,23 @@ set eco_cap_margin    10
 set eco_hold_margin   5
 set eco_route_retries 3
 
+# Column trims of the clock trunks. On the routed top of run
+# rf_cluster_release the column leaf buffers, all BUFx12f, clocked the
+# partitions' core_clk pins at SS at 327.6 and 329.1 ps (column 0), 330.0
+# and 333.8 (column 1), 324.8 and 326.3 (column 2) and 312.7 and 314.1 ps
+# (column 3): the half net reaches column 3's buffer 9 to 12 ps before the
+# others, and flat skew counts the whole spread. Each listed column's leaf
+# buffer gets the master given, and a delay stage ahead of it where one is
+# named. The trims were chosen with the routed wires held (run
+# clock_column_trim). A BUFx4 stage there put column 3 at 340.1 and
+# 341.5 ps once routed, 6 ps later than with its net unannotated, so the
+# stage is a BUFx3.
+set eco_column_trims {
+                  core_clk  0       BUFx24_ASAP7_75t_L   {}
+                  core_clk  2       BUFx12_ASAP7_75t_L   {}
+                  core_clk  3       BUFx12f_ASAP7_75t_L  BUFx3_ASAP7_75t_L
+}
+
 open_stage $build/7_route.odb
 set ::clock_tree_built 1
 read_constraints
@@ -44,6 +61,40 @@ set masters     [eco_masters]
 set connections [eco_connections]
 global_route -start_incremental
 
+# Column trims, before repair so that hold repair sees the new clock. The
+# trunk's cells are held in place (FIRM) and are let go for the legaliser.
+set trimmed {}
+foreach {clock column leaf_master stage_master} $eco_column_trims {
+  set leaf [[block] findInst ${clock}_column${column}_rep_0]
+  if {$leaf eq "NULL"} {
+    error "eco: no leaf buffer ${clock}_column${column}_rep_0"
+  }
+  set master [[ord::get_db] findMaster $leaf_master]
+  if {$master eq "NULL"} {
+    error "eco: no master $leaf_master"
+  }
+  if {[[$leaf getMaster] getName] ne $leaf_master} {
+    $leaf swapMaster $master
+  }
+  $leaf setPlacementStatus PLACED
+  dict set trimmed [$leaf getName] $leaf
+  if {$stage_master ne ""} {
+    set input [[$leaf findITerm A] getNet]
+    set net [odb::dbNet_create [block] ${clock}_column${column}_trim]
+    $net setSigType CLOCK
+    set stage [odb::dbInst_create [block] [[ord::get_db] findMaster $stage_master] \
+      ${clock}_column${column}_trim_rep]
+    $stage setLocation {*}[$leaf getLocation]
+    $stage setPlacementStatus PLACED
+    [$leaf findITerm A] disconnect
+    [$stage findITerm A] connect $input
+    [$stage findITerm Y] connect $net
+    [$leaf findITerm A] connect $net
+    dict set trimmed [$stage getName] $stage
+  }
+  puts "ECO: $clock column $column leaf buffer $leaf_master, delay stage [expr {$stage_master eq {} ? {none} : $stage_master}]"
+}
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -verbose
@@ -52,6 +103,9 @@ repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 set changed [eco_changed_cells $masters]
 eco_place $changed
+dict for {name inst} $trimmed {
+  $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 global_connect
 

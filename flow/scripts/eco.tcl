@@ -35,13 +35,16 @@ set masters     [eco_masters]
 set connections [eco_connections]
 global_route -start_incremental
 
+# Clock branches, before repair, so that hold repair sees their new clock
+set branched [eco_clock_branches $eco_clock_branches]
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -verbose
 }
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
-set changed [eco_changed_cells $masters]
+set changed [dict merge [eco_changed_cells $masters] $branched]
 eco_place $changed
 check_placement -verbose -report_file_name $reports/7_eco_check.txt
 global_connect
