@@ -1,12 +1,13 @@
 =====================================================================
-Run clock_tree_balance: the partition's core_clk spread at global route
+Run clock_tree_balance: the partition's core_clk spread, and its ECO
 =====================================================================
 
 Flat skew missed its limit at 118.1 ps (run flat_outline), with the fill entries' gated flip-flops the
 earliest sinks and the register files' clock pins the latest, all inside the partition. This run measures
 the partition's own spread on the release rebuild's databases (commit 84a6dc7, flow unchanged since
 run rf_part_outline) and tries two changes of the tree, each from the same placed database, judged at global
-route. Neither was kept; the release rebuild routes the unchanged tree.
+route. Neither was kept; the release rebuild routes the unchanged tree. Attempts 3 and 4 then change the
+register file's SRAM clock on the routed database, in the partition's ECO stage.
 
 Measure
 =======
@@ -68,12 +69,69 @@ Attempt 2: the tree builder's level balancing
 
 and the global route stage gave the same slack and the same arrivals as without it.
 
+Attempt 3: the register file's SRAM clock buffers beside their feed's driver (ECO)
+=================================================================================
+
+The latest sinks of the routed partition (run rf_part_release; SS, its own extraction, one corner) are
+u_gpr_a's two SRAM clock pins, 10.6 ps after the latest flip-flop:
+
+.. code-block:: text
+
+    u_gpr_a.u_ram/rclk   259.2 / 220.4 ps late / early    buffer input 212.0 ps, slew 102 ps
+    latest flip-flop     248.6 ps (u_fill.hit_a_data[14]_reg, leaf 1 of clknet_3_1__leaf)
+    other SRAM pins      232.3 to 240.8 ps                 buffer inputs 190.6 to 197.8 ps, slew 58 to 68 ps
+    earliest core_clk    175.7 ps early (u_fill.g_entry[0].data_q[50]_reg, gated)
+
+The two buffers stand 3.5 um from the pins (x 9.42 um, y 37.7 um on the macro's east edge), at the far end
+of their feed net clknet_3_1__leaf, 38 um from its driver clkbuf_3_1__f (39.3, 24.6), and take 42 ps with
+that slew. The ECO stage of the partition (``flow/scripts/eco.tcl``) moved them beside that driver, where
+the clock reaches them at 187.4 ps with 55 ps of slew. Once routed (ECO passes 278, 139, 129, 13, 5, 5, 0;
+with 2 slew and 8 hold buffers of the ECO's own repair):
+
+.. code-block:: text
+
+    clkbuf_sram_u_gpr_a_u_ram_rclk   A 187.4 ps   Y 216.6 ps
+    u_gpr_a.u_ram/rclk, wclk         257.7 and 259.5 ps       (41 ps on the 43 um wire to the 25 fF pins)
+    partition after the ECO          setup +10.7 ps SS, hold +6.1 ps FF, no slew or capacitance violation
+
+The pins stayed as late: the wire now runs behind the buffer and carries the pins' 25 fF instead of the
+buffers' inputs. With the top's column trims (run clock_column_trim), flat timing gave 101.0 ps of skew at
+SS (569.3 ps latest, 442.8 ps earliest, u_part6's register file against u_part1's fill entry; 80.7 ps at FF),
+and the run was stopped for attempt 4.
+
+Attempt 4: a clock branch for the register file's SRAM buffers (ECO)
+===================================================================
+
+The ECO stage adds one BUFx12f beside clkbuf_3_1__f, fed from that buffer's own input net (the level
+above, 150 ps with 18 ps of slew), and connects the inputs of u_gpr_a's two SRAM clock buffers, left beside
+the pins, to it (``eco_clock_branches`` in the partition's settings). The branch's net carries only the two
+buffers' inputs over the 43 um. With placement estimates on the routed database, the pins went from 252.0
+to 227.7 ps and the latest flip-flop from 240.5 to 236.2 ps (the feed net loses the two inputs at its far
+end); the estimate reads the routed pins 7 ps early.
+
+Once routed (ECO passes 251, 132, 125, 11, 1, 0 in 70 minutes at 8 threads, with 2 slew and 4 hold
+buffers of the ECO's own repair; SS, the partition's own extraction):
+
+.. code-block:: text
+
+    clkbuf_sram_u_gpr_a_branch (38.7, 24.3)   A 151.9 ps (slew 21)   Y 173.9 ps
+    clkbuf_sram_u_gpr_a_u_ram_rclk           A 185.3 ps (slew 39)   Y 219.0 ps
+    u_gpr_a.u_ram/rclk, wclk                 224.4 and 224.2 ps late, 193.6 and 193.4 ps early   (259.2 before)
+    latest SRAM pin                          u_rtf_b.u_ram/clk 241.1 ps
+    latest core_clk sink                     243.4 ps, u_fill.g_entry[8].data_q[60]_reg (248.6 ps before,
+                                             u_fill.hit_a_data[14]_reg, now 235.0 ps)
+    earliest core_clk sink                   175.7 ps early (unchanged)
+    partition after the ECO                  setup +10.6 ps SS, hold +21.3 ps SS and +6.2 ps FF, no slew or
+                                             capacitance violation
+
+The partition's own spread, latest late against earliest early, went from 83.5 to 67.7 ps. The register
+file's pins now lie among the flip-flops, 19 ps after the earliest, and the latest sinks are flip-flops of
+the fill entries' gated branches. The flat figures of this partition with the trimmed top are in run
+release_balance.
+
 Result
 ======
 
-The partition's tree is unchanged, and flat skew stays on the pending list with the release run's figure.
-Together with the earlier change that gave each SRAM clock pin its own buffer (run rf_part_outline), after
-which the register files' pins are still the latest, 10.7 ps after the latest flip-flop here (273.4 against
-262.7 ps), three changes of the tree have not brought the flat skew under its limit. The next step is a
-balancing of the leaves in steps of about 10 ps on extracted parasitics, or a tree built from the routed
-latencies, each judged by flat timing after a full route of the partition (about 2.5 hours).
+Attempts 1 and 2 changed nothing that was kept. Attempt 3 (buffers beside the feed's driver) left the
+pins as late; attempt 4 (a branch from the level above) is the partition's ECO in the flow, and with the
+top's column trims (run clock_column_trim) it is judged by flat timing in run release_balance.
