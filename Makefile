@@ -145,9 +145,11 @@ early-rf_cluster: build/rf_cluster/1_synth.v
 
 # The top's flow times the partitions by views of the partition's
 # global-route database. Sign-off and the own checks read both levels' final
-# databases, netlists and views. The sign-off runs apply the release bars
-# (an open item fails) and record their figures. The checks run side by
-# side, RELEASE_JOBS at a time, each logging to build/release/NAME.log; every
+# databases, netlists and views. The sign-off runs record their figures in
+# runs/signoff.csv; the release bars (signoff run --release, which compares
+# a run with that record and refuses to write it) are the target
+# signoff-release, run after this one. The checks run side by side,
+# RELEASE_JOBS at a time, each logging to build/release/NAME.log; every
 # check runs even when another fails, and the target fails if any did.
 RELEASE_JOBS         ?= 3
 RELEASE_TOP_THREADS  ?= 8
@@ -158,8 +160,8 @@ RELEASE_OUT          := $(BUILD)/release
 RELEASE_CHECK_NAMES := signoff_rf_cluster signoff_rf_part flat_timing insertion gate scan_flush \
   vt_share flat_ir utilization handoff_check sram_reads xcheck
 
-RELEASE_CHECK_signoff_rf_cluster = $(SIGNOFF) run signoff/rf_cluster.toml -j $(RELEASE_TOP_THREADS) --release --record
-RELEASE_CHECK_signoff_rf_part    = $(SIGNOFF) run signoff/rf_part.toml -j $(RELEASE_PART_THREADS) --release --record
+RELEASE_CHECK_signoff_rf_cluster = $(SIGNOFF) run signoff/rf_cluster.toml -j $(RELEASE_TOP_THREADS) --record
+RELEASE_CHECK_signoff_rf_part    = $(SIGNOFF) run signoff/rf_part.toml -j $(RELEASE_PART_THREADS) --record
 RELEASE_CHECK_flat_timing   = $(MAKE) --no-print-directory flat-timing flat-timing-bad
 RELEASE_CHECK_insertion     = $(MAKE) --no-print-directory rf_cluster-insertion rf_cluster-insertion-bad
 RELEASE_CHECK_gate          = $(MAKE) --no-print-directory gate-bist gate-bist-bad gate-scan gate-scan-bad
@@ -193,6 +195,12 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "RELEASE FAIL:$$failed"; exit 1; fi; \
 	echo "RELEASE PASS"
+
+# The release bars on both levels, against the figures that make signoff
+# recorded, each in a folder of its own
+signoff-release:
+	$(SIGNOFF) run signoff/rf_part.toml -j $(RELEASE_PART_THREADS) --release --out $(BUILD)/signoff/rf_part_release
+	$(SIGNOFF) run signoff/rf_cluster.toml -j $(RELEASE_TOP_THREADS) --release --out $(BUILD)/signoff/rf_cluster_release
 
 clean:
 	rm -rf $(BUILD)/*

@@ -30,7 +30,14 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
-if {[grt::have_detailed_routes]} {
+# A routed database is timed on the final stage's extraction, given as SPEF:
+# the extraction in this session left the clock nets of the final top
+# without parasitics (37,458 drivers unannotated, insertion read 140 ps
+# short).
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  set parasitics "SPEF [file tail $::env(SPEF)]"
+} elseif {[grt::have_detailed_routes]} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set parasitics extracted
 } elseif {[grt::have_routes]} {
@@ -128,6 +135,28 @@ foreach sink $sinks {
 }
 if {$partitions != 8 || $flops == 0} {
   error "$clock reaches $partitions partition pins and $flops flip-flops, expected 8 and some"
+}
+
+# Every driver on the clock's paths has parasitics, or the figures would
+# leave its wires out
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set drivers [dict create]
+foreach sink $sinks {
+  foreach pin [lindex $sink 2] {
+    dict set drivers $pin 1
+  }
+}
+set missing {}
+foreach line [split $annotation \n] {
+  set pin [string trim $line]
+  if {[dict exists $drivers $pin]} {
+    lappend missing $pin
+  }
+}
+if {[llength $missing]} {
+  error "[llength $missing] $clock drivers without parasitics ($parasitics), first [lrange $missing 0 4]"
 }
 
 # Pessimism of the shared path, late less early at the last shared driver

@@ -203,13 +203,16 @@ $(RFC_OUT)/8_final.gds: $(RFC_OUT)/8_final_gds.sha
 # -----------------------------------------------------------------------------
 
 # Measured on the latest database of the top, against the specification's
-# limits. The bad run sets the insertion limit below any real tree and must
-# fail.
+# limits. The bad runs set the insertion limit below any real tree, and time
+# the final database on this session's own extraction, which leaves clock
+# nets without parasitics; both must fail.
 RFC_INSERTION_ODB ?= $(firstword $(wildcard $(RFC_OUT)/8_final.odb $(RFC_OUT)/7_route.odb \
                        $(RFC_OUT)/6_grt.odb) $(RFC_OUT)/5_cts.odb)
 RFC_INSERTION_LIMIT_PS ?= 595
 RFC_SKEW_LIMIT_PS      ?= 100
-RFC_INSERTION = $(RFC_LATE_ENV) ODB=$(RFC_INSERTION_ODB) SKEW_LIMIT_PS=$(RFC_SKEW_LIMIT_PS)
+# The final database is timed on the final stage's SPEF
+RFC_INSERTION_SPEF ?= $(if $(filter %/8_final.odb,$(RFC_INSERTION_ODB)),$(RFC_OUT)/8_final.spef)
+RFC_INSERTION = $(RFC_LATE_ENV) ODB=$(RFC_INSERTION_ODB) SPEF=$(RFC_INSERTION_SPEF) SKEW_LIMIT_PS=$(RFC_SKEW_LIMIT_PS)
 
 rf_cluster-insertion: $(RFC_INSERTION_ODB) $(RFC_PART_LIB)
 	$(call rfc_run,insertion,$(RFC_INSERTION) INSERTION_LIMIT_PS=$(RFC_INSERTION_LIMIT_PS) \
@@ -221,6 +224,10 @@ rf_cluster-insertion-bad: $(RFC_INSERTION_ODB) $(RFC_PART_LIB)
 	! $(RFC_INSERTION) INSERTION_LIMIT_PS=100 REPORT=$(RFC_OUT)/reports/clock_insertion_bad.txt \
 	  $(RFC_LATE_OPENROAD) scripts/clock_insertion.tcl > $(RFC_LOGS)/insertion_bad.log 2>&1
 	grep -q "CLOCK INSERTION FAIL" $(RFC_LOGS)/insertion_bad.log
+	! $(RFC_LATE_ENV) ODB=$(RFC_INSERTION_ODB) SPEF= INSERTION_LIMIT_PS=$(RFC_INSERTION_LIMIT_PS) \
+	  SKEW_LIMIT_PS=$(RFC_SKEW_LIMIT_PS) REPORT=$(RFC_OUT)/reports/clock_insertion_bad.txt \
+	  $(RFC_LATE_OPENROAD) scripts/clock_insertion.tcl > $(RFC_LOGS)/insertion_bad_rc.log 2>&1
+	grep -q "drivers without parasitics" $(RFC_LOGS)/insertion_bad_rc.log
 
 # -----------------------------------------------------------------------------
 # Hand-off views of the top

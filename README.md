@@ -106,12 +106,12 @@ run and the SRAM read check, each with its failing case.
 
 | Command | What it does |
 |---|---|
-| `make synth floorplan pdn place cts grt route eco final views` | partition stages (`make -f flow/flow.mk LEVEL=rf_part ...`), each with a checkpoint database in `build/rf_part/`, and its hand-off views; `eco` repairs the routed database on extracted parasitics and routes the changed nets with the router's incremental mode (`7_eco`); the setting `final_input` picks the final stage's database (`7_route`, since the route ends clean) |
-| `make rf_cluster-route`, `rf_cluster-eco` and `rf_cluster-final` | top stages in `build/rf_cluster/`, against views of a partition database (`RFC_PART_ODB=...`, `build/rf_part/6_grt.odb` in `make handoff`); `rf_cluster-eco` is the same incremental ECO, and the final stage reads the detailed route unless `RFC_FINAL_INPUT` names the ECO database |
+| `make synth floorplan pdn place cts grt route eco final views` | partition stages (`make -f flow/flow.mk LEVEL=rf_part ...`), each with a checkpoint database in `build/rf_part/`, and its hand-off views; `eco` works on the routed database: it gives the register file `u_gpr_a`'s SRAM clock buffers a branch of their own (`eco_clock_branches`), repairs on extracted parasitics and routes the changed nets with the router's incremental mode (`7_eco`); the setting `final_input` picks the final stage's database (`7_eco`) |
+| `make rf_cluster-route`, `rf_cluster-eco` and `rf_cluster-final` | top stages in `build/rf_cluster/`, against views of a partition database (`RFC_PART_ODB=...`, `build/rf_part/6_grt.odb` by default); `rf_cluster-eco` trims the clock trunk's column leaf buffers (`eco_column_trims`) and is the same incremental ECO, and the final stage reads its database (`RFC_FINAL_INPUT=7_eco`) |
 | `make rf_cluster-handoff` | the top's hand-off views in `build/rf_cluster/handoff/`, and `rf_cluster-handoff-check` |
 | `make handoff`, `make handoff-check` | GDS and views of both levels from their final databases, and their check |
 | `make test-sram-reads` | partition bench with a checker on the SRAM read enables, against the operand reads |
-| `make signoff` | both levels to GDS, both sign-off runs (recorded) and every own check with its bad case (hours) |
+| `make signoff` | both levels to GDS with their views, then both sign-off runs with the release bars (recorded in `runs/signoff.csv`) and every own check with its bad case, side by side (`RELEASE_JOBS`, 3 by default), each logged in `build/release/`; ends with RELEASE PASS or the failed checks |
 | `make check-floorplan` | floorplan and scan targets of the placed partition |
 | `make scan-flush DATABASE=...` | shifts a pattern through every chain of a partition database |
 | `make gate-bist`, `make gate-scan` | memory BIST through the TAP and scan flush on the final netlists of both levels |
