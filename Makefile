@@ -156,7 +156,7 @@ RELEASE_TOP_THREADS  ?= 8
 RELEASE_PART_THREADS ?= 4
 RELEASE_OUT          := $(BUILD)/release
 
-# Longest first, so that the top's sign-off run starts at once
+# Longest first; the top's sign-off run follows the partition's
 RELEASE_CHECK_NAMES := signoff_rf_cluster signoff_rf_part flat_timing insertion gate scan_flush \
   vt_share flat_ir utilization handoff_check sram_reads xcheck
 
@@ -173,6 +173,12 @@ RELEASE_CHECK_utilization   = $(MAKE) --no-print-directory utilization utilizati
 RELEASE_CHECK_handoff_check = $(MAKE) --no-print-directory handoff-check handoff-check-bad
 RELEASE_CHECK_sram_reads    = $(MAKE) --no-print-directory test-sram-reads test-sram-reads-bad
 RELEASE_CHECK_xcheck        = $(MAKE) --no-print-directory xcheck xcheck-bad
+
+# The top's sign-off run judges the partition's GDS by the partition's own
+# run (check levels), and reads it when it starts, so it waits for that run.
+# Started side by side, the top failed levels alone and counted the
+# partitions without their power (run release_balance).
+release-check-signoff_rf_cluster: release-check-signoff_rf_part
 
 # A check that leaves no status file counts as failed
 release-check-%:

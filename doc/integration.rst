@@ -13,12 +13,12 @@ the chip's clock spine ends at the southwest corner. Supply comes from the bump 
 Ports and transfer rules are defined in the Okushiri-RF Interface Specification, and budgets and plans in the
 Okushiri-RF Specification. These notes repeat only what the chip must provide and what it receives.
 
-The layout figures below come from the release's runs at the partition outline of 52% utilization, all
-rebuilt from an empty build folder: run rf_part_release gives the partition (SIGNOFF PASS), run
-rf_cluster_release the top after its ECO, and run flat_release flat timing, flat IR and the gate-level runs on
-the final netlists of both. Where a figure is still quoted from an earlier run at this outline
-(rf_part_outline, rf_cluster_outline, flat_outline), the release rebuild repeated that run's database or
-that figure. A figure that no run has measured at this outline is marked **pending**, with the reason and the make target or
+The layout figures below come from the release's runs at the partition outline of 52% utilization. Run
+release_balance is one ``make signoff`` on the ECO databases of both levels: the partition's and the top's
+sign-off runs (SIGNOFF PASS), flat timing, flat IR, the gate-level runs and every own check on the final
+netlists of both. Where a figure is still quoted from an earlier run at this outline (rf_part_outline,
+rf_cluster_outline, flat_outline, rf_part_release, rf_cluster_release), the later runs repeated that run's
+database or that figure, or the ECOs did not touch what it measures. A figure that no run has measured at this outline is marked **pending**, with the reason and the make target or
 report that will give it. Figures that the RTL, the constraints or the flow settings fix are final.
 
 Deliverables
@@ -303,21 +303,21 @@ both levels. The measured figures are given in the following table.
      - Source
    * - ``core_clk`` insertion, corner pin to the latest flip-flop, late
      - 595 ps
-     - 568.7 ps
-     - run flat_release, ``make flat-timing``, column ``late`` of ``build/flat/summary.txt``
+     - 552.9 ps
+     - run release_balance, ``make flat-timing``, column ``late`` of ``build/flat/summary.txt``
    * - ``core_clk`` earliest arrival at a flip-flop, early
      -
-     - 426.5 ps
-     - run flat_release, column ``early`` of ``summary.txt``
+     - 442.8 ps
+     - run release_balance, column ``early`` of ``summary.txt``
    * - ``core_clk`` skew between any two flip-flops of both levels
      - 100 ps
-     - 116.7 ps, fails
-     - run flat_release, column ``skew`` of ``summary.txt``
+     - 84.6 ps
+     - run release_balance, column ``skew`` of ``summary.txt``
    * - ``core_clk`` spread between the eight partition pins, late
      - 20 ps
-     - 9.9 ps
-     - run rf_cluster_outline, at global route, ``make rf_cluster-insertion``, line ``partition pins`` of
-       ``build/rf_cluster/reports/clock_insertion.txt``
+     - 5.4 ps (331.5 to 336.9 ps from the corner pin)
+     - run release_balance, on the final stage's SPEF, ``make rf_cluster-insertion``, line ``partition pins``
+       of ``build/rf_cluster/reports/clock_insertion.txt``
    * - ``core_clk`` from a partition pin to its flip-flops
      -
      - 209.3 ps
@@ -329,16 +329,17 @@ both levels. The measured figures are given in the following table.
    * - ``bus_clk`` insertion and skew
      - none
      - 355.2 to 496.0 ps at SS (140.8 ps apart), OpenSTA's latency without derates or credit
-     - run flat_release, ``report_clock_latency`` in ``build/flat/SS_func/core_clk.txt``
+     - run release_balance, ``report_clock_latency`` in ``build/flat/SS_func/core_clk.txt``
 
 The insertion limit is planned as 290 ps from the corner pin to a partition pin, 240 ps inside the partition
 and 65 ps of margin, all estimates at SS with the late derate.
 
-The flat skew is 88.7 ps at FF and 98.5 ps at TT. At SS it exceeds its limit inside the partition, where a
-fill entry's gated flip-flop is the earliest sink and a register file's read clock pin the latest (run
-flat_release). The partition's tree spreads its leaves over 83.2 ps at global route, and neither a buffer
-ahead of each early leaf nor the tree builder's level balancing narrowed it (run clock_tree_balance); the fix
-lies in the partition's clock tree, which must then be routed again.
+The flat skew is 63.6 ps at FF and 69.2 ps at TT (run release_balance). Two ECOs brought it under its limit
+from 116.7 ps in run flat_release: the top's column leaf buffers are trimmed so that the eight partition pins
+lie within 5.4 ps (21.1 ps before; run clock_column_trim), and the partition's register file ``u_gpr_a``,
+whose SRAM clock pins were its latest sinks, takes its clock from a branch of its own (run
+clock_tree_balance). The latest sinks are now flip-flops of the fill entries' gated branches, and the
+earliest is still a fill entry's gated flip-flop.
 
 Port timing
 ===========
@@ -513,7 +514,7 @@ during which the engine ports must be idle. Capture-DR of the MBIST register the
 of each partition, and the same bits can be read on the pull bus from the configuration register
 ``BIST_STATUS`` (target 8, register 2: bits 7:0 done, bits 15:8 fail).
 
-On the final netlists of the release (run flat_release, ``make gate-bist gate-scan``), the BIST started
+On the final netlists of the release (run release_balance, ``make gate-bist gate-scan``), the BIST started
 through the TAP tests all 40 SRAMs in 2,565 core cycles; its status, read through the TAP 2,700 core cycles
 (135 tck cycles) after the start, shows every done bit set and no fail bit. With one SRAM model faulty the same
 run reports its fail bit. All 18 scan chains of the cluster flush (40,083 flip-flops), and a chain with its
@@ -593,7 +594,7 @@ write back every cycle while both push buses run full and the pull bus drains. T
    ============================================= ============== ===========================================
    Figure                                        Value          Source
    ============================================= ============== ===========================================
-   partition power at the workload               38.9 mW        run rf_part_outline, ``make signoff``,
+   partition power at the workload               38.9 mW        run release_balance, ``make signoff``,
                                                                 ``power_mw`` of ``rf_part`` in
                                                                 ``runs/signoff.csv``
    the partition's macros, of the above          31.3 mW        the same run
@@ -601,10 +602,10 @@ write back every cycle while both push buses run full and the pull bus drains. T
                                                                 ``rf_cluster``
    block power at the workload                   about 323 mW   the sum 8 x 38.9 + 12.0 mW of the two
                                                                 runs above
-   block peak power                              311.6 mW       run flat_release, ``make flat-ir``, line
+   block peak power                              311.8 mW       run release_balance, ``make flat-ir``, line
                                                                 ``power`` of ``rf_cluster`` in
                                                                 ``build/ir/flat_ir.txt`` (cells 33.1 mW,
-                                                                partitions 278.5 mW)
+                                                                partitions 278.7 mW)
    block peak current at 0.7 V                   445 mA         peak power / 0.7 V
    peak current per VDD bump, average            19.4 mA        peak current / 23 VDD pads
    ============================================= ============== ===========================================
@@ -625,8 +626,8 @@ given in the following table.
    ============================================ ========= ================ ==========================================
    Figure                                       Limit     Value            Source
    ============================================ ========= ================ ==========================================
-   partition, VDD, at the workload              0.4%      0.228% (1.6 mV)  run rf_part_outline, ``make signoff``,
-                                                                           check ``ir`` of ``rf_part``
+   partition, VDD, at the workload              0.4%      0.217%           run release_balance, ``make signoff``,
+                                                          (1.52 mV)        check ``ir`` of ``rf_part``
    partition, VSS, at the workload              0.4%      0.207%           the same
                                                           (1.45 mV)
    top, VDD and VSS, at the workload            2.0%      **pending**      ``make signoff``, check ``ir`` of
@@ -634,13 +635,13 @@ given in the following table.
                                                                            counted 12.0 mW without the
                                                                            partitions, so its 0.187% and 0.246%
                                                                            are not the drop at the workload.
-   flat, VDD, at 1.25 x peak                    3.0%      1.22% (8.57 mV)  run flat_release, ``make flat-ir``,
+   flat, VDD, at 1.25 x peak                    3.0%      1.22% (8.57 mV)  run release_balance, ``make flat-ir``,
                                                                            ``build/ir/flat_ir.txt``; worst in
                                                                            ``u_part3``
    flat, VSS, at 1.25 x peak                    3.0%      1.34% (9.41 mV)  the same
    IR maps of both levels                                 committed        ``runs/img/ir_<level>_<rail>.png``,
                                                                            from ``build/ir/img/`` of run
-                                                                           flat_release
+                                                                           release_balance
    ============================================ ========= ================ ==========================================
 
 The last top figure with the partitions counted is that of run rf_cluster_signoff, on the previous outline
@@ -659,13 +660,15 @@ their layout, and DRC and LVS inside the SRAM outlines are not covered by this b
 Open items
 ==========
 
-The partition is signed off; the top gives SIGNOFF PASS on its ECO database (run rf_cluster_release). The items that are open for integration are the following:
+Both levels are signed off on their ECO databases, and flat timing passes in every mode and corner (run
+release_balance). The items that are open for integration are the following:
 
-* ``core_clk`` skew. The flat skew is 116.7 ps at SS against 100 ps (run flat_release; 88.7 ps at FF and
-  98.5 ps at TT), so the figure that the neighbours balance to is not yet within its limit. The spread lies
-  inside the partition's tree (run clock_tree_balance).
+* The clock balance through both levels rests on two ECOs on the routed databases (the top's column trims
+  and the partition's SRAM clock branch), whose settings were read from those databases' parasitics. A new
+  route of either level must measure them again (``flow/experiments/column_trim.tcl``,
+  ``flow/experiments/clock_latency.tcl``) before flat skew is judged.
 * The top's stages time the partitions by views of the partition's global-route database; flat timing on the
-  final netlists passes setup and hold in every mode and corner (run flat_release).
+  final netlists passes setup and hold in every mode and corner (run release_balance).
 * The shift constraints hold ``scan_en`` at 1, where the timer passes no rising clock through the kit's clock
   gate, so a chip-level run with the shift SDC leaves the flip-flops behind the gates untimed. Sign-off times
   them.

@@ -81,4 +81,7 @@ buffers for slew, found no hold endpoint under its 5 ps margin, routed 9 nets ag
 (178, 2, 2, 0 violations). On the top's own extraction, after the ECO: core_clk setup +90.4 ps at SS,
 hold +45.1 ps SS and +11.2 ps FF, no slew or capacitance violation.
 
-FLAT_RESULTS
+Flat timing was not run on the trimmed top with the partition of run rf_part_release. With the partition's
+first ECO (run clock_tree_balance, attempt 3) it gave 101.0 ps of skew at SS and 80.7 ps at FF (the TT
+sessions were stopped); with the partition's clock branch (attempt 4), 84.6 ps at SS, 63.6 ps at FF and 69.2
+ps at TT, and insertion 552.9 ps (run release_balance).

@@ -96,8 +96,8 @@ with 2 slew and 8 hold buffers of the ECO's own repair):
 
 The pins stayed as late: the wire now runs behind the buffer and carries the pins' 25 fF instead of the
 buffers' inputs. With the top's column trims (run clock_column_trim), flat timing gave 101.0 ps of skew at
-SS (569.3 ps latest, 442.8 ps earliest, u_part6's register file against u_part1's fill entry; 80.7 ps at FF),
-and the run was stopped for attempt 4.
+SS (569.3 ps latest, 442.8 ps earliest; 80.7 ps at FF), and the run was stopped before its TT sessions for
+attempt 4.
 
 Attempt 4: a clock branch for the register file's SRAM buffers (ECO)
 ===================================================================

@@ -259,3 +259,34 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
      - not run
      - not run
      - not measured
+   * - clock_column_trim
+     - 90f5f80
+     - rf_cluster
+     - ECO on the routed database of rf_cluster_release: column leaf buffers trimmed, 9 nets routed again
+     - +90.4 (flow, SS, extracted)
+     - 0
+     - +11.2 FF core_clk (flow, extracted); partition pins within 5.4 ps (21.1 before)
+     - not run
+     - 0 by the router (ECO pass 3)
+     - not measured
+   * - clock_tree_balance (ECO, attempt 3)
+     - 90f5f80
+     - rf_part
+     - ECO: u_gpr_a's SRAM clock buffers beside their feed's driver; flat timing with the trimmed top
+     - +10.7 (flow, SS, extracted)
+     - 0
+     - +6.1 FF (flow); SRAM pins 257.7 and 259.5 ps (unchanged); flat skew 101.0 SS (miss)
+     - not run
+     - 0 by the router (ECO pass 6)
+     - not measured
+   * - release_balance
+     - 8288915
+     - both
+     - ECO databases (partition SRAM clock branch, top column trims), GDS, views, ``make signoff``: both sign-off
+       runs and every own check
+     - +10.6 partition (sign-off, SS); top +100.5 (sign-off, SS)
+     - 0
+     - +6.2 FF partition, +5.9 FF (sign-off); flat +2.5 FF, skew 84.6 SS
+     - 0
+     - 0 by the router (partition ECO pass 5, top ECO pass 3); drc clean at both levels
+     - 3,822 (partition)
