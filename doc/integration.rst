@@ -630,11 +630,11 @@ given in the following table.
                                                           (1.52 mV)        check ``ir`` of ``rf_part``
    partition, VSS, at the workload              0.4%      0.207%           the same
                                                           (1.45 mV)
-   top, VDD and VSS, at the workload            2.0%      **pending**      ``make signoff``, check ``ir`` of
-                                                                           ``rf_cluster``. Run rf_cluster_outline
-                                                                           counted 12.0 mW without the
-                                                                           partitions, so its 0.187% and 0.246%
-                                                                           are not the drop at the workload.
+   top, VDD, at the workload                    2.0%      1.127%           run release_balance, ``make signoff``,
+                                                          (7.89 mV)        check ``ir`` of ``rf_cluster``, at
+                                                                           323.3 mW with the partitions counted
+   top, VSS, at the workload                    2.0%      1.390%           the same
+                                                          (9.73 mV)
    flat, VDD, at 1.25 x peak                    3.0%      1.22% (8.57 mV)  run release_balance, ``make flat-ir``,
                                                                            ``build/ir/flat_ir.txt``; worst in
                                                                            ``u_part3``
@@ -644,8 +644,6 @@ given in the following table.
                                                                            release_balance
    ============================================ ========= ================ ==========================================
 
-The last top figure with the partitions counted is that of run rf_cluster_signoff, on the previous outline
-(483.944 x 241.960 um): 1.218% on VDD and 1.214% on VSS at 323.1 mW.
 
 SRAM views
 ==========

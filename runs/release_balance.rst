@@ -101,7 +101,16 @@ partition's (the commit of this record). The top's run was made again, alone, on
 
 .. code-block:: text
 
-    (running)
+    SIGNOFF PASS rf_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  levels       1 of 1 items passed
+    setup   +100.5 ps SS; hold +5.9 ps FF, +13.8 ps TT, +31.1 ps SS, every mode
+    slew    worst _53444_/D 0.2836 ns at SS (at most 0.32)
+    ir      VDD 1.127% (7.89 mV at u_part3), VSS 1.390% (9.73 mV at u_part7), at most 2%
+    power   323.3 mW at the workload, each partition counted at its own run's 38.9 mW
+    drc     258 rules on 226 of the die's 1,128 windows, clean; router 0 violations
+
+It took 2,972 s at 12 threads. Slack, slew and drop are those of run rf_cluster_release: the trims moved the
+partitions' clock pins by at most 20 ps, and the worst paths at the top are on bus_clk.
 
 Release bars
 ============
@@ -113,7 +122,7 @@ Release bars
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS rf_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's run with the release bars waits for its run again.
+The top's run with the release bars (about an hour) has not been run.
 
 Own checks
 ==========

@@ -284,7 +284,7 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
      - both
      - ECO databases (partition SRAM clock branch, top column trims), GDS, views, ``make signoff``: both sign-off
        runs and every own check
-     - +10.6 partition (sign-off, SS); top +100.5 (sign-off, SS)
+     - +10.6 partition (sign-off, SS); top +100.5 (sign-off, SS; SIGNOFF PASS, 29 checks, run again after the partition's)
      - 0
      - +6.2 FF partition, +5.9 FF (sign-off); flat +2.5 FF, skew 84.6 SS
      - 0

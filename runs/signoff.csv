@@ -11,7 +11,7 @@ rf_cluster,exceptions,14
 rf_cluster,hold_slack_ns,0.005905
 rf_cluster,max_delays_ns,1
 rf_cluster,period_ns,1
-rf_cluster,power_mw,12.0476
+rf_cluster,power_mw,323.258
 rf_cluster,setup_slack_ns,0.100545
 rf_cluster,synth_cells,30256
 rf_cluster,timed_endpoints,47017
