@@ -145,23 +145,28 @@ early-rf_cluster: build/rf_cluster/1_synth.v
 
 # The top's flow times the partitions by views of the partition's
 # global-route database. Sign-off and the own checks read both levels' final
-# databases, netlists and views. The sign-off runs record their figures in
-# runs/signoff.csv; the release bars (signoff run --release, which compares
-# a run with that record and refuses to write it) are the target
-# signoff-release, run after this one. The checks run side by side,
-# RELEASE_JOBS at a time, each logging to build/release/NAME.log; every
-# check runs even when another fails, and the target fails if any did.
+# databases, netlists and views. Each level's sign-off run records its
+# figures in runs/signoff.csv, and its release bars (signoff run --release,
+# which compares a run with that record and refuses to write it) follow in a
+# folder of their own. The checks run side by side, RELEASE_JOBS at a time,
+# each logging to build/release/NAME.log; every check runs even when another
+# fails, and the target fails if any did. The target signoff-release runs
+# the release bars alone.
 RELEASE_JOBS         ?= 3
 RELEASE_TOP_THREADS  ?= 8
 RELEASE_PART_THREADS ?= 4
 RELEASE_OUT          := $(BUILD)/release
 
 # Longest first; the top's sign-off run follows the partition's
-RELEASE_CHECK_NAMES := signoff_rf_cluster signoff_rf_part flat_timing insertion gate scan_flush \
-  vt_share flat_ir utilization handoff_check sram_reads xcheck
+RELEASE_CHECK_NAMES := release_rf_cluster signoff_rf_cluster release_rf_part signoff_rf_part \
+  flat_timing insertion gate scan_flush vt_share flat_ir utilization handoff_check sram_reads xcheck
 
 RELEASE_CHECK_signoff_rf_cluster = $(SIGNOFF) run signoff/rf_cluster.toml -j $(RELEASE_TOP_THREADS) --record
 RELEASE_CHECK_signoff_rf_part    = $(SIGNOFF) run signoff/rf_part.toml -j $(RELEASE_PART_THREADS) --record
+RELEASE_CHECK_release_rf_cluster = $(SIGNOFF) run signoff/rf_cluster.toml -j $(RELEASE_TOP_THREADS) --release \
+                                   --out $(BUILD)/signoff/rf_cluster_release
+RELEASE_CHECK_release_rf_part    = $(SIGNOFF) run signoff/rf_part.toml -j $(RELEASE_PART_THREADS) --release \
+                                   --out $(BUILD)/signoff/rf_part_release
 RELEASE_CHECK_flat_timing   = $(MAKE) --no-print-directory flat-timing flat-timing-bad
 RELEASE_CHECK_insertion     = $(MAKE) --no-print-directory rf_cluster-insertion rf_cluster-insertion-bad
 RELEASE_CHECK_gate          = $(MAKE) --no-print-directory gate-bist gate-bist-bad gate-scan gate-scan-bad
@@ -175,10 +180,14 @@ RELEASE_CHECK_sram_reads    = $(MAKE) --no-print-directory test-sram-reads test-
 RELEASE_CHECK_xcheck        = $(MAKE) --no-print-directory xcheck xcheck-bad
 
 # The top's sign-off run judges the partition's GDS by the partition's own
-# run (check levels), and reads it when it starts, so it waits for that run.
-# Started side by side, the top failed levels alone and counted the
-# partitions without their power (run release_balance).
-release-check-signoff_rf_cluster: release-check-signoff_rf_part
+# latest run under build/signoff (check levels), and reads it when it
+# starts, so it waits for the partition's runs, the release bars included,
+# which empty their folders. Started side by side, the top failed levels
+# alone and counted the partitions without their power (run
+# release_balance). Each level's release bars follow its recorded run.
+release-check-release_rf_part: release-check-signoff_rf_part
+release-check-signoff_rf_cluster: release-check-release_rf_part
+release-check-release_rf_cluster: release-check-signoff_rf_cluster
 
 # A check that leaves no status file counts as failed
 release-check-%:
