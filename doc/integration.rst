@@ -16,7 +16,9 @@ Okushiri-RF Specification. These notes repeat only what the chip must provide an
 The layout figures below come from the release's runs at the partition outline of 52% utilization. Run
 release_balance is one ``make signoff`` on the ECO databases of both levels: the partition's and the top's
 sign-off runs (SIGNOFF PASS), flat timing, flat IR, the gate-level runs and every own check on the final
-netlists of both. Where a figure is still quoted from an earlier run at this outline (rf_part_outline,
+netlists of both. Run release_clean, the release's run, repeated it on the same databases as one
+``make signoff`` with each level's release bars (SIGNOFF PASS at both levels with and without them, RELEASE
+PASS) and gave every figure quoted here from run release_balance the same. Where a figure is still quoted from an earlier run at this outline (rf_part_outline,
 rf_cluster_outline, flat_outline, rf_part_release, rf_cluster_release), the later runs repeated that run's
 database or that figure, or the ECOs did not touch what it measures. A figure that no run has measured at this outline is marked **pending**, with the reason and the make target or
 report that will give it. Figures that the RTL, the constraints or the flow settings fix are final.

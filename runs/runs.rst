@@ -290,3 +290,15 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
      - 0
      - 0 by the router (partition ECO pass 5, top ECO pass 3); drc clean at both levels
      - 3,822 (partition)
+   * - release_clean
+     - 902df4c
+     - both
+     - the databases of release_balance; one ``make signoff`` with each level's release bars after its
+       recorded run: RELEASE PASS, 135 min
+     - +10.6 partition, +100.5 top (sign-off, SS); SIGNOFF PASS at both levels, recorded and with the release
+       bars
+     - 0
+     - +6.2 FF partition, +5.9 FF top (sign-off); flat +2.5 FF, skew 84.6 SS
+     - 0
+     - 0 (sign-off routing); drc clean at both levels
+     - 3,822 (partition)

@@ -13,46 +13,48 @@ test access port and the memory BIST sequencer.
 *rf_cluster routed (run release_balance, 461.9 x 232.2 um): eight partitions of 103.0 x 96.1 um, the north
 row mirrored, the spine between the rows, the clock trunks' repeaters (red) from the southwest corner.*
 
-Release 1.1 is the commit that records run release_balance (tag v1.1). Both levels are signed off on their
-ECO databases: the partition's sign-off run gives SIGNOFF PASS (28 checks, and 29 with the release bars) and
-the top's gives SIGNOFF PASS (29 checks). Flat timing passes in every mode and corner, flat IR, the
-gate-level runs and every own check pass with their bad cases, and `signoff/pending` is empty. Flat core_clk
-skew, the one item open at release 1.0 (commit 73e0aed, tag v1.0: 116.7 ps at SS), is 84.6 ps against 100
-after two clock-balancing ECOs. In the one `make signoff` of that run, every check passed but the top's
-sign-off run, which failed `levels` alone, having started beside the partition's run; `make signoff` now
-starts it after the partition's, and it was run again alone. The partition's run with the release bars (`make signoff-release`) passes; the top's has not been run (about an hour).
+Release 1.2 is the commit that records run release_clean (tag v1.2): one `make signoff`, in a working tree
+equal to commit 902df4c, ran both levels' sign-off runs, each followed by its run with the release bars
+(`signoff run --release`), and every own check, and ended with RELEASE PASS. Both levels are signed off on
+their ECO databases: the partition gives SIGNOFF PASS (28 checks recorded, 29 with the release bars) and the
+top gives SIGNOFF PASS (29 checks recorded, 30 with the release bars). Flat timing passes in every mode and
+corner, flat IR, the gate-level runs and every own check pass with their bad cases, and `signoff/pending` is
+empty. Release 1.1 (commit 1cda3ca, tag v1.1, run release_balance) had the same figures, without the top's
+release bars and with the top's sign-off run made again alone; release 1.0 (commit 73e0aed, tag v1.0) had
+flat core_clk skew open at 116.7 ps (84.6 ps now, against 100).
 
 ## Targets and measured results
 
 "Sign-off" is the `signoff` command's whole run of that level; other figures come from the project's own
-checks. Runs are recorded in `runs/`; the release's figures come from run release_balance, one `make signoff`
-on the flow of commit 8288915 (recorded in the commit that adds run release_balance).
+checks. Runs are recorded in `runs/`; the release's figures come from run release_clean, one `make signoff` at
+commit 902df4c on the databases that the flow of commit 8288915 builds (902df4c changed only the Makefile's
+`signoff` target). Run release_balance, on the same databases, gave every figure the same.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release_balance, 8288915 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (drc on 226 of 1,128 windows; run alone after the partition's) | release_balance, 8288915 |
-| Core and bus clock, partition | 1.0 GHz and 667 MHz at SS, 5% OCV, setup uncertainty 30 and 45 ps | setup +10.6 ps (func and mbist, SS) | release_balance |
-| Hold, partition | at least 0 at SS, TT and FF, 8 ps uncertainty | +6.2 ps FF, +13.1 ps TT, +21.3 ps SS | release_balance |
-| Top timing | same clocks, tck 50 MHz | sign-off: setup +100.5 ps (SS), hold +5.9 ps (FF), +13.8 ps (TT), +31.1 ps (SS), every mode | release_balance |
-| Routing and drc | no violation | partition ECO route clean at pass 6, top ECO route clean at pass 4; drc passes at both levels (258 rules) | release_balance |
-| Slew | 0.32 ns | partition worst 0.285 ns; top worst 0.284 ns | release_balance |
-| Flat timing through both levels | setup and hold at least 0 in 9 sessions | setup +10.6 ps SS; hold +23.1 ps SS, +10.8 ps TT, +2.5 ps FF: pass in all 9 | release_balance |
-| Core clock insertion and skew from the corner pin | 595 ps and 100 ps | flat at SS: 552.9 ps and 84.6 ps; skew 63.6 ps at FF, 69.2 ps at TT | release_balance |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with the release bars | release_clean, 902df4c |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the release bars (drc on 226 of 1,128 windows) | release_clean, 902df4c |
+| Core and bus clock, partition | 1.0 GHz and 667 MHz at SS, 5% OCV, setup uncertainty 30 and 45 ps | setup +10.6 ps (func and mbist, SS) | release_clean |
+| Hold, partition | at least 0 at SS, TT and FF, 8 ps uncertainty | +6.2 ps FF, +13.1 ps TT, +21.3 ps SS | release_clean |
+| Top timing | same clocks, tck 50 MHz | sign-off: setup +100.5 ps (SS), hold +5.9 ps (FF), +13.8 ps (TT), +31.1 ps (SS), every mode | release_clean |
+| Routing and drc | no violation | partition ECO route clean at pass 6 (run clock_tree_balance), top ECO route clean at pass 4 (run clock_column_trim); sign-off routing and drc pass at both levels (258 rules) | release_clean |
+| Slew | 0.32 ns | partition worst 0.285 ns; top worst 0.284 ns | release_clean |
+| Flat timing through both levels | setup and hold at least 0 in 9 sessions | setup +10.6 ps SS; hold +23.1 ps SS, +10.8 ps TT, +2.5 ps FF: pass in all 9 | release_clean |
+| Core clock insertion and skew from the corner pin | 595 ps and 100 ps | flat at SS: 552.9 ps and 84.6 ps; skew 63.6 ps at FF, 69.2 ps at TT | release_clean |
 | Operand reads per cycle | at least 2.0 | 2.000 | partition and cluster sign-off bench |
 | Write-backs per cycle | at least 1.0 | 1.000 | partition and cluster sign-off bench |
 | Operand read latency | at most 4 core cycles, address to data at the block edge | 4 | partition and cluster sign-off bench |
-| Fill to read | a fill written into the fill buffer is returned to a read issued the next core cycle | every read is compared with the reference model, which returns a fill from the cycle after its write; the `fills` case reads a register every cycle on both ports across two fills of it; bench passes | release_balance, partition sign-off bench |
+| Fill to read | a fill written into the fill buffer is returned to a read issued the next core cycle | every read is compared with the reference model, which returns a fill from the cycle after its write; the `fills` case reads a register every cycle on both ports across two fills of it; bench passes | release_clean, partition sign-off bench |
 | Push beats per bus cycle | at least 1.0 | 1.000 | cluster sign-off bench |
-| SLVT share | at most 25% of instances | 0.00% at both levels | `make vt-share`, release_balance |
-| Partition utilization | 52% at RTL freeze | 52.0% at freeze, 51.3% placed, 55.2% routed | `make utilization`, release_balance |
-| Die | rf_part at most 9,900 um2, rf_cluster at most 108,700 um2 | 9,898 um2 (102.978 x 96.120 um); 107,274 um2 (461.912 x 232.240 um) | sign-off goals, release_balance |
-| Channels between partitions | at most 12 um | 9.774 to 10.206 um | `make utilization`, release_balance |
-| Static IR drop per rail | 0.4% partition and 2.0% top at the workload; 3% flat at 1.25 x peak | partition 0.217% VDD, 0.207% VSS; top 1.13% VDD, 1.39% VSS at 323.3 mW with the partitions counted; flat 1.22% VDD, 1.34% VSS at 311.8 mW | release_balance |
-| Power at the workload | none | partition 38.9 mW; cluster 323.3 mW, each partition counted at its own 38.9 mW | release_balance |
+| SLVT share | at most 25% of instances | 0.00% at both levels | `make vt-share`, release_clean |
+| Partition utilization | 52% at RTL freeze | 52.0% at freeze, 51.3% placed, 55.2% routed | `make utilization`, release_clean |
+| Die | rf_part at most 9,900 um2, rf_cluster at most 108,700 um2 | 9,898 um2 (102.978 x 96.120 um); 107,274 um2 (461.912 x 232.240 um) | sign-off goals, release_clean |
+| Channels between partitions | at most 12 um | 9.774 to 10.206 um | `make utilization`, release_clean |
+| Static IR drop per rail | 0.4% partition and 2.0% top at the workload; 3% flat at 1.25 x peak | partition 0.217% VDD, 0.207% VSS; top 1.13% VDD, 1.39% VSS at 323.3 mW with the partitions counted; flat 1.22% VDD, 1.34% VSS at 311.8 mW | release_clean |
+| Power at the workload | none | partition 38.9 mW; cluster 323.3 mW, each partition counted at its own 38.9 mW | release_clean |
 | Coverage | 90% of lines and branches | partition 100% lines, 99.5% branches; top 100% lines, 99.7% branches | sign-off runs |
 | Mutants | the command's bars | partition 96.7% (100% control), top 100% (100% control); survivor 11 is caught by `make test-sram-reads` | sign-off runs |
-| Memory BIST and scan on gate netlists | all 40 SRAMs through the TAP; every chain | BIST passes on the final netlists (2,565 core cycles, status read after 2,700) and fails with one faulty SRAM model; 18 of 18 chains flush (40,083 flip-flops), partition 2 of 2 (4,198) | release_balance |
+| Memory BIST and scan on gate netlists | all 40 SRAMs through the TAP; every chain | BIST passes on the final netlists (2,565 core cycles, status read after 2,700) and fails with one faulty SRAM model; 18 of 18 chains flush (40,083 flip-flops), partition 2 of 2 (4,198) | release_clean |
 | Cells | rf_part 24,000; top 11,000 (estimate) | rf_part 24,045 synthesized; top 30,256 | synthesis |
 
 ## Status
@@ -81,12 +83,11 @@ Closed:
   of its own, netlist, SPEF, SDC per mode); `make handoff-check` checks them, with bad cases.
 - One ECO scheme: the router's incremental mode after edits and repair on extracted parasitics (`make eco`,
   `make rf_cluster-eco`), scripted as a stage of each level.
-- `make signoff` runs both sign-off runs and every own check side by side as one invocation (RELEASE PASS in
-  run release_balance).
+- `make signoff` runs both sign-off runs, each followed by its release bars, and every own check side by side
+  as one invocation: RELEASE PASS in 135 minutes (run release_clean).
 
 Open:
 
-- The top's `signoff run --release` (about an hour) has not been run, and `make signoff` with the top's run ordered after the partition's has not yet run clean as one invocation.
 - The top's hold repair times the partitions by views of the partition's global-route database, not of its
   final ECO database (which the ECO itself comes after); flat timing on the final netlists passes hold
   (+2.5 ps at FF, the partition's pull data register into a top flip-flop).
@@ -117,8 +118,8 @@ run and the SRAM read check, each with its failing case.
 | `make rf_cluster-handoff` | the top's hand-off views in `build/rf_cluster/handoff/`, and `rf_cluster-handoff-check` |
 | `make handoff`, `make handoff-check` | GDS and views of both levels from their final databases, and their check |
 | `make test-sram-reads` | partition bench with a checker on the SRAM read enables, against the operand reads |
-| `make signoff` | both levels to GDS with their views, then both sign-off runs with the release bars (recorded in `runs/signoff.csv`) and every own check with its bad case, side by side (`RELEASE_JOBS`, 3 by default; the top's run after the partition's), each logged in `build/release/`; ends with RELEASE PASS or the failed checks |
-| `make signoff-release` | both sign-off runs with the release bars (`signoff run --release`), against the figures that `make signoff` recorded |
+| `make signoff` | both levels to GDS with their views, then each level's sign-off run (recorded in `runs/signoff.csv`) followed by its run with the release bars, and every own check with its bad case, side by side (`RELEASE_JOBS`, 3 by default; the top's runs after the partition's), each logged in `build/release/`; ends with RELEASE PASS or the failed checks |
+| `make signoff-release` | both sign-off runs with the release bars alone (`signoff run --release`), against the figures that `make signoff` recorded |
 | `make check-floorplan` | floorplan and scan targets of the placed partition |
 | `make scan-flush DATABASE=...` | shifts a pattern through every chain of a partition database |
 | `make gate-bist`, `make gate-scan` | memory BIST through the TAP and scan flush on the final netlists of both levels |
