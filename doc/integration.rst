@@ -13,16 +13,6 @@ the chip's clock spine ends at the southwest corner. Supply comes from the bump 
 Ports and transfer rules are defined in the Okushiri-RF Interface Specification, and budgets and plans in the
 Okushiri-RF Specification. These notes repeat only what the chip must provide and what it receives.
 
-The layout figures below come from the release's runs at the partition outline of 52% utilization. Run
-release_balance is one ``make signoff`` on the ECO databases of both levels: the partition's and the top's
-sign-off runs (SIGNOFF PASS), flat timing, flat IR, the gate-level runs and every own check on the final
-netlists of both. Run release_clean, the release's run, repeated it on the same databases as one
-``make signoff`` with each level's release bars (SIGNOFF PASS at both levels with and without them, RELEASE
-PASS) and gave every figure quoted here from run release_balance the same. Where a figure is still quoted from an earlier run at this outline (rf_part_outline,
-rf_cluster_outline, flat_outline, rf_part_release, rf_cluster_release), the later runs repeated that run's
-database or that figure, or the ECOs did not touch what it measures. A figure that no run has measured at this outline is marked **pending**, with the reason and the make target or
-report that will give it. Figures that the RTL, the constraints or the flow settings fix are final.
-
 Deliverables
 ============
 
@@ -112,7 +102,8 @@ Outline
 
 The partition outline is sized for 52% utilization at RTL freeze. The standard cells after the scan swap
 (3,521.1 um2) and the five macros (1,404.5 um2) take 4,925.6 um2, which at 52% asks for a core of 9,472 um2.
-The planned partition is given in the following table.
+The floorplan stage of run rf_part_outline makes this arithmetic from the netlist
+(``build/rf_part/reports/2_floorplan_outline.txt``), and gives the partition in the following table.
 
 .. table:: Partition outline, planned at RTL freeze
 
@@ -528,7 +519,8 @@ Scan chains
 The block has 18 scan chains from ``scan_in[n]`` to ``scan_out[n]``, each in one clock domain and ordered by
 placement. Their lengths come from the scan stitching of each level (``flow/scripts/place.tcl`` for the partition
 and ``flow/rf_cluster/scan.tcl`` for the top) and are fixed by the frozen netlist. They are given in the
-following table.
+following table, as the scan flush counted them in run rf_part_place (partition chains) and run flat_checks
+(top chains). Run release_balance flushed all 18 chains on the final netlists, 40,083 flip-flops in all.
 
 .. table:: Scan chains
 
@@ -664,9 +656,9 @@ Both levels are signed off on their ECO databases, and flat timing passes in eve
 release_balance). The items that are open for integration are the following:
 
 * The clock balance through both levels rests on two ECOs on the routed databases (the top's column trims
-  and the partition's SRAM clock branch), whose settings were read from those databases' parasitics. A new
-  route of either level must measure them again (``flow/experiments/column_trim.tcl``,
-  ``flow/experiments/clock_latency.tcl``) before flat skew is judged.
+  and the partition's SRAM clock branch), whose settings were read from those databases' parasitics in runs
+  clock_column_trim and clock_tree_balance. A new route of either level must measure them again before flat
+  skew is judged.
 * The top's stages time the partitions by views of the partition's global-route database; flat timing on the
   final netlists passes setup and hold in every mode and corner (run release_balance).
 * The shift constraints hold ``scan_en`` at 1, where the timer passes no rising clock through the kit's clock

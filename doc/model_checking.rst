@@ -1,6 +1,8 @@
 Model checking
 ==============
 
+.. sectnum::
+
 The push and pull credit links and the fill merge are checked in two Murphi models, which Rumur turns into
 C verifiers. The messages model covers every hop of the push and pull paths with the reset of each clock
 domain, and the pipeline model covers the operand read pipeline cycle by cycle with the fill buffer, both

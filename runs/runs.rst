@@ -4,7 +4,10 @@ Table of runs
 
 Each row is one run of the flow that decided something. Slack is the worst setup slack at SS in func mode
 with 5% derates; hold is the worst hold slack (SS) where the run reached a clock tree. Overflow is the global
-router's, and the DRC count is the detailed router's. Area is the standard-cell area without macros.
+router's, and the DRC count is the detailed router's. Area is the standard-cell area without macros. A
+release is the commit that records its runs. Release 1.0 is commit 73e0aed, release 1.1 is commit 1cda3ca and
+release 1.2 is commit 15d5958, and the document Releases says what each changed. The runs of each release are
+marked with it in the following table.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -219,7 +222,7 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
      - 0
      - not run
      - not measured
-   * - rf_part_release
+   * - rf_part_release (release 1.0, commit 73e0aed)
      - 10ebc0e (stages to the route as 167dede)
      - rf_part
      - rebuilt from an empty build folder to GDS and views; whole sign-off run: SIGNOFF PASS
@@ -239,7 +242,7 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
      - 0
      - 0 by the router (pass 6); one slew pin 2.8 ps over at sign-off
      - not measured
-   * - rf_cluster_release (ECO)
+   * - rf_cluster_release, ECO (release 1.0, commit 73e0aed)
      - b127a83
      - rf_cluster
      - incremental ECO (2 buffers, 4 nets), GDS, views and whole sign-off run
@@ -249,7 +252,7 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
      - 0
      - 0 by the router (ECO pass 2); 0 at sign-off, drc clean (226 of 1,128 windows); SIGNOFF PASS
      - not measured
-   * - flat_release
+   * - flat_release (release 1.0, commit 73e0aed)
      - b127a83
      - both
      - flat timing on the final netlists of rf_part_release and rf_cluster_release
@@ -279,7 +282,7 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
      - not run
      - 0 by the router (ECO pass 6)
      - not measured
-   * - release_balance
+   * - release_balance (release 1.1, commit 1cda3ca)
      - 8288915
      - both
      - ECO databases (partition SRAM clock branch, top column trims), GDS, views, ``make signoff``: both sign-off
@@ -290,7 +293,7 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
      - 0
      - 0 by the router (partition ECO pass 5, top ECO pass 3); drc clean at both levels
      - 3,822 (partition)
-   * - release_clean
+   * - release_clean (release 1.2, commit 15d5958)
      - 902df4c
      - both
      - the databases of release_balance; one ``make signoff`` with each level's release bars after its

@@ -1,0 +1,72 @@
+========
+Releases
+========
+
+.. sectnum::
+
+A release of Okushiri-RF is the commit that records its runs. Each release is named by that commit, and the
+runs that it records give its figures.
+
+Commits and runs
+================
+
+The releases are listed in the following table. Where a run was made at another commit than the release's,
+that commit is given with the run.
+
+.. list-table:: Releases
+   :header-rows: 1
+   :widths: 8 10 20 32 30
+
+   * - Release
+     - Commit
+     - Runs
+     - What changed
+     - Open at the release
+   * - 1.0
+     - 73e0aed
+     - rf_part_release (partition flow of commit 10ebc0e), rf_cluster_release and flat_release (top flow of
+       commit b127a83)
+     - Both levels signed off for the first time. The partition, rebuilt from an empty build folder, gives
+       SIGNOFF PASS (28 checks, and 29 with the release bars). The top gives SIGNOFF PASS (29 checks) on its
+       ECO database, which mends one slew pin. Flat timing passes setup and hold in all 9 sessions, and flat
+       IR, memory BIST and the 18 scan chains pass on the final netlists.
+     - Flat core_clk skew at SS, 116.7 ps against 100 ps (88.7 ps at FF, 98.5 ps at TT), the one pending
+       row. The top's run with the release bars had not been made. The hold repair views and the shift
+       timing were open as at release 1.2.
+   * - 1.1
+     - 1cda3ca
+     - release_balance (one ``make signoff`` on the databases that the flow of commit 8288915 builds, with
+       the top's sign-off run made again alone after the partition's)
+     - Two clock-balancing ECOs. The top's column leaf buffers are trimmed (run clock_column_trim), and the
+       partition's register file ``u_gpr_a`` takes its SRAM clock from a branch of its own (run
+       clock_tree_balance). Flat skew is 84.6 ps at SS, both levels are signed off on their ECO databases and
+       ``signoff/pending`` is empty.
+     - The top's run with the release bars had not been made, and ``make signoff`` had not run clean as one
+       invocation with the top's run ordered after the partition's. The other items were open as at
+       release 1.2.
+   * - 1.2
+     - 15d5958
+     - release_clean (made at commit 902df4c)
+     - ``make signoff`` runs each level's release bars after its recorded run, and the top's runs after both
+       of the partition's. One invocation gives RELEASE PASS in 135 minutes, with SIGNOFF PASS at both levels
+       recorded (28 and 29 checks) and with the release bars (29 and 30 checks). Every figure is that of
+       release 1.1.
+     - The top's hold repair reads views of the partition's global-route database. The shift constraints
+       leave the gated flip-flops untimed in the flow's own timing. The clock trims must be measured again
+       after a new route of either level.
+
+Source of the figures
+=====================
+
+Release 1.2 records run release_clean, one ``make signoff`` at commit 902df4c in a working tree equal to that
+commit. Commit 902df4c changed only the ``signoff`` target of the Makefile, and ``make handoff`` found every
+stage up to date, so the run used the databases that the flow of commit 8288915 builds. These are the ECO
+databases of both levels, with the partition's SRAM clock branch and the top's column trims. Run
+release_balance, on the same databases, gave every figure the same, and the integration notes quote the
+layout figures from it.
+
+Where the integration notes quote a figure from an earlier run at the outline of 52% utilization
+(rf_part_outline, rf_cluster_outline or rf_cluster_release), the later runs repeated that run's database or
+that figure, or the ECOs did not touch what it measures. Two figures come from runs on the previous outline
+(flat_checks and rf_cluster_signoff), and the notes say so where they quote them. Figures that the RTL, the
+constraints or the flow settings fix are final.
