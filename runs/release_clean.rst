@@ -108,7 +108,7 @@ Each with its bad cases, as in run release_balance and with the same figures:
     xcheck        XCHECK PASS: no output unknown in 104 samples after reset; bad case fails
 
 ``make signoff`` ended with RELEASE PASS: every one of the 14 checks passed, both levels give SIGNOFF PASS
-recorded and SIGNOFF PASS with the release bars. Release 1.2 is the commit that records this run (tag v1.2).
+recorded and SIGNOFF PASS with the release bars. Release 1.2 is commit 15d5958, which records this run.
 
 The layout is that of run release_balance (the same databases):
 
