@@ -4,6 +4,7 @@
 
 LEVEL        ?= rf_part
 FLOW_THREADS ?= 8
+ROUTE_THREADS ?= 12
 FLOW_HOME    ?= /opt/orfs/flow
 PYTHON_EXE   ?= python3
 SETTINGS     ?= flow/$(LEVEL)/settings.tcl
@@ -19,6 +20,7 @@ SETTING      = $(shell echo 'source $(SETTINGS); puts [join $$$(1)]' | tclsh)
 TIMED        = /usr/bin/time -f "$(1) %e s, %M kB" -a -o $(LOGS)/times.txt
 LOGGED       = > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 OPENROAD     := env THREADS=$(FLOW_THREADS) openroad -exit -no_init -no_splash
+ROUTE_OPENROAD := env THREADS=$(ROUTE_THREADS) openroad -exit -no_init -no_splash
 
 RTL_FILES      := $(call SETTING,rtl_files)
 SDC_FILE       := $(call SETTING,sdc_file)
@@ -28,7 +30,9 @@ VIEW_CORNERS   := $(call SETTING,view_corners)
 TOP            := $(call SETTING,top)
 
 # Results repeat exactly at one thread count, so the count is pinned here and
-# not taken from the caller's THREADS
+# not taken from the caller's THREADS. Detailed routing and the ECO's route
+# take nine tenths of the partition's flow (2.6 h of route at 8 threads), so
+# they have a count of their own, which their stage keys record.
 export LEVEL SETTINGS LEVEL_BUILD FLOW_HOME PYTHON_EXE
 
 .DELETE_ON_ERROR:
@@ -54,7 +58,7 @@ final:     $(LEVEL_BUILD)/8_final.gds stage-reports
 # that content changes, so a stage reruns on new content and never on a date.
 define stage_key
 	@mkdir -p $(@D)
-	@{ $(STAGE_KEY) "$(1)" $(2); echo "threads $(FLOW_THREADS)"; $(3); } > $@.new
+	@{ $(STAGE_KEY) "$(1)" $(2); echo "threads $(or $(4),$(FLOW_THREADS))"; $(3); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
@@ -83,10 +87,10 @@ $(KEYS)/6_grt.key: $(LEVEL_BUILD)/5_cts.odb FORCE
 	$(call stage_key,Design$(comma)Placement$(comma)Clock tree$(comma)Global route,$(FLOW_SCRIPTS)/grt.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $<,$(OPENROAD_VERSION))
 
 $(KEYS)/7_route.key: $(LEVEL_BUILD)/6_grt.odb FORCE
-	$(call stage_key,Design$(comma)Placement$(comma)Detailed route,$(FLOW_SCRIPTS)/route.tcl $(COMMON_SCRIPTS) $<,$(OPENROAD_VERSION))
+	$(call stage_key,Design$(comma)Placement$(comma)Detailed route,$(FLOW_SCRIPTS)/route.tcl $(COMMON_SCRIPTS) $<,$(OPENROAD_VERSION),$(ROUTE_THREADS))
 
 $(KEYS)/7_eco.key: $(LEVEL_BUILD)/7_route.odb FORCE
-	$(call stage_key,Design$(comma)Placement$(comma)Clock tree$(comma)Global route$(comma)Detailed route$(comma)ECO,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_steps.tcl $(FLOW_SCRIPTS)/extract.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $<,$(OPENROAD_VERSION))
+	$(call stage_key,Design$(comma)Placement$(comma)Clock tree$(comma)Global route$(comma)Detailed route$(comma)ECO,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_steps.tcl $(FLOW_SCRIPTS)/extract.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $<,$(OPENROAD_VERSION),$(ROUTE_THREADS))
 
 FINAL_INPUT := $(call SETTING,final_input)
 
@@ -126,11 +130,11 @@ $(LEVEL_BUILD)/6_grt.odb: $(KEYS)/6_grt.key
 
 $(LEVEL_BUILD)/7_route.odb: $(KEYS)/7_route.key
 	@mkdir -p $(LOGS)
-	$(call TIMED,7_route) $(OPENROAD) $(FLOW_SCRIPTS)/route.tcl $(call LOGGED,7_route)
+	$(call TIMED,7_route) $(ROUTE_OPENROAD) $(FLOW_SCRIPTS)/route.tcl $(call LOGGED,7_route)
 
 $(LEVEL_BUILD)/7_eco.odb: $(KEYS)/7_eco.key
 	@mkdir -p $(LOGS)
-	$(call TIMED,7_eco) env CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl $(call LOGGED,7_eco)
+	$(call TIMED,7_eco) env CORNERS="$(REPAIR_CORNERS)" $(ROUTE_OPENROAD) $(FLOW_SCRIPTS)/eco.tcl $(call LOGGED,7_eco)
 
 $(LEVEL_BUILD)/8_final.odb: $(KEYS)/8_final.key
 	@mkdir -p $(LOGS)

@@ -196,23 +196,6 @@ set eco_cap_margin  10
 # one more net's wire
 set eco_route_retries 3
 
-# Clock branches: a new buffer beside a tree cell, fed from that cell's
-# input net, driving the inputs of the buffers listed. The register file
-# u_gpr_a's two SRAM clock buffers stand 3.5 um from its clock pins, at the
-# far end of their feed net clknet_3_1__leaf, 38 um from its driver, where
-# the clock arrives at 212 ps with 102 ps of slew (182 to 194 ps and 54 to
-# 66 ps at the other SRAMs' buffers): their pins were the partition's latest
-# core_clk sinks, 10.6 ps after the latest flip-flop, in runs
-# rf_part_release and flat_release. Moved beside that net's driver, the
-# buffers left the pins as late (257.7 and 259.5 ps), 41 ps behind the 43 um
-# wire to the 25 fF pins (run clock_tree_balance). The branch takes the
-# clock at the level above, beside clkbuf_3_1__f (150 ps, 18 ps of slew),
-# and carries it over that distance to the two buffers' 1.5 fF inputs.
-#                        new buffer                   master               beside                       buffers fed
-set eco_clock_branches {
-                         clkbuf_sram_u_gpr_a_branch   BUFx12f_ASAP7_75t_L  clkbuf_3_1__f_core_clk_regs  {clkbuf_sram_u_gpr_a_u_ram_rclk clkbuf_sram_u_gpr_a_u_ram_wclk}
-}
-
 # -----------------------------------------------------------------------------
 # Final
 # -----------------------------------------------------------------------------
@@ -224,10 +207,8 @@ set fill_cells {
 }
 set gds_allow_empty {fake.*}
 
-# The final stage reads the ECO database: the main flow routes the partition
-# clean with slew, hold and IR met (run rf_part_outline), and the ECO moves
-# the SRAM clock buffers named above and repairs on extracted parasitics,
-# routed by the router's incremental mode (eco.tcl).
+# The final stage reads the ECO database, which repairs what the extracted
+# parasitics show and routes it by the router's incremental mode (eco.tcl).
 set final_input 7_eco
 
 # -----------------------------------------------------------------------------

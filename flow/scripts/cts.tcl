@@ -133,6 +133,7 @@ foreach inst [[block] getInsts] {
 # clock pins on one BUFx12f took 47 ps through it and were the latest sinks
 # of core_clk, so they get one buffer each.
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_feeds {}
 foreach {iterm port} $sram_clocks {
   set name [[$iterm getInst] getName]
   set pin  [[$iterm getMTerm] getName]
@@ -158,6 +159,7 @@ foreach {iterm port} $sram_clocks {
 
   set suffix [regsub -all {\W} $name _]_$pin
   set buffer [odb::dbInst_create [block] $sram_buffer_master clkbuf_sram_$suffix]
+  dict lappend sram_feeds [list $name $port [$feed getName]] $buffer
   $buffer setLocation $near_x $near_y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create [block] clknet_sram_$suffix]
@@ -178,6 +180,175 @@ set ::clock_tree_built 1
 read_constraints [lindex $timing_modes 0]
 estimate_parasitics -placement
 check_constraints
+
+# -----------------------------------------------------------------------------
+# SRAM clock feeds
+# -----------------------------------------------------------------------------
+
+# A leaf's feed net can run 40 um from its driver, and an SRAM buffer at its
+# far end clocked the SRAM's pins after every flip-flop (u_gpr_a, 10.6 ps
+# after the latest, runs rf_part_release and flat_release). Each SRAM's
+# buffers are therefore fed from the tree level, directly or through a branch
+# buffer beside that level's driver, whose estimated late arrival at the
+# SRAM's pins comes nearest the mean of the flip-flops of its clock. Every
+# choice is measured here, none is named.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc clock_port_of {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc late_arrival {pin} {
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "no clock arrival at $pin"
+  }
+  return $arrival
+}
+
+set flop_clock_pins {}
+foreach inst [[block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set clock_pin [$inst findITerm CLK]
+    set port [clock_port_of [$clock_pin getNet]]
+    if {$port ne ""} {
+      dict lappend flop_clock_pins $port "[$inst getName]/CLK"
+    }
+  }
+}
+
+proc flop_arrivals {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [late_arrival $pin]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [list [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc sram_arrival {buffers} {
+  set latest 0
+  foreach buffer $buffers {
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set latest [expr {max($latest, [late_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"])}]
+      }
+    }
+  }
+  return $latest
+}
+
+# The net that the tree level above a net's driver drives, or "" at a
+# port or a clock gate
+proc level_above {net} {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return ""
+  }
+  return [list $driver [[$driver findITerm A] getNet]]
+}
+
+proc feed_buffers {buffers net} {
+  foreach buffer $buffers {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+  }
+}
+
+# A branch buffer beside a tree cell, fed from that cell's input net and
+# driving the SRAM buffers
+proc add_branch {name master_name beside buffers} {
+  set branch [odb::dbInst_create [block] [[ord::get_db] findMaster $master_name] $name]
+  $branch setLocation {*}[$beside getLocation]
+  $branch setPlacementStatus PLACED
+  set net [odb::dbNet_create [block] [string map {clkbuf_ clknet_} $name]]
+  $net setSigType CLOCK
+  [$branch findITerm A] connect [[$beside findITerm A] getNet]
+  [$branch findITerm Y] connect $net
+  feed_buffers $buffers $net
+  return $branch
+}
+
+proc remove_branch {branch buffers feed} {
+  set net [[$branch findITerm Y] getNet]
+  feed_buffers $buffers $feed
+  odb::dbInst_destroy $branch
+  odb::dbNet_destroy $net
+}
+
+set feed_report [open $reports/5_cts_sram_clocks.txt w]
+puts $feed_report [format "%-16s %-8s %-40s %-20s %8s %8s %8s %8s" \
+  SRAM clock "tree net" branch arrival "flop min" "flop mean" "flop max"]
+dict for {key buffers} $sram_feeds {
+  lassign $key name port feed_name
+  set feed [[block] findNet $feed_name]
+  set branch_name clkbuf_sram_[regsub -all {\W} $name _]_branch
+  lassign [flop_arrivals [dict get $flop_clock_pins $port]] flop_min flop_mean flop_max
+
+  # The feed net itself, then a branch of each size beside the driver of
+  # each of the two levels above it
+  set candidates [list [list $feed_name none "" [sram_arrival $buffers]]]
+  set net $feed
+  for {set level 1} {$level <= 2} {incr level} {
+    set above [level_above $net]
+    if {$above eq ""} {
+      break
+    }
+    lassign $above beside net
+    foreach master_name $clock_buffers {
+      set branch [add_branch $branch_name $master_name $beside $buffers]
+      estimate_parasitics -placement
+      lappend candidates [list [$net getName] $master_name [$beside getName] [sram_arrival $buffers]]
+      remove_branch $branch $buffers $feed
+    }
+  }
+
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net_name master_name beside_name arrival
+    puts $feed_report [format "%-16s %-8s %-40s %-20s %8.1f %8.1f %8.1f %8.1f" \
+      $name $port $net_name $master_name $arrival $flop_min $flop_mean $flop_max]
+    if {$best eq "" || abs($arrival - $flop_mean) < abs([lindex $best 3] - $flop_mean)} {
+      set best $candidate
+    }
+  }
+  lassign $best net_name master_name beside_name
+  if {$master_name ne "none"} {
+    add_branch $branch_name $master_name [[block] findInst $beside_name] $buffers
+  }
+  estimate_parasitics -placement
+  set arrival [sram_arrival $buffers]
+  puts $feed_report [format "%-16s %-8s %-40s %-20s %8.1f  chosen" $name $port $net_name $master_name $arrival]
+  puts [format "SRAM clock %-16s from %-36s branch %-20s %6.1f ps, flip-flops %.1f to %.1f ps" \
+    $name $net_name $master_name $arrival $flop_min $flop_max]
+}
+close $feed_report
+
 free_mode_ports
 
 # The mode ports are constant in every mode, so placement left their fanout

@@ -35,16 +35,13 @@ set masters     [eco_masters]
 set connections [eco_connections]
 global_route -start_incremental
 
-# Clock branches, before repair, so that hold repair sees their new clock
-set branched [eco_clock_branches $eco_clock_branches]
-
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -verbose
 }
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
-set changed [dict merge [eco_changed_cells $masters] $branched]
+set changed [eco_changed_cells $masters]
 eco_place $changed
 check_placement -verbose -report_file_name $reports/7_eco_check.txt
 global_connect
@@ -57,11 +54,19 @@ puts "ECO: [dict size $changed] cells added or resized, $opened nets routed agai
 # Detailed route
 # -----------------------------------------------------------------------------
 
-set violations [eco_detailed_route $eco_route_retries [list \
-  -droute_end_iter $route_iterations \
-  -output_drc $reports/7_eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1]]
+# With nothing to repair the routed database is kept as it is, because the
+# router's incremental mode still runs its first passes over the whole
+# partition (an hour here).
+if {$opened} {
+  set violations [eco_detailed_route $eco_route_retries [list \
+    -droute_end_iter $route_iterations \
+    -output_drc $reports/7_eco_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1]]
+} else {
+  set violations 0
+  puts "ECO route: nothing changed, the routed wires are kept"
+}
 set file [open $reports/7_eco_violations.txt w]
 puts $file $violations
 close $file

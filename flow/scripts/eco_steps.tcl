@@ -68,47 +68,6 @@ proc eco_masters {} {
   return $masters
 }
 
-# New clock branches, each given as a new buffer's name, its master, the
-# cell beside which it stands and whose input net feeds it, and the buffers
-# whose inputs it then drives. Returns the new and reconnected cells by name.
-# Used for clock buffers at the far end of a long feed net: the branch takes
-# the clock one level up, where it is early and sharp, and its own light net
-# carries it to them.
-proc eco_clock_branches {branches} {
-  set block [ord::get_db_block]
-  set changed {}
-  foreach {name master_name beside_name loads} $branches {
-    set master [[ord::get_db] findMaster $master_name]
-    set beside [$block findInst $beside_name]
-    if {$master eq "NULL" || $beside eq "NULL"} {
-      error "eco: no master $master_name or no cell $beside_name for the branch $name"
-    }
-    set feed [[$beside findITerm A] getNet]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation {*}[$beside getLocation]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    dict set changed $name $buffer
-    foreach load_name $loads {
-      set load [$block findInst $load_name]
-      if {$load eq "NULL" || [$load findITerm A] eq "NULL"} {
-        error "eco: no buffer $load_name for the branch $name"
-      }
-      set input [$load findITerm A]
-      set old [expr {[$input getNet] eq "NULL" ? "none" : [[$input getNet] getName]}]
-      $input disconnect
-      $input connect $net
-      dict set changed $load_name $load
-      puts "ECO: $load_name input from $old to ${name}_net"
-    }
-    puts "ECO: branch $name ($master_name) beside $beside_name, fed from [$feed getName]"
-  }
-  return $changed
-}
-
 # Legalises the changed cells alone. Every other placed cell is locked for
 # the placer, so that the routed cells keep their places and wires.
 proc eco_place {changed} {
