@@ -173,6 +173,11 @@ set congestion_iterations 30
 set repair_slew_margin 20
 set repair_cap_margin  20
 
+# Setup margin in ps. The routed partition read setup 22.5 ps worse than
+# its global route (+4.4 against +26.9 ps at SS, run rf_part_release), on
+# paths into the SRAMs' data pins.
+set grt_setup_margin 25
+
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------

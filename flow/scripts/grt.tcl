@@ -42,7 +42,7 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -setup -setup_margin $grt_setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Timing repair resizes and adds loads after the first slew repair, which
