@@ -33,7 +33,7 @@ export LEVEL SETTINGS LEVEL_BUILD FLOW_HOME PYTHON_EXE
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan pdn place cts grt route eco final views reports stage-reports \
-  check-floorplan check-floorplan-bad test-flow FORCE
+  clock-report-bad check-floorplan check-floorplan-bad test-flow FORCE
 
 synth:     $(LEVEL_BUILD)/1_synth.v
 floorplan: $(LEVEL_BUILD)/2_floorplan.odb
@@ -162,8 +162,10 @@ $(REPORTS)/4_place.png: $(LEVEL_BUILD)/4_place.odb $(FLOW_SCRIPTS)/image.tcl $(F
 # -----------------------------------------------------------------------------
 
 REPORT_STAGES := 5_cts 6_grt 7_route 8_final
+CLOCK_STAGES  := 5_cts 6_grt 8_final
+CLOCK_REPORTS := $(foreach stage,$(CLOCK_STAGES),$(REPORTS)/$(stage)_clock.txt)
 STAGE_REPORTS := $(foreach stage,$(REPORT_STAGES),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(REPAIR_CORNERS), \
-  $(REPORTS)/$(stage)_timing_$(mode)_$(corner).txt))) $(REPORTS)/8_final.png
+  $(REPORTS)/$(stage)_timing_$(mode)_$(corner).txt))) $(REPORTS)/8_final.png $(CLOCK_REPORTS)
 
 stage-reports: $(STAGE_REPORTS)
 
@@ -178,6 +180,49 @@ $(foreach stage,$(REPORT_STAGES),$(foreach corner,$(REPAIR_CORNERS),$(eval $(cal
 $(REPORTS)/8_final.png: $(LEVEL_BUILD)/8_final.odb $(FLOW_SCRIPTS)/image.tcl $(FLOW_SCRIPTS)/image.py
 	@mkdir -p $(LOGS)
 	env STAGE=8_final $(OPENROAD) $(FLOW_SCRIPTS)/image.tcl $(call LOGGED,8_final_image)
+
+# -----------------------------------------------------------------------------
+# Clock arrival by sink kind
+# -----------------------------------------------------------------------------
+
+# At SS in the functional mode, on the parasitics of each stage: placement
+# estimates at the tree, global routes after it, and the final stage's SPEF.
+# The final stage writes no SPEF, so it is extracted here in a session of
+# its own, with the rules that the ECO uses.
+CLOCK_REPORT := env CORNERS=SS $(OPENROAD) $(FLOW_SCRIPTS)/clock_report.tcl
+CLOCK_INPUTS := $(FLOW_SCRIPTS)/clock_report.tcl $(COMMON_SCRIPTS) $(SDC_FILE) $(SETTINGS)
+
+$(LEVEL_BUILD)/8_final.spef: $(LEVEL_BUILD)/8_final.odb $(FLOW_SCRIPTS)/extract.tcl
+	@mkdir -p $(LOGS)
+	$(call TIMED,8_final_spef) env EXTRACT_ODB=$< EXTRACT_SPEF=$@ THREADS=$(FLOW_THREADS) \
+	  EXTRACT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  openroad -exit -no_init -no_splash $(FLOW_SCRIPTS)/extract.tcl $(call LOGGED,8_final_spef)
+
+$(REPORTS)/5_cts_clock.txt $(REPORTS)/6_grt_clock.txt: $(REPORTS)/%_clock.txt: $(LEVEL_BUILD)/%.odb $(CLOCK_INPUTS)
+	@mkdir -p $(LOGS)
+	$(call TIMED,clock_$*) env STAGE=$* $(CLOCK_REPORT) $(call LOGGED,$*_clock)
+
+$(REPORTS)/8_final_clock.txt: $(LEVEL_BUILD)/8_final.spef $(LEVEL_BUILD)/8_final.odb $(CLOCK_INPUTS)
+	@mkdir -p $(LOGS)
+	$(call TIMED,clock_8_final) env STAGE=8_final SPEF=$< $(CLOCK_REPORT) $(call LOGGED,8_final_clock)
+
+# Each case must fail on the final stage, and with its own message
+CLOCK_CASES := $(sort $(wildcard tests/cases/clock_report/rf_part/*.tcl))
+
+clock-report-bad: $(LEVEL_BUILD)/8_final.spef $(LEVEL_BUILD)/8_final.odb
+	@test -n "$(CLOCK_CASES)" || { echo "no clock report cases"; exit 1; }
+	@for case in $(CLOCK_CASES); do \
+	  expected=$$(sed -n 's/^# Expect: //p' $$case); \
+	  test -n "$$expected" || { echo "$$case: no Expect line"; exit 1; }; \
+	  log=$(LOGS)/clock_report_$$(basename $$case .tcl).log; \
+	  if env STAGE=8_final SPEF=$< CLOCK_REPORT_CASE=$$case REPORT=$(REPORTS)/8_final_clock_bad.txt \
+	    $(CLOCK_REPORT) > $$log 2>&1; then \
+	    echo "$$case: the report passed a bad input"; exit 1; \
+	  fi; \
+	  rm -f $(LOGS)/$$(basename $$case .tcl).spef $(REPORTS)/8_final_clock_bad.txt; \
+	  grep -F -- "$$expected" $$log || { tail -5 $$log; echo "$$case: failed without '$$expected'"; exit 1; }; \
+	  echo "$$case: fails as expected"; \
+	done
 
 # -----------------------------------------------------------------------------
 # Hand-off views

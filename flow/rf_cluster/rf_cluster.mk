@@ -143,13 +143,16 @@ RFC_SESSION = $(RFC_FLOW)/session.tcl $(RFC_FLOW)/backend.tcl $(RFC_SETTINGS) fl
 
 
 .PHONY: rf_cluster-cts rf_cluster-grt rf_cluster-route rf_cluster-eco rf_cluster-final rf_cluster-insertion \
-        rf_cluster-insertion-bad
+        rf_cluster-insertion-bad rf_cluster-clock-report-bad
+
+RFC_CLOCK_STAGES  := 5_cts 6_grt 8_final
+RFC_CLOCK_REPORTS := $(foreach stage,$(RFC_CLOCK_STAGES),$(RFC_OUT)/reports/$(stage)_clock.txt)
 
 rf_cluster-cts:   $(RFC_OUT)/5_cts.odb
 rf_cluster-grt:   $(RFC_OUT)/6_grt.odb
 rf_cluster-route: $(RFC_OUT)/7_route.odb
 rf_cluster-eco:   $(RFC_OUT)/7_eco.odb
-rf_cluster-final: $(RFC_OUT)/8_final.gds
+rf_cluster-final: $(RFC_OUT)/8_final.gds $(RFC_CLOCK_REPORTS)
 
 $(RFC_OUT)/5_cts.sha: $(RFC_OUT)/4_place.odb $(RFC_PART_LIB) $(RFC_PART_LIB_FF) FORCE
 	$(call rfc_stamp,$(RFC_OUT)/4_place.odb $(RFC_PART_LIB) $(RFC_PART_LIB_FF) constraints/rf_cluster.sdc \
@@ -197,6 +200,46 @@ $(RFC_OUT)/8_final.odb: $(RFC_OUT)/8_final.sha
 
 $(RFC_OUT)/8_final.gds: $(RFC_OUT)/8_final_gds.sha
 	$(call rfc_run,8_final_gds,$(RFC_LATE_ENV) PART_GDS=$(RFC_PART_GDS) $(RFC_LATE_OPENROAD) $(RFC_FLOW)/gds.tcl)
+
+# -----------------------------------------------------------------------------
+# Clock arrival at the partitions
+# -----------------------------------------------------------------------------
+
+# At SS in the functional mode, on placement estimates at the tree, global
+# routes after it and the final stage's SPEF. The partitions are timed by
+# the same view as the stages. With the partition's final view, whose
+# core_clk pin is 1.6 fF lighter, the final pins read up to 1.7 ps earlier.
+RFC_CLOCK_PART_LIB ?= $(RFC_PART_LIB)
+RFC_CLOCK_REPORT    = $(RFC_LATE_ENV) PART_LIB=$(RFC_CLOCK_PART_LIB) $(RFC_LATE_OPENROAD) $(RFC_FLOW)/clock_report.tcl
+RFC_CLOCK_INPUTS   := $(RFC_FLOW)/clock_report.tcl $(RFC_FLOW)/backend.tcl $(RFC_SETTINGS) flow/scripts/libraries.tcl \
+                      constraints/rf_cluster.sdc
+
+$(RFC_OUT)/reports/5_cts_clock.txt $(RFC_OUT)/reports/6_grt_clock.txt: $(RFC_OUT)/reports/%_clock.txt: \
+  $(RFC_OUT)/%.odb $(RFC_CLOCK_PART_LIB) $(RFC_CLOCK_INPUTS)
+	$(call rfc_run,$*_clock,STAGE=$* $(RFC_CLOCK_REPORT))
+
+# The final stage writes its SPEF beside its database
+$(RFC_OUT)/reports/8_final_clock.txt: $(RFC_OUT)/8_final.odb $(RFC_CLOCK_PART_LIB) $(RFC_CLOCK_INPUTS)
+	$(call rfc_run,8_final_clock,STAGE=8_final SPEF=$(RFC_OUT)/8_final.spef $(RFC_CLOCK_REPORT))
+
+# Each case must fail on the final stage, and with its own message
+RFC_CLOCK_CASES := $(sort $(wildcard tests/cases/clock_report/rf_cluster/*.tcl))
+
+rf_cluster-clock-report-bad: $(RFC_OUT)/8_final.odb $(RFC_CLOCK_PART_LIB)
+	@test -n "$(RFC_CLOCK_CASES)" || { echo "no clock report cases"; exit 1; }
+	@mkdir -p $(RFC_LOGS) $(RFC_OUT)/reports
+	@for case in $(RFC_CLOCK_CASES); do \
+	  expected=$$(sed -n 's/^# Expect: //p' $$case); \
+	  test -n "$$expected" || { echo "$$case: no Expect line"; exit 1; }; \
+	  log=$(RFC_LOGS)/clock_report_$$(basename $$case .tcl).log; \
+	  if STAGE=8_final SPEF=$(RFC_OUT)/8_final.spef CLOCK_REPORT_CASE=$$case \
+	    REPORT=$(RFC_OUT)/reports/8_final_clock_bad.txt $(RFC_CLOCK_REPORT) > $$log 2>&1; then \
+	    echo "$$case: the report passed a bad input"; exit 1; \
+	  fi; \
+	  rm -f $(RFC_LOGS)/$$(basename $$case .tcl).spef $(RFC_OUT)/reports/8_final_clock_bad.txt; \
+	  grep -F -- "$$expected" $$log || { tail -5 $$log; echo "$$case: failed without '$$expected'"; exit 1; }; \
+	  echo "$$case: fails as expected"; \
+	done
 
 # -----------------------------------------------------------------------------
 # Core clock insertion and skew from the corner pin

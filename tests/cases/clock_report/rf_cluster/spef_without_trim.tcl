@@ -1,0 +1,28 @@
+# -----------------------------------------------------------------------------
+# spef_without_trim.tcl  Final SPEF missing column 3's trim stage
+# -----------------------------------------------------------------------------
+
+# Expect: clock drivers without parasitics
+
+# A SPEF extracted before the ECO has no net between the delay stage that
+# the ECO adds and column 3's leaf buffer. That net is cut from a copy of
+# the final SPEF.
+set leaf [$block findInst core_clk_column3_rep_0]
+set trim_net [[[$leaf findITerm A] getNet] getName]
+
+set file [open $spef]
+set text [read $file]
+close $file
+if {![regexp -line "^\\*(\\d+) [regsub -all {[][\\.*+?^$(){}|]} $trim_net {\\&}]$" $text -> index]} {
+  error "case: $trim_net not in the name map of $spef"
+}
+set start [string first "\n*D_NET *$index " $text]
+set end   [string first "\n*END\n" $text $start]
+if {$start < 0 || $end < 0} {
+  error "case: no D_NET section for $trim_net"
+}
+set spef $build/logs/[file rootname [file tail [info script]]].spef
+set file [open $spef w]
+puts -nonewline $file [string replace $text [expr {$start + 1}] [expr {$end + 5}]]
+close $file
+puts "Case: $trim_net cut from [file tail $spef]"
