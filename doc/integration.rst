@@ -665,8 +665,8 @@ release_balance). The items that are open for integration are the following:
 
 * The clock balance through both levels rests on two ECOs on the routed databases (the top's column trims
   and the partition's SRAM clock branch), whose settings were read from those databases' parasitics. A new
-  route of either level must measure them again (``flow/experiments/column_trim.tcl``,
-  ``flow/experiments/clock_latency.tcl``) before flat skew is judged.
+  route of either level must measure them again in the clock reports of its final stage
+  (``reports/8_final_clock.txt`` of each level) before flat skew is judged.
 * The top's stages time the partitions by views of the partition's global-route database; flat timing on the
   final netlists passes setup and hold in every mode and corner (run release_balance).
 * The shift constraints hold ``scan_en`` at 1, where the timer passes no rising clock through the kit's clock

@@ -12,11 +12,12 @@ stage, where the routed wires of everything else are held.
 Measure
 =======
 
-``flow/experiments/column_trim.tcl`` reads the top's final netlist and SPEF with the partition's SS
-timing view in OpenSTA, prints the late and early arrival and the slew at each partition's clock pin,
-then swaps the masters of the column leaf buffers (``core_clk_column<N>_rep_0``, which drive the two
-partitions of column N) and adds a delay stage ahead of column 3's, with the routed parasitics held.
-Late/early/slew at SS in ps:
+The late and early arrival and the slew at each partition's clock pin are now the top's clock report of
+the final stage (``build/rf_cluster/reports/8_final_clock.txt``). For this run, a trial script that the
+flow does not keep read the top's final netlist and SPEF with the partition's SS timing view in OpenSTA,
+printed those figures, then swapped the masters of the column leaf buffers (``core_clk_column<N>_rep_0``,
+which drive the two partitions of column N) and added a delay stage ahead of column 3's, with the routed
+parasitics held. Late/early/slew at SS in ps:
 
 .. code-block:: text
 

@@ -12,8 +12,9 @@ register file's SRAM clock on the routed database, in the partition's ECO stage.
 Measure
 =======
 
-``flow/experiments/clock_latency.tcl`` lists every clock pin with its late and early arrival at SS (5%
-derates, SRAM cells 10%), by kind, on global-route parasitics (``STAGE=6_grt``), one corner loaded.
+The partition's clock report of the global-route stage (``build/rf_part/reports/6_grt_clock.txt``) gives
+the late and early arrival at SS (5% derates, SRAM cells 10%) of every clock pin by kind, on global-route
+parasitics, one corner loaded.
 
 .. code-block:: text
 
@@ -35,8 +36,8 @@ Attempt 1: a buffer ahead of each early leaf
 
 At the end of the clock tree stage, a global route was made, and every core_clk leaf net whose latest sink
 arrived more than 15 ps before the latest flip-flop got one BUFx4 between its driver and all its sinks
-(``flow/experiments/clock_balance.tcl``, hooked at the end of ``cts.tcl`` with ``clock_balance_window 15`` and
-``clock_balance_buffer BUFx4_ASAP7_75t_L`` in the partition's global-route settings). ``insert_buffer``
+(a trial script that the flow does not keep, hooked at the end of ``cts.tcl`` with ``clock_balance_window 15``
+and ``clock_balance_buffer BUFx4_ASAP7_75t_L`` in the partition's global-route settings). ``insert_buffer``
 crashed in the legaliser (``dpl::Opendp::pointOffMacro``, signal 8) and, called at the global route stage,
 the next repair stopped with ``EST-0104 inconsistent parasitics state``, so the buffers are made by odb and
 legalised by ``detailed_placement``.
