@@ -33,7 +33,7 @@ export LEVEL SETTINGS LEVEL_BUILD FLOW_HOME PYTHON_EXE
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan pdn place cts grt route eco final views reports stage-reports \
-  check-floorplan check-floorplan-bad test-flow FORCE
+  check-floorplan check-floorplan-bad shift-report-bad test-flow FORCE
 
 synth:     $(LEVEL_BUILD)/1_synth.v
 floorplan: $(LEVEL_BUILD)/2_floorplan.odb
@@ -149,7 +149,9 @@ PLACE_REPORTS := $(foreach mode,$(TIMING_MODES),$(REPORTS)/4_place_timing_$(mode
 
 reports: $(PLACE_REPORTS)
 
-$(REPORTS)/4_place_timing_%.txt: $(LEVEL_BUILD)/4_place.odb $(FLOW_SCRIPTS)/report.tcl $(SDC_FILE)
+REPORT_SCRIPTS := $(FLOW_SCRIPTS)/report.tcl $(FLOW_SCRIPTS)/shift_clocks.tcl
+
+$(REPORTS)/4_place_timing_%.txt: $(LEVEL_BUILD)/4_place.odb $(REPORT_SCRIPTS) $(SDC_FILE)
 	@mkdir -p $(LOGS)
 	$(call TIMED,report_$*) env MODE=$* $(OPENROAD) $(FLOW_SCRIPTS)/report.tcl $(call LOGGED,4_place_timing_$*)
 
@@ -168,7 +170,7 @@ STAGE_REPORTS := $(foreach stage,$(REPORT_STAGES),$(foreach mode,$(TIMING_MODES)
 stage-reports: $(STAGE_REPORTS)
 
 define stage_report
-$(REPORTS)/$(1)_timing_%_$(2).txt: $(LEVEL_BUILD)/$(1).odb $(FLOW_SCRIPTS)/report.tcl $(SDC_FILE)
+$(REPORTS)/$(1)_timing_%_$(2).txt: $(LEVEL_BUILD)/$(1).odb $(REPORT_SCRIPTS) $(SDC_FILE)
 	@mkdir -p $(LOGS)
 	$$(call TIMED,report_$(1)_$$*_$(2)) env STAGE=$(1) MODE=$$* CORNERS=$(2) $(OPENROAD) $(FLOW_SCRIPTS)/report.tcl \
 	  $$(call LOGGED,$(1)_timing_$$*_$(2))
@@ -178,6 +180,28 @@ $(foreach stage,$(REPORT_STAGES),$(foreach corner,$(REPAIR_CORNERS),$(eval $(cal
 $(REPORTS)/8_final.png: $(LEVEL_BUILD)/8_final.odb $(FLOW_SCRIPTS)/image.tcl $(FLOW_SCRIPTS)/image.py
 	@mkdir -p $(LOGS)
 	env STAGE=8_final $(OPENROAD) $(FLOW_SCRIPTS)/image.tcl $(call LOGGED,8_final_image)
+
+# -----------------------------------------------------------------------------
+# Register clocks in shift
+# -----------------------------------------------------------------------------
+
+# The shift report with the clock gates as the SDC's constants have them,
+# where the flip-flops behind the gates get no rising clock, must fail on
+# those flip-flops
+SHIFT_BAD_STAGE  ?= 4_place
+SHIFT_BAD_LOG    := $(LOGS)/$(SHIFT_BAD_STAGE)_timing_shift_bad.log
+SHIFT_BAD_REPORT := $(REPORTS)/$(SHIFT_BAD_STAGE)_timing_shift_bad.txt
+SHIFT_BAD_ERROR  := register clock pins without their clock edge in shift
+
+shift-report-bad: $(LEVEL_BUILD)/$(SHIFT_BAD_STAGE).odb
+	@mkdir -p $(LOGS)
+	@if env STAGE=$(SHIFT_BAD_STAGE) MODE=shift CLOCK_GATES=sdc TIMING_REPORT=$(SHIFT_BAD_REPORT) \
+	    $(OPENROAD) $(FLOW_SCRIPTS)/report.tcl > $(SHIFT_BAD_LOG) 2>&1; then \
+	  echo "shift-report-bad: the report passed with the clock gates closed"; exit 1; \
+	fi
+	@grep -q "$(SHIFT_BAD_ERROR)" $(SHIFT_BAD_LOG) || \
+	  { tail -20 $(SHIFT_BAD_LOG); echo "shift-report-bad: failed without '$(SHIFT_BAD_ERROR)'"; exit 1; }
+	@echo "shift-report-bad: fails as expected ($$(grep -o '[0-9]* $(SHIFT_BAD_ERROR)' $(SHIFT_BAD_LOG) | head -1))"
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -226,6 +250,6 @@ check-floorplan-bad: $(LEVEL_BUILD)/4_place.odb
 	  echo "$$case: fails as expected ($$expected)"; \
 	done
 
-test-flow: place check-floorplan check-floorplan-bad
+test-flow: place check-floorplan check-floorplan-bad shift-report-bad
 
 FORCE:

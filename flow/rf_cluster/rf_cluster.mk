@@ -113,7 +113,7 @@ $(RFC_OUT)/4_place.odb: $(RFC_OUT)/4_place.sha
 	$(call rfc_run,4_place,$(RFC_ENV) $(RFC_OPENROAD) $(RFC_FLOW)/place.tcl)
 
 $(RFC_OUT)/reports/4_place_timing_%.txt: $(RFC_OUT)/4_place.odb $(RFC_PART_LIB) $(RFC_FLOW)/timing.tcl \
-  constraints/rf_cluster.sdc $(RFC_SETTINGS)
+  flow/scripts/shift_clocks.tcl constraints/rf_cluster.sdc $(RFC_SETTINGS)
 	$(call rfc_run,timing_$*,$(RFC_ENV) MODE=$* $(RFC_OPENROAD) $(RFC_FLOW)/timing.tcl)
 
 $(RFC_OUT)/reports/ir.txt: $(RFC_OUT)/ir.sha
@@ -197,6 +197,30 @@ $(RFC_OUT)/8_final.odb: $(RFC_OUT)/8_final.sha
 
 $(RFC_OUT)/8_final.gds: $(RFC_OUT)/8_final_gds.sha
 	$(call rfc_run,8_final_gds,$(RFC_LATE_ENV) PART_GDS=$(RFC_PART_GDS) $(RFC_LATE_OPENROAD) $(RFC_FLOW)/gds.tcl)
+
+# -----------------------------------------------------------------------------
+# Final timing by mode
+# -----------------------------------------------------------------------------
+
+# Each mode at SS and FF on the final stage's SPEF, with the partitions
+# timed by the views of their final database, as in the hand-off
+RFC_FINAL_CORNERS := SS FF
+RFC_FINAL_PART    ?= build/rf_part/views
+RFC_FINAL_TIMING  := $(foreach mode,$(RFC_MODES),$(foreach corner,$(RFC_FINAL_CORNERS), \
+                       $(RFC_OUT)/reports/8_final_timing_$(mode)_$(corner).txt))
+
+.PHONY: rf_cluster-final-timing
+
+rf_cluster-final-timing: $(RFC_FINAL_TIMING)
+
+define rfc_final_timing
+$(RFC_OUT)/reports/8_final_timing_%_$(1).txt: $(RFC_OUT)/8_final.odb $(RFC_OUT)/8_final.spef \
+  $(RFC_FINAL_PART)/rf_part_$(1).lib $(RFC_FLOW)/timing.tcl flow/scripts/shift_clocks.tcl \
+  constraints/rf_cluster.sdc $(RFC_SETTINGS)
+	$$(call rfc_run,final_timing_$$*_$(1),$(RFC_ENV) STAGE=8_final CORNER=$(1) MODE=$$* \
+	  SPEF=$(RFC_OUT)/8_final.spef PART_LIB=$(RFC_FINAL_PART)/rf_part_$(1).lib $(RFC_OPENROAD) $(RFC_FLOW)/timing.tcl)
+endef
+$(foreach corner,$(RFC_FINAL_CORNERS),$(eval $(call rfc_final_timing,$(corner))))
 
 # -----------------------------------------------------------------------------
 # Core clock insertion and skew from the corner pin

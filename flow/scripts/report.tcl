@@ -3,12 +3,14 @@
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] shift_clocks.tcl]
 
 set mode  $::env(MODE)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "4_place"}]
 set built [expr {[scan $stage %d] >= 5}]
 open_design $build/$stage.odb
 set ::clock_tree_built $built
+set held_pins [open_clock_gates $mode]
 read_constraints $mode
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -38,7 +40,7 @@ switch -- $stage {
 }
 
 set suffix [expr {[info exists ::env(CORNERS)] ? "_$corner" : ""}]
-set out $reports/${stage}_timing_$mode$suffix.txt
+set out [expr {[info exists ::env(TIMING_REPORT)] ? $::env(TIMING_REPORT) : "$reports/${stage}_timing_$mode$suffix.txt"}]
 set channel [open $out w]
 puts $channel "$top at $stage, mode $mode, corner $corner, $parasitics"
 puts $channel ""
@@ -67,6 +69,12 @@ foreach {delay title} {max Setup min Hold} {
   }
   puts $channel ""
 }
+
+# -----------------------------------------------------------------------------
+# Register clocks
+# -----------------------------------------------------------------------------
+
+set unclocked [report_register_clocks $channel $mode $held_pins]
 
 # -----------------------------------------------------------------------------
 # Clock insertion at the flip-flops
@@ -174,3 +182,7 @@ if {$built} {
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $out
 report_checks -path_delay min -group_path_count 1 -digits 1 >> $out
 report_tns -digits 1 >> $out
+
+if {[llength $unclocked]} {
+  error "[llength $unclocked] register clock pins without their clock edge in $mode, first [lindex $unclocked 0]"
+}
