@@ -669,7 +669,9 @@ release_balance). The items that are open for integration are the following:
   ``flow/experiments/clock_latency.tcl``) before flat skew is judged.
 * The top's stages time the partitions by views of the partition's global-route database; flat timing on the
   final netlists passes setup and hold in every mode and corner (run release_balance).
-* The shift constraints hold ``scan_en`` at 1, where the timer passes no rising clock through the kit's clock
-  gate, so a chip-level run with the shift SDC leaves the flip-flops behind the gates untimed. Sign-off times
-  them.
+* The shift constraints hold ``scan_en`` at 1, where OpenSTA passes no rising clock through the kit's clock
+  gate, so a chip-level run with the shift SDC alone leaves the 1,704 flip-flops behind each partition's 24
+  gates untimed. The flow's reports and flat timing set the gates' SE pins unknown in shift before the SDC is
+  read, and a report fails when any register clock pin misses its clock edge (run shift_timing). A chip-level
+  run must do the same.
 * The SRAM views and powers are estimates, and the SRAM layout is not part of the GDS (section `SRAM views`_).

@@ -302,3 +302,15 @@ router's, and the DRC count is the detailed router's. Area is the standard-cell 
      - 0
      - 0 (sign-off routing); drc clean at both levels
      - 3,822 (partition)
+   * - shift_timing
+     - 15d5958
+     - both
+     - the flow's shift reports on the final databases of release 1.2, before and after the clock gates' SE
+       pins were set unknown in shift
+     - shift: +688.7 partition, +657.8 top (flow, SS); unchanged
+     - 0
+     - shift: +21.3 SS (+27.3 before), +5.2 FF partition; +31.1 SS, +5.9 FF top (flow, extracted); 1,704
+       partition clock pins without their edge before, 0 after
+     - not run
+     - not run
+     - not measured
