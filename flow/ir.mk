@@ -9,6 +9,7 @@ IR_TOP_ODB     ?= build/rf_cluster/8_final.odb
 IR_PART_LIB    ?= build/rf_cluster/views/rf_part_tt.lib
 IR_PEAK_FACTOR ?= 2.0
 IR_CASES       := $(sort $(wildcard tests/cases/flat_ir/*.txt))
+IR_SINKS       := tests/cases/flat_ir/sinks
 
 IR_ENV = IR_OUT=$(IR_OUT) THREADS=$(IR_THREADS) PEAK_FACTOR=$(IR_PEAK_FACTOR) \
          PART_ODB=$(IR_PART_ODB) TOP_ODB=$(IR_TOP_ODB) PART_LIB=$(IR_PART_LIB) \
@@ -52,7 +53,8 @@ flat-ir:
 
 # Each case is a partition summary that the sum must refuse, with the
 # message on its Expect line and an optional limit in percent on its Limit
-# line. The top's summary is a fixed case too.
+# line. The top's summary is a fixed case too. The last case is a network
+# whose psm sink draws twice its load, which the solve must refuse.
 flat-ir-bad:
 	@test -n "$(IR_CASES)" || { echo "no flat_ir cases"; exit 1; }
 	@mkdir -p $(IR_OUT)/bad
@@ -69,3 +71,11 @@ flat-ir-bad:
 	  tail -1 $$log | grep -qx "FLAT IR FAIL" || { tail -5 $$log; echo "$$case: last line is not FLAT IR FAIL"; exit 1; }; \
 	  echo "$$case: fails as expected ($$expected)"; \
 	done
+	@log=$(IR_OUT)/bad/sinks.log; \
+	if $(or $(PYTHON_EXE),python3) scripts/ir_solve.py --net VDD --level 0.7 --nominal 0.7 --dbu 1000 \
+	  --network $(IR_SINKS)/network.sp --terminals $(IR_SINKS)/terminals.csv --loads $(IR_SINKS)/loads.csv \
+	  --sources $(IR_SINKS)/sources.vsrc --out $(IR_OUT)/bad/sinks.csv --summary $(IR_OUT)/bad/sinks.txt > $$log 2>&1; then \
+	  cat $$log; echo "$(IR_SINKS): the solve passed psm's sinks at twice the loads"; exit 1; \
+	fi; \
+	grep -q "psm draws 2.0000e-03 A at place1" $$log || { cat $$log; echo "$(IR_SINKS): failed without 'psm draws'"; exit 1; }; \
+	echo "$(IR_SINKS): fails as expected (psm draws twice the loads)"

@@ -80,7 +80,9 @@ proc set_peak_activity {held_ports idle_high idle_low} {
 }
 
 # Power of every instance at peak times the margin, into the analysis and
-# into loads.csv
+# into loads.csv. psm adds OpenSTA's own power of an instance to the power
+# set for it, so each instance is set to the difference, which is negative
+# for an SRAM.
 proc set_loads {partition_mw} {
   global level_out sram_mw load_factor peak_factor part_cell
   set physical {TAPCELL* FILLER* DECAP*}
@@ -90,8 +92,13 @@ proc set_loads {partition_mw} {
   set totals   [dict create cells 0.0 srams 0.0 partitions 0.0]
   set unmodelled {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set name   [$inst getName]
-    set master [[$inst getMaster] getName]
+    set name     [$inst getName]
+    set master   [[$inst getMaster] getName]
+    set sta_inst [sta::find_instance $name]
+    set sta_power 0.0
+    if {[$sta_inst liberty_cell] ne "NULL"} {
+      set sta_power [lindex [sta::instance_power $sta_inst $scene] 3]
+    }
     if {[dict exists $sram_mw $master]} {
       set kind  sram
       set power [expr {[dict get $sram_mw $master] * 1e-3}]
@@ -102,7 +109,6 @@ proc set_loads {partition_mw} {
       dict set totals partitions [expr {[dict get $totals partitions] + $power}]
     } else {
       set kind  cell
-      set sta_inst [sta::find_instance $name]
       if {[$sta_inst liberty_cell] eq "NULL"} {
         set physical_only 0
         foreach pattern $physical {
@@ -115,12 +121,12 @@ proc set_loads {partition_mw} {
         }
         set power 0.0
       } else {
-        set power [expr {[lindex [sta::instance_power $sta_inst $scene] 3] * $peak_factor}]
+        set power [expr {$sta_power * $peak_factor}]
       }
       dict set totals cells [expr {[dict get $totals cells] + $power}]
     }
     set power [expr {$power * $load_factor}]
-    set_pdnsim_inst_power -inst $name -power $power
+    set_pdnsim_inst_power -inst $name -power [expr {$power - $sta_power}]
     set box [$inst getBBox]
     puts $channel [format "%s,%s,%.6e,%.4f,%.4f,%.4f,%.4f" $name $kind $power \
       [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
@@ -144,11 +150,8 @@ proc loads_text {} {
 # -----------------------------------------------------------------------------
 
 # psm builds the rail's network and solves it, and ngspice solves the same
-# network again for the figures. In this OpenROAD build psm reads a drop at
-# an SRAM with no load, keeps an SRAM's current out of the cells beside it,
-# and reads up to 40% more drop at the cells than the exact solution of its
-# own network. Its netlist writer stops with an error at the sinks, after
-# the resistors, so the sinks are written from loads.csv instead.
+# network again with each partition's current spread over its pin straps.
+# Both figures are kept. The sinks of psm's netlist must match loads.csv.
 proc analyze_rail {net level sources} {
   global level_out python supply summary
   set_pdnsim_net_voltage -net $net -voltage $level
@@ -162,9 +165,7 @@ proc analyze_rail {net level sources} {
 
   set network $level_out/$net.sp
   file delete $network
-  if {[catch {write_pg_spice -net $net -vsrc $sources $network} message]} {
-    puts "write_pg_spice: $message"
-  }
+  write_pg_spice -net $net -vsrc $sources $network
 
   exec $python scripts/ir_solve.py --net $net --level $level --nominal $supply \
     --dbu [ord::microns_to_dbu 1.0] --network $network --terminals $level_out/${net}_psm.csv \
@@ -194,15 +195,19 @@ proc analyze_rail {net level sources} {
   set channel [open $level_out/${net}_solve.txt r]
   while {[gets $channel line] >= 0} {
     switch -- [lindex $line 0] {
-      worst {
-        lassign $line key kind instance drop x y
-        puts $summary [format "drop      %-4s %-9s %-24s %9.4f %9.3f %9.3f" $net $kind $instance \
-          [expr {$drop * 1e3}] $x $y]
-      }
+      worst -
       psm {
-        lassign $line key psm_drop psm_instance difference difference_instance
-        puts $summary [format "psm       %-4s own solve: cells worst %.4f mV at %s, %.4f mV from ngspice at %s" $net \
-          [expr {$psm_drop * 1e3}] $psm_instance [expr {$difference * 1e3}] $difference_instance]
+        lassign $line key kind instance drop x y
+        puts $summary [format "%-9s %-4s %-9s %-32s %9.4f %9.3f %9.3f" \
+          [expr {$key eq "worst" ? "drop" : "psm"}] $net $kind $instance [expr {$drop * 1e3}] $x $y]
+      }
+      sinks {
+        puts $summary [format "sinks     %-4s %s" $net [lrange $line 1 end]]
+      }
+      cells {
+        lassign $line - - - difference - - instance
+        puts $summary [format "cells     %-4s psm and own solve differ by at most %.4f mV, at %s" $net \
+          [expr {$difference * 1e3}] $instance]
       }
     }
   }
@@ -348,7 +353,7 @@ proc read_file {file} {
 # Flat sum
 # -----------------------------------------------------------------------------
 
-# Drops of one level summary by rail, kind and instance
+# Drops of one level summary by solve, rail, kind and instance
 proc read_drops {file level} {
   need $file
   set drops [dict create]
@@ -359,17 +364,33 @@ proc read_drops {file level} {
     if {[lindex $line 0] eq "level"} {
       set found [lindex $line 1]
     }
-    if {[lindex $line 0] ne "drop"} continue
+    set key [lindex $line 0]
+    if {$key ni {drop psm}} continue
     if {[llength $line] != 7 || ![string is double -strict [lindex $line 4]]} {
       error "$file line $number does not parse: $line"
     }
     lassign $line key net kind instance drop x y
-    dict set drops $net $kind $instance [list $drop $x $y]
+    dict set drops [expr {$key eq "drop" ? "own" : "psm"}] $net $kind $instance [list $drop $x $y]
   }
   if {$found ne $level} {
     error "$file is not a summary of $level"
   }
   return $drops
+}
+
+# Worst of one solve over the partition's cells and SRAMs
+proc partition_worst {drops} {
+  set worst 0.0
+  set worst_at ""
+  dict for {kind instances} $drops {
+    dict for {instance figure} $instances {
+      if {[lindex $figure 0] > $worst} {
+        set worst    [lindex $figure 0]
+        set worst_at "$instance ([lindex $figure 1], [lindex $figure 2])"
+      }
+    }
+  }
+  return [list $worst $worst_at]
 }
 
 proc run_sum {} {
@@ -380,11 +401,12 @@ proc run_sum {} {
   set part [read_drops $part_file rf_part]
   set top  [read_drops $top_file rf_cluster]
   set limit_mv [expr {$limit_pct / 100.0 * $supply * 1e3}]
+  set solve_name {own "own solve" psm "analyze_power_grid"}
 
   set report [open $out/flat_ir.txt w]
   foreach file [list $part_file $top_file] {
     foreach line [split [read_file $file] \n] {
-      if {[lindex $line 0] in {level database liberty loads power psm}} {
+      if {[lindex $line 0] in {level database liberty loads power sinks cells}} {
         puts $report $line
       }
     }
@@ -393,64 +415,82 @@ proc run_sum {} {
   set failed 0
   set misses {}
   foreach net {VDD VSS} {
-    foreach {name drops} [list rf_part $part rf_cluster $top] {
-      if {![dict exists $drops $net]} {
-        error "no $net drops from $name"
-      }
-    }
-
-    # The partition's own worst over its cells and SRAMs
-    set inside 0.0
-    set inside_at ""
-    dict for {kind instances} [dict get $part $net] {
-      dict for {instance figure} $instances {
-        if {[lindex $figure 0] > $inside} {
-          set inside    [lindex $figure 0]
-          set inside_at "$instance ([lindex $figure 1], [lindex $figure 2])"
+    foreach solve {own psm} {
+      foreach {name drops} [list rf_part $part rf_cluster $top] {
+        if {![dict exists $drops $solve $net]} {
+          error [expr {$solve eq "own" ? "no $net drops from $name" : "no $net analyze_power_grid drops from $name"}]
         }
       }
-    }
-    foreach kind {partition cells} {
-      if {![dict exists $top $net $kind]} {
-        error "no $net $kind drop from rf_cluster"
+      foreach kind {partition cells} {
+        if {![dict exists $top $solve $net $kind]} {
+          error "no $net $kind drop of [dict get $solve_name $solve] from rf_cluster"
+        }
+      }
+      lassign [partition_worst [dict get $part $solve $net]] inside($solve) inside_at($solve)
+      dict for {instance figure} [dict get $top $solve $net cells] {
+        set top_cell($solve) [lindex $figure 0]
+        set top_cell_at($solve) "$instance ([lindex $figure 1], [lindex $figure 2])"
       }
     }
 
+    # One row a copy and one for the top's cells, each with both solves
     set rows {}
-    dict for {instance figure} [dict get $top $net partition] {
-      lappend rows [list $instance [lindex $figure 0] $inside [expr {[lindex $figure 0] + $inside}]]
+    dict for {instance figure} [dict get $top own $net partition] {
+      if {![dict exists $top psm $net partition $instance]} {
+        error "no $net analyze_power_grid drop at $instance from rf_cluster"
+      }
+      set own_top [lindex $figure 0]
+      set psm_top [lindex [dict get $top psm $net partition $instance] 0]
+      lappend rows [list $instance $own_top $inside(own) [expr {$own_top + $inside(own)}] \
+        $psm_top $inside(psm) [expr {$psm_top + $inside(psm)}]]
     }
-    dict for {instance figure} [dict get $top $net cells] {
-      lappend rows [list "top cells" [lindex $figure 0] "" [lindex $figure 0]]
-      set top_cell_at "$instance ([lindex $figure 1], [lindex $figure 2])"
+    lappend rows [list "top cells" $top_cell(own) "" $top_cell(own) $top_cell(psm) "" $top_cell(psm)]
+    set worst_flat -1.0
+    foreach row $rows {
+      set flat [expr {max([lindex $row 3], [lindex $row 6])}]
+      if {$flat > $worst_flat} {
+        set worst_flat $flat
+        set worst [concat [list worst] [lrange $row 1 end] [list [lindex $row 0]]]
+      }
     }
-    set worst [lindex [lsort -real -decreasing -index 3 $rows] 0]
-    lappend rows [list worst [lindex $worst 1] [lindex $worst 2] [lindex $worst 3] [lindex $worst 0]]
+    lappend rows $worst
 
-    puts $report [format "%s at %.2f x peak power, limit %.2f%% of %.3f V (%.2f mV)" \
+    puts $report [format "%s at %.2f x peak power, limit %.2f%% of %.3f V (%.2f mV), judged on the worse solve" \
       $net $load_factor $limit_pct $supply $limit_mv]
     puts $report ""
-    puts $report [format "%-12s %10s %10s %10s %8s  %s" "" "top" "partition" "flat" "flat" ""]
-    puts $report [format "%-12s %10s %10s %10s %8s  %s" "" "(mV)" "(mV)" "(mV)" "(%)" "result"]
+    puts $report [format "%-12s %-29s  %-29s  %s" "" "own solve" "analyze_power_grid" "worse of the two"]
+    puts $report [format "%-12s %9s %9s %9s  %9s %9s %9s  %9s %6s" "" top partition flat top partition flat flat flat]
+    puts $report [format "%-12s %9s %9s %9s  %9s %9s %9s  %9s %6s  %s" "" (mV) (mV) (mV) (mV) (mV) (mV) (mV) (%) result]
     foreach row $rows {
-      lassign $row name top_drop part_drop flat
-      set pct [expr {100.0 * $flat / $supply / 1e3}]
+      lassign $row name own_top own_part own_flat psm_top psm_part psm_flat
+      set flat   [expr {max($own_flat, $psm_flat)}]
       set result [expr {$flat <= $limit_mv ? "pass" : "FAIL"}]
       if {$result eq "FAIL"} {
         set failed 1
+        if {$name ne "worst"} {
+          set over {}
+          foreach {solve figure} [list own $own_flat psm $psm_flat] {
+            if {$figure > $limit_mv} {
+              lappend over [dict get $solve_name $solve]
+            }
+          }
+          lappend misses [format "over the limit: %s %s %.2f mV (%s)" $net $name $flat [join $over " and "]]
+        }
       }
-      if {$result eq "FAIL" && $name ne "worst"} {
-        lappend misses [format "over the limit: %s %s %.2f mV" $net $name $flat]
+      set part_text [list - -]
+      if {$own_part ne ""} {
+        set part_text [list [format "%.2f" $own_part] [format "%.2f" $psm_part]]
       }
-      set part_text -
-      if {$part_drop ne ""} {
-        set part_text [format "%.2f" $part_drop]
-      }
-      set note [expr {$name eq "worst" ? "  [lindex $row 4]" : ""}]
-      puts $report [format "%-12s %10.2f %10s %10.2f %8.2f  %s%s" $name $top_drop $part_text $flat $pct $result $note]
+      set note [expr {$name eq "worst" ? "  [lindex $row 7]" : ""}]
+      puts $report [format "%-12s %9.2f %9s %9.2f  %9.2f %9s %9.2f  %9.2f %6.2f  %s%s" $name \
+        $own_top [lindex $part_text 0] $own_flat $psm_top [lindex $part_text 1] $psm_flat \
+        $flat [expr {100.0 * $flat / $supply / 1e3}] $result $note]
     }
     puts $report ""
-    puts $report "partition worst at $inside_at, top cells worst at $top_cell_at"
+    foreach solve {own psm} {
+      puts $report [format "%-19s partition worst at %s, top cells worst at %s" \
+        [dict get $solve_name $solve] $inside_at($solve) $top_cell_at($solve)]
+    }
     puts $report ""
   }
   foreach miss $misses {
@@ -458,7 +498,12 @@ proc run_sum {} {
   }
   puts $report [expr {$failed ? "FLAT IR FAIL" : "FLAT IR PASS"}]
   close $report
-  puts -nonewline [read_file $out/flat_ir.txt]
+
+  # Line by line, because OpenROAD repeats some bytes of a single write
+  # longer than 4 kB to stdout
+  foreach line [split [string trimright [read_file $out/flat_ir.txt] \n] \n] {
+    puts $line
+  }
   return $failed
 }
 

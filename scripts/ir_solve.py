@@ -42,24 +42,36 @@ def parse_args():
 
 def read_network(path):
     first, second, value = [], [], []
-    complete = False
+    sinks = {}
+    section = "head"
+    instance = None
     with open(path) as network:
         for line in network:
-            if line[0] == "R":
-                fields = line.split()
+            fields = line.split()
+            if line.startswith("* Sinks"):
+                section = "sinks"
+            elif line.startswith("* Sources"):
+                section = "sources"
+            elif section == "head" and line[0] == "R":
                 if len(fields) != 4 or not fields[3].startswith("R="):
                     fail(f"{path}: resistor line does not parse: {line.strip()}")
                 first.append(fields[1])
                 second.append(fields[2])
                 value.append(float(fields[3][2:]))
-            elif line.startswith("* Sinks"):
-                complete = True
-                break
+            elif section == "sinks" and line.startswith("* Sink for "):
+                instance = line[len("* Sink for "):].strip().rsplit("/", 1)[0]
+            elif section == "sinks" and line[0] == "I":
+                if instance is None or len(fields) != 5 or fields[3] != "DC":
+                    fail(f"{path}: sink line does not parse: {line.strip()}")
+                sinks[instance] = sinks.get(instance, 0.0) + float(fields[4])
+                instance = None
     if not value:
         fail(f"{path}: no resistors")
-    if not complete:
-        fail(f"{path}: the resistive network ends before its sink section")
-    return first, second, np.array(value)
+    if section != "sources":
+        fail(f"{path}: the netlist ends before its sources, so psm's currents cannot be checked")
+    if not sinks:
+        fail(f"{path}: no sinks")
+    return first, second, np.array(value), sinks
 
 
 def read_loads(path):
@@ -134,7 +146,7 @@ def main():
     # Network
     # -------------------------------------------------------------------------
 
-    first, second, resistance = read_network(args.network)
+    first, second, resistance, psm_current = read_network(args.network)
     names, inverse = np.unique(np.array(first + second), return_inverse=True)
     ends = inverse.reshape(2, -1)
     parts = [NODE.match(name) for name in names]
@@ -200,6 +212,21 @@ def main():
             instance_node[instance] = node
 
     kept = ~(cut[ends[0]] | cut[ends[1]])
+
+    # psm must draw the same current at every instance, or its figures are
+    # those of another load
+    psm_total = sum(psm_current.values())
+    worst_mismatch = (0.0, "-", 0.0, 0.0)
+    for instance in set(psm_current) | {name for name, load in loads.items() if load[1] > 0.0}:
+        expected = loads[instance][1] / args.nominal if instance in loads else 0.0
+        drawn = psm_current.get(instance, 0.0)
+        mismatch = abs(drawn - expected)
+        if mismatch > 1e-3 * expected + 1e-12 and mismatch > worst_mismatch[0]:
+            worst_mismatch = (mismatch, instance, drawn, expected)
+    if worst_mismatch[0] > 0.0:
+        mismatch, instance, drawn, expected = worst_mismatch
+        fail(f"psm draws {drawn:.4e} A at {instance} where the loads give {expected:.4e} A "
+             f"({psm_total:.4e} A in all against {current.sum():.4e} A)")
 
     # -------------------------------------------------------------------------
     # Deck and solve
@@ -271,33 +298,44 @@ def main():
         f"net       {args.net}",
         f"nodes     {len(names)} resistors {int(kept.sum())} held {len(held)}",
         f"current   {current.sum():.6e} A in {np.count_nonzero(current)} sinks, largest imbalance {imbalance:.3e} A",
+        f"sinks     psm draws {psm_total:.6e} A, every sink within 0.1% of the loads",
     ]
-    # psm's own figures at the standard cells, where its terminals hold
+
+    # Own figures and psm's at the same terminals. psm reads a partition at
+    # its lumped terminal, which ties the partition's pins together.
+    def psm_drop(instance):
+        psm_voltage = terminals[instance][3]
+        return psm_voltage - args.level if is_ground else args.level - psm_voltage
+
     worst_cell = None
-    psm_worst = (0.0, "-")
+    psm_cell = None
     difference = (0.0, "-")
     for instance, node in instance_node.items():
         kind = loads[instance][0]
         if kind == "cell":
             if worst_cell is None or drop[node] > drop[worst_cell[1]]:
                 worst_cell = (instance, node)
-            psm_voltage = terminals[instance][3]
-            psm_drop = psm_voltage - args.level if is_ground else args.level - psm_voltage
-            if psm_drop > psm_worst[0]:
-                psm_worst = (psm_drop, instance)
-            delta = abs(voltage[node] - psm_voltage)
+            if psm_cell is None or psm_drop(instance) > psm_drop(psm_cell):
+                psm_cell = instance
+            delta = abs(voltage[node] - terminals[instance][3])
             if delta > difference[0]:
                 difference = (delta, instance)
         else:
             lines.append(f"worst     {kind} {instance} {drop[node]:.6e} {node_x[node]:.4f} {node_y[node]:.4f}")
+            lines.append(f"psm       {kind} {instance} {psm_drop(instance):.6e} "
+                         f"{terminals[instance][1]:.4f} {terminals[instance][2]:.4f}")
     for instance, pins in partition_pins.items():
         worst = pins[np.argmax(drop[pins])]
         lines.append(f"worst     partition {instance} {drop[worst]:.6e} {node_x[worst]:.4f} {node_y[worst]:.4f}")
+        lines.append(f"psm       partition {instance} {psm_drop(instance):.6e} "
+                     f"{terminals[instance][1]:.4f} {terminals[instance][2]:.4f}")
     if worst_cell is None:
         fail("no standard cell on this rail")
     instance, node = worst_cell
     lines.append(f"worst     cells {instance} {drop[node]:.6e} {node_x[node]:.4f} {node_y[node]:.4f}")
-    lines.append(f"psm       {psm_worst[0]:.6e} {psm_worst[1]} {difference[0]:.6e} {difference[1]}")
+    lines.append(f"psm       cells {psm_cell} {psm_drop(psm_cell):.6e} "
+                 f"{terminals[psm_cell][1]:.4f} {terminals[psm_cell][2]:.4f}")
+    lines.append(f"cells     largest difference {difference[0]:.6e} V at {difference[1]}")
     Path(args.summary).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 
