@@ -620,8 +620,16 @@ IR drop
 
 Static drop is limited to 3% of each rail, VDD and VSS, at 1.25 times peak power. The drops of the two levels
 add, so the limit is shared as 0.5% to the partition (from its M6 pins to its cells) and 2.5% to the top (from
-the bumps to the partitions' M6 pins), or 0.4% and 2.0% at the workload's power. The measured figures are
-given in the following table.
+the bumps to the partitions' M6 pins), or 0.4% and 2.0% at the workload's power.
+
+``make flat-ir`` solves the grid of each level in two ways at the same loads. OpenROAD's ``analyze_power_grid``
+(psm) solves the network that it builds, in which each partition draws its current through one terminal, tied
+to its pin straps at the middle of its outline. The own solve takes that network as written by
+``write_pg_spice`` and solves it with ngspice, with each partition's current spread evenly over its pin straps.
+The flat figure of each solve is the top's drop at a copy plus the partition's worst, and the limit is judged
+on the worse of the two. psm adds OpenSTA's power of every instance to the power set for it, so each instance
+is set to its load less that power, and the check fails when any sink of the written network differs from the
+loads by more than 0.1%. The measured figures are given in the following table.
 
 .. table:: Static IR drop
 
@@ -637,15 +645,20 @@ given in the following table.
                                                                            323.3 mW with the partitions counted
    top, VSS, at the workload                    2.0%      1.390%           the same
                                                           (9.73 mV)
-   flat, VDD, at 1.25 x peak                    3.0%      1.22% (8.57 mV)  run release_balance, ``make flat-ir``,
+   flat, VDD, at 1.25 x peak, own solve         3.0%      1.22% (8.57 mV)  run flat_ir_tool, ``make flat-ir``,
                                                                            ``build/ir/flat_ir.txt``; worst in
                                                                            ``u_part3``
-   flat, VSS, at 1.25 x peak                    3.0%      1.34% (9.41 mV)  the same
+   flat, VDD, at 1.25 x peak, psm               3.0%      1.67%            the same; worst in ``u_part3``
+                                                          (11.72 mV)
+   flat, VSS, at 1.25 x peak, own solve         3.0%      1.34% (9.41 mV)  the same; worst in ``u_part3``
+   flat, VSS, at 1.25 x peak, psm               3.0%      1.91%            the same; worst in ``u_part7``
+                                                          (13.39 mV)
    IR maps of both levels                                 committed        ``runs/img/ir_<level>_<rail>.png``,
                                                                            from ``build/ir/img/`` of run
                                                                            release_balance
    ============================================ ========= ================ ==========================================
 
+The maps show the own solve.
 
 SRAM views
 ==========
