@@ -143,9 +143,8 @@ early-rf_cluster: build/rf_cluster/1_synth.v
 # Release: both levels to GDS, sign-off and the project's own checks
 # -----------------------------------------------------------------------------
 
-# The top's flow times the partitions by views of the partition's
-# global-route database. Sign-off and the own checks read both levels' final
-# databases, netlists and views. Each level's sign-off run records its
+# The top's flow, sign-off and the own checks read the partition's final
+# database and its hand-off views, and the top's final database and views. Each level's sign-off run records its
 # figures in runs/signoff.csv, and its release bars (signoff run --release,
 # which compares a run with that record and refuses to write it) follow in a
 # folder of their own. The checks run side by side, RELEASE_JOBS at a time,

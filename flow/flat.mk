@@ -96,7 +96,7 @@ flat-timing-bad:
 
 FLAT_PART_ODB ?= build/rf_part/4_place.odb
 FLAT_TOP_ODB  ?= build/rf_cluster/4_place.odb
-FLAT_PART_LEF ?= build/rf_cluster/views/rf_part.lef
+FLAT_PART_LEF ?= build/rf_part/views/rf_part.lef
 FLAT_VIEWS    := LEVEL_BUILD=build/flat FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) FLAVOURS="$(FLAT_FLAVOURS)" \
   openroad -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_views.tcl
 

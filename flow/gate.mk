@@ -4,7 +4,7 @@
 
 GATE_TOP_NETLIST  ?= build/rf_cluster/views/rf_cluster.v
 GATE_PART_NETLIST ?= build/rf_part/views/rf_part.v
-GATE_PART_LEF     ?= build/rf_cluster/views/rf_part.lef
+GATE_PART_LEF     ?= build/rf_part/views/rf_part.lef
 GATE_BUILD        ?= build/gate
 GATE_THREADS      ?= 2
 PYTHON_EXE        ?= python3

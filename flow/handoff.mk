@@ -9,10 +9,6 @@ HANDOFF_TOP_VIEWS  ?= build/rf_cluster/handoff
 HANDOFF_TOP_GDS    ?= build/rf_cluster/8_final.gds
 HANDOFF_OUT        ?= build/handoff
 
-# The top's stages time the partitions by views of this database, as in
-# make signoff
-HANDOFF_PART_ODB   ?= build/rf_part/6_grt.odb
-
 HANDOFF_CHECK := tclsh scripts/check_handoff.tcl
 
 .PHONY: handoff handoff-check handoff-check-bad
@@ -21,13 +17,13 @@ HANDOFF_CHECK := tclsh scripts/check_handoff.tcl
 # Views
 # -----------------------------------------------------------------------------
 
-# The partition goes first, because the top's GDS merges the partition's GDS
-# only if it exists, and the top's Liberty times the partitions by the
-# partition's hand-off Liberty. The bump map is written again whenever the
-# top's settings change the die.
+# The partition goes first, because the top's stages time the partitions by
+# the partition's hand-off views and the top's GDS merges the partition's
+# GDS. The bump map is written again whenever the top's settings change the
+# die.
 handoff:
-	$(MAKE) -f flow/flow.mk LEVEL=rf_part build/rf_part/8_final.gds views
-	$(MAKE) rf_cluster-bumps rf_cluster-final rf_cluster-handoff RFC_PART_ODB=$(HANDOFF_PART_ODB)
+	$(MAKE) -f flow/flow.mk LEVEL=rf_part final views
+	$(MAKE) rf_cluster-bumps rf_cluster-final rf_cluster-handoff
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -277,7 +277,7 @@ proc run_part {} {
 proc run_top {} {
   global out summary supply level_out flavours platform_dir rc_m8 rc_m9
   set odb      [expr {[info exists ::env(TOP_ODB)] ? $::env(TOP_ODB) : "build/rf_cluster/8_final.odb"}]
-  set part_lib [expr {[info exists ::env(PART_LIB)] ? $::env(PART_LIB) : "build/rf_cluster/views/rf_part_tt.lib"}]
+  set part_lib [expr {[info exists ::env(PART_LIB)] ? $::env(PART_LIB) : "build/rf_part/views/rf_part_TT.lib"}]
   uplevel #0 source flow/rf_cluster/settings.tcl
   uplevel #0 source flow/scripts/libraries.tcl
   set level_out $out/rf_cluster

@@ -116,23 +116,36 @@ foreach {clock x_north y_east} $trunks {
   set middle [repeat ${clock}_east $north [leg $x_north $y_east $center $y_east 0]]
 
   # Binary split to the columns, each leaf buffer driving both partitions of
-  # its column
+  # its column. With both columns' leaf buffers and the tap heads on one
+  # half net, the column without a tap (column 3 of core_clk, with none of
+  # the top's flip-flops nearest to it) was clocked 9 to 12 ps ahead of the
+  # others (run clock_column_trim). Each column therefore has a driver of
+  # its own at the split, so that the two columns of a half are mirror
+  # images, and the tap heads of the top's flip-flops hang on the half net
+  # at the split. Each leaf buffer stands midway between its two partition
+  # pins.
   foreach half {0 1} half_x $halves {
     set half_net [repeat ${clock}_half$half $middle [leg $center $y_east $half_x $y_east 0]]
     foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
       set column_x [lindex $columns_x $column]
-      set leaf [repeat ${clock}_column$column $half_net [list $column_x $y_east]]
+      set column_pins {}
+      set pins_y {}
       foreach iterm $part_pins {
         if {abs([lindex [pin_center $iterm] 0] - $column_x) < 1e-3} {
-          $iterm connect $leaf
+          lappend column_pins $iterm
+          lappend pins_y [lindex [pin_center $iterm] 1]
         }
+      }
+      set leaf_y [expr {([tcl::mathfunc::min {*}$pins_y] + [tcl::mathfunc::max {*}$pins_y]) / 2}]
+      set leaf [repeat ${clock}_column$column $half_net [list $half_x $y_east $column_x $leaf_y]]
+      foreach iterm $column_pins {
+        $iterm connect $leaf
       }
 
       set tap [new_net ${clock}_tap$column]
-      set head [new_buffer ${clock}_tap${column}_head $tap_master \
-        [expr {$column_x + 2.0}] $y_east $half_net $tap]
+      set head [new_buffer ${clock}_tap${column}_head $tap_master $half_x $y_east $half_net $tap]
       lappend tap_nets $tap
-      dict set taps $clock $column [dict create head $head x $column_x]
+      dict set taps $clock $column [dict create head $head x $column_x leaf [$leaf getName]]
     }
   }
 
@@ -158,6 +171,29 @@ foreach {clock x_north y_east} $trunks {
     odb::dbInst_destroy $head
     odb::dbNet_destroy $tap_net
     dict unset taps $clock $column
+  }
+
+  # Where the halves keep different numbers of taps, the lighter half net
+  # clocked its columns 10 ps early at the tree's estimate, so each half's
+  # tap heads move behind one tap driver at the split
+  set heads [dict create 0 {} 1 {}]
+  dict for {column tap} [dict get $taps $clock] {
+    dict lappend heads [expr {$column / 2}] [dict get $tap head]
+  }
+  if {[llength [dict get $heads 0]] != [llength [dict get $heads 1]]} {
+    foreach half {0 1} half_x $halves {
+      if {![llength [dict get $heads $half]]} {
+        error "$clock: half $half feeds none of the top's flip-flops, and its half net would be lighter"
+      }
+      set half_net [[[lindex [dict get $heads $half] 0] findITerm A] getNet]
+      set feed [new_net ${clock}_taps$half]
+      new_buffer ${clock}_taps${half}_driver $trunk_master $half_x $y_east $half_net $feed
+      foreach head [dict get $heads $half] {
+        [$head findITerm A] disconnect
+        [$head findITerm A] connect $feed
+      }
+    }
+    puts "$clock: tap heads behind a tap driver at each split"
   }
   puts [format "%s: %d partition pins, %d flip-flops on %d taps" \
     $clock [llength $part_pins] [llength $flop_pins] [dict size [dict get $taps $clock]]]
@@ -225,8 +261,8 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Delay buffers between the column's half net and its tap head, coarse
-# ones first and fine ones after them
+# Delay buffers between the half net and the tap head, coarse ones first
+# and fine ones after them
 set delay_masters [dict create \
   coarse [[ord::get_db] findMaster $delay_buffer] \
   fine   [[ord::get_db] findMaster $fine_delay_buffer]]
@@ -264,7 +300,7 @@ proc set_stages {clock column kind count} {
 proc column_gap {clock column} {
   global part_cell
   set part_arrivals {}
-  foreach iterm [[[block] findNet ${clock}_column${column}_0] getITerms] {
+  foreach iterm [[[block] findNet [dict get $::taps $clock $column leaf]] getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq $part_cell} {
       lappend part_arrivals [arrival $iterm]
     }
@@ -357,6 +393,25 @@ dict for {clock columns} $taps {
     puts $line
     puts $balance $line
   }
+}
+
+# Arrival at the partitions' clock pins, which the columns must share
+foreach {clock x_north y_east} $trunks {
+  set arrivals {}
+  for {set column 0} {$column < 4} {incr column} {
+    set pins {}
+    foreach iterm [[[[[block] findInst ${clock}_column${column}_rep_1] findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $part_cell} {
+        lappend pins [format %.1f [arrival $iterm]]
+        lappend arrivals [arrival $iterm]
+      }
+    }
+    puts $balance [format "%-8s column %d  partition pins %s ps" $clock $column [join $pins " "]]
+  }
+  set line [format "%-8s partition pins spread %.1f ps" $clock \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+  puts $line
+  puts $balance $line
 }
 close $balance
 

@@ -9,32 +9,15 @@ source flow/scripts/eco_steps.tcl
 # which every earlier stage reads.
 #
 # Slew and capacitance repair keep 10% from the limits on extracted
-# parasitics. Hold repair here times the partitions with their global-route
-# views, which read core_clk hold at FF 15 ps worse than their final views
-# do (-21.1 ps against sign-off's -6.3 ps), so 5 ps of margin is kept
-# instead of the earlier stages' 10. A 10 ps margin asked for 680 hold
-# buffers.
+# parasitics. Hold repair times the partitions by their hand-off views.
+# Flat timing read hold at FF 3.4 ps worse than the top alone, on a
+# partition's pull data register into a top flip-flop (+2.5 against
+# +5.9 ps, run release_clean), so hold keeps 10 ps here, for 5 ps or more
+# in flat timing.
 set eco_slew_margin   10
 set eco_cap_margin    10
-set eco_hold_margin   5
+set eco_hold_margin   10
 set eco_route_retries 3
-
-# Column trims of the clock trunks. On the routed top of run
-# rf_cluster_release the column leaf buffers, all BUFx12f, clocked the
-# partitions' core_clk pins at SS at 327.6 and 329.1 ps (column 0), 330.0
-# and 333.8 (column 1), 324.8 and 326.3 (column 2) and 312.7 and 314.1 ps
-# (column 3): the half net reaches column 3's buffer 9 to 12 ps before the
-# others, and flat skew counts the whole spread. Each listed column's leaf
-# buffer gets the master given, and a delay stage ahead of it where one is
-# named. The trims were chosen with the routed wires held (run
-# clock_column_trim). A BUFx4 stage there put column 3 at 340.1 and
-# 341.5 ps once routed, 6 ps later than with its net unannotated, so the
-# stage is a BUFx3.
-set eco_column_trims {
-                  core_clk  0       BUFx24_ASAP7_75t_L   {}
-                  core_clk  2       BUFx12_ASAP7_75t_L   {}
-                  core_clk  3       BUFx12f_ASAP7_75t_L  BUFx3_ASAP7_75t_L
-}
 
 open_stage $build/7_route.odb
 set ::clock_tree_built 1
@@ -61,40 +44,6 @@ set masters     [eco_masters]
 set connections [eco_connections]
 global_route -start_incremental
 
-# Column trims, before repair so that hold repair sees the new clock. The
-# trunk's cells are held in place (FIRM) and are let go for the legaliser.
-set trimmed {}
-foreach {clock column leaf_master stage_master} $eco_column_trims {
-  set leaf [[block] findInst ${clock}_column${column}_rep_0]
-  if {$leaf eq "NULL"} {
-    error "eco: no leaf buffer ${clock}_column${column}_rep_0"
-  }
-  set master [[ord::get_db] findMaster $leaf_master]
-  if {$master eq "NULL"} {
-    error "eco: no master $leaf_master"
-  }
-  if {[[$leaf getMaster] getName] ne $leaf_master} {
-    $leaf swapMaster $master
-  }
-  $leaf setPlacementStatus PLACED
-  dict set trimmed [$leaf getName] $leaf
-  if {$stage_master ne ""} {
-    set input [[$leaf findITerm A] getNet]
-    set net [odb::dbNet_create [block] ${clock}_column${column}_trim]
-    $net setSigType CLOCK
-    set stage [odb::dbInst_create [block] [[ord::get_db] findMaster $stage_master] \
-      ${clock}_column${column}_trim_rep]
-    $stage setLocation {*}[$leaf getLocation]
-    $stage setPlacementStatus PLACED
-    [$leaf findITerm A] disconnect
-    [$stage findITerm A] connect $input
-    [$stage findITerm Y] connect $net
-    [$leaf findITerm A] connect $net
-    dict set trimmed [$stage getName] $stage
-  }
-  puts "ECO: $clock column $column leaf buffer $leaf_master, delay stage [expr {$stage_master eq {} ? {none} : $stage_master}]"
-}
-
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -verbose
@@ -103,9 +52,6 @@ repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 set changed [eco_changed_cells $masters]
 eco_place $changed
-dict for {name inst} $trimmed {
-  $inst setPlacementStatus FIRM
-}
 check_placement -verbose
 global_connect
 
@@ -117,12 +63,18 @@ puts "ECO: [dict size $changed] cells added or resized, $opened nets routed agai
 # Detailed route
 # -----------------------------------------------------------------------------
 
-# Passes capped as in the top's route stage
-set violations [eco_detailed_route $eco_route_retries [list \
-  -droute_end_iter [expr {min($route_iterations, 24)}] \
-  -output_drc $reports/7_eco_drc.rpt \
-  -drc_report_iter_step 1 \
-  -verbose 1]]
+# Passes capped as in the top's route stage. With nothing to repair the
+# routed database is kept as it is.
+if {$opened} {
+  set violations [eco_detailed_route $eco_route_retries [list \
+    -droute_end_iter [expr {min($route_iterations, 24)}] \
+    -output_drc $reports/7_eco_drc.rpt \
+    -drc_report_iter_step 1 \
+    -verbose 1]]
+} else {
+  set violations 0
+  puts "ECO route: nothing changed, the routed wires are kept"
+}
 set file [open $reports/7_eco_violations.txt w]
 puts $file $violations
 close $file

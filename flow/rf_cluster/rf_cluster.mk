@@ -8,20 +8,17 @@ RFC_LOGS    := $(RFC_OUT)/logs
 RFC_VIEWS   := $(RFC_OUT)/views
 RFC_THREADS ?= 7
 
-# Partition views are written here from its global-route database, unless
-# another database or the partition's own views are named on the command
-# line. Every target that reads them (the stages, make handoff and the
-# insertion check of make signoff) must see the same database: with the
-# placed database as the default, the insertion check wrote the views again
-# and started the top's placement over.
-RFC_PART_ODB ?= build/rf_part/6_grt.odb
-RFC_PART_SDC ?= constraints/rf_part.sdc
-RFC_VIEW_LEF := $(RFC_VIEWS)/rf_part.lef
-RFC_VIEW_SS  := $(RFC_VIEWS)/rf_part_ss.lib
-RFC_VIEW_TT  := $(RFC_VIEWS)/rf_part_tt.lib
-RFC_VIEW_FF  := $(RFC_VIEWS)/rf_part_ff.lib
-RFC_PART_LEF ?= $(RFC_VIEW_LEF)
-RFC_PART_LIB ?= $(RFC_VIEW_SS)
+# The top's stages time the partitions by the partition's hand-off views,
+# written from its final database with its extracted parasitics, one
+# session a corner: the views that sign-off, flat timing and chip
+# integration read. Views of the global-route database read core_clk hold
+# at FF 15 ps worse than these (-21.1 ps against sign-off's -6.3 ps), and
+# the top's hold margins were set against that model.
+RFC_PART_VIEWS  ?= build/rf_part/views
+RFC_PART_LEF    ?= $(RFC_PART_VIEWS)/rf_part.lef
+RFC_PART_LIB    ?= $(RFC_PART_VIEWS)/rf_part_SS.lib
+RFC_PART_LIB_TT ?= $(RFC_PART_VIEWS)/rf_part_TT.lib
+RFC_PART_LIB_FF ?= $(RFC_PART_VIEWS)/rf_part_FF.lib
 
 RFC_SETTINGS := $(RFC_FLOW)/settings.tcl
 RFC_MODES    := func mbist shift
@@ -36,7 +33,7 @@ RFC_OPENROAD = openroad -no_init -no_splash -threads $(RFC_THREADS) -exit
         rf_cluster-place rf_cluster-ir rf_cluster-bumps rf_cluster-clean FORCE
 
 rf_cluster-synth:     $(RFC_OUT)/1_synth.v
-rf_cluster-views:     $(RFC_VIEW_LEF) $(RFC_VIEW_SS) $(RFC_VIEW_TT) $(RFC_VIEW_FF)
+rf_cluster-views:     $(RFC_PART_LEF) $(RFC_PART_LIB) $(RFC_PART_LIB_TT) $(RFC_PART_LIB_FF)
 rf_cluster-floorplan: $(RFC_OUT)/2_floorplan.odb
 rf_cluster-pdn:       $(RFC_OUT)/3_pdn.odb
 rf_cluster-place:     $(RFC_OUT)/4_place.odb $(RFC_TIMING)
@@ -68,9 +65,6 @@ endef
 $(RFC_OUT)/1_synth.sha: FORCE
 	$(call rfc_stamp,$(RFC_RTL) $(RFC_FLOW)/synth.tcl flow/scripts/libraries.tcl $(RFC_SETTINGS))
 
-$(RFC_OUT)/views.sha: FORCE
-	$(call rfc_stamp,$(RFC_PART_ODB) $(RFC_PART_SDC) $(RFC_FLOW)/part_views.tcl $(RFC_SETTINGS))
-
 $(RFC_OUT)/2_floorplan.sha: $(RFC_OUT)/1_synth.v $(RFC_PART_LEF) FORCE
 	$(call rfc_stamp,$(RFC_OUT)/1_synth.v $(RFC_PART_LEF) $(RFC_FLOW)/floorplan.tcl $(RFC_SETTINGS))
 
@@ -94,14 +88,10 @@ $(RFC_FLOW)/bumps.csv: $(RFC_FLOW)/make_bumps.tcl $(RFC_SETTINGS)
 $(RFC_OUT)/1_synth.v: $(RFC_OUT)/1_synth.sha
 	$(call rfc_run,1_synth,$(RFC_ENV) yosys -c $(RFC_FLOW)/synth.tcl)
 
-# Partition views from its placed database, one session for each corner
-$(RFC_VIEW_LEF) $(RFC_VIEW_SS) $(RFC_VIEW_TT) $(RFC_VIEW_FF) &: $(RFC_OUT)/views.sha
-	$(call rfc_run,views_ss,$(RFC_ENV) CORNER=SS VIEW_DIR=$(RFC_VIEWS) PART_ODB=$(RFC_PART_ODB) \
-	  PART_SDC=$(RFC_PART_SDC) $(RFC_OPENROAD) $(RFC_FLOW)/part_views.tcl)
-	$(call rfc_run,views_tt,$(RFC_ENV) CORNER=TT VIEW_DIR=$(RFC_VIEWS) PART_ODB=$(RFC_PART_ODB) \
-	  PART_SDC=$(RFC_PART_SDC) $(RFC_OPENROAD) $(RFC_FLOW)/part_views.tcl)
-	$(call rfc_run,views_ff,$(RFC_ENV) CORNER=FF VIEW_DIR=$(RFC_VIEWS) PART_ODB=$(RFC_PART_ODB) \
-	  PART_SDC=$(RFC_PART_SDC) $(RFC_OPENROAD) $(RFC_FLOW)/part_views.tcl)
+# The partition's views come from its own flow, which takes hours, so they
+# are never built from here
+$(RFC_PART_LEF) $(RFC_PART_LIB) $(RFC_PART_LIB_TT) $(RFC_PART_LIB_FF):
+	@echo "no partition view $@: make -f flow/flow.mk LEVEL=rf_part views, or make handoff"; exit 1
 
 $(RFC_OUT)/2_floorplan.odb: $(RFC_OUT)/2_floorplan.sha
 	$(call rfc_run,2_floorplan,$(RFC_ENV) $(RFC_OPENROAD) $(RFC_FLOW)/floorplan.tcl)
@@ -134,9 +124,11 @@ rf_cluster-sources: $(RFC_OUT)/3_pdn.odb $(RFC_FLOW)/bumps.csv
 
 # The late stages repair at SS and FF, so they take the partition's fast view
 # as well. The partition's GDS is merged when it exists.
-RFC_PART_LIB_FF ?= $(RFC_VIEW_FF)
 RFC_PART_GDS    ?= build/rf_part/8_final.gds
-RFC_LATE_THREADS ?= 7
+
+# Detailed routing takes most of the top's time, so the late stages run at
+# a thread count of their own (results repeat at a fixed count)
+RFC_LATE_THREADS ?= 12
 RFC_LATE_ENV = $(RFC_ENV) THREADS=$(RFC_LATE_THREADS) PART_LIB_FF=$(RFC_PART_LIB_FF) PYTHON_EXE=$(or $(PYTHON_EXE),python3)
 RFC_LATE_OPENROAD = openroad -no_init -no_splash -threads $(RFC_LATE_THREADS) -exit
 RFC_SESSION = $(RFC_FLOW)/session.tcl $(RFC_FLOW)/backend.tcl $(RFC_SETTINGS) flow/scripts/libraries.tcl
@@ -248,7 +240,7 @@ rf_cluster-clock-report-bad: $(RFC_OUT)/8_final.odb $(RFC_CLOCK_PART_LIB)
 # Each mode at SS and FF on the final stage's SPEF, with the partitions
 # timed by the views of their final database, as in the hand-off
 RFC_FINAL_CORNERS := SS FF
-RFC_FINAL_PART    ?= build/rf_part/views
+RFC_FINAL_PART    ?= $(RFC_PART_VIEWS)
 RFC_FINAL_TIMING  := $(foreach mode,$(RFC_MODES),$(foreach corner,$(RFC_FINAL_CORNERS), \
                        $(RFC_OUT)/reports/8_final_timing_$(mode)_$(corner).txt))
 
@@ -300,13 +292,12 @@ rf_cluster-insertion-bad: $(RFC_INSERTION_ODB) $(RFC_PART_LIB)
 # Hand-off views of the top
 # -----------------------------------------------------------------------------
 
-# Written from the final database into a folder of their own, because views/
-# holds the partition views that the top flow reads. The partitions are timed
-# by the partition's hand-off Liberty of the same corner. The constraints are
+# Written from the final database into a folder of their own. The partitions
+# are timed by the partition's hand-off Liberty of the same corner. The constraints are
 # written at SS and FF, the corners of the top's own timing.
 RFC_HANDOFF          := $(RFC_OUT)/handoff
 RFC_HANDOFF_ODB      ?= $(RFC_OUT)/8_final.odb
-RFC_HANDOFF_PART     ?= build/rf_part/views
+RFC_HANDOFF_PART     ?= $(RFC_PART_VIEWS)
 RFC_HANDOFF_CORNERS  := SS TT FF
 RFC_HANDOFF_THREADS  := 2
 RFC_HANDOFF_SCRIPTS  := $(RFC_FLOW)/handoff.tcl $(RFC_FLOW)/backend.tcl $(RFC_SETTINGS) flow/scripts/libraries.tcl

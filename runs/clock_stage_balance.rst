@@ -1,0 +1,97 @@
+=====================================================================
+Run clock_stage_balance: core_clk balanced in each level's tree stage
+=====================================================================
+
+Release 1.2 balanced core_clk by two ECOs on the routed databases, with values chosen on those databases:
+a clock branch beside ``clkbuf_3_1__f_core_clk_regs`` for the register file u_gpr_a's SRAM buffers in the
+partition (run clock_tree_balance) and a table of column leaf masters at the top (run clock_column_trim). A
+new route changes both the values and the generated names. This run moves both into the clock tree stages,
+where the choices are made by measurement and by construction, and takes the clock edits out of both ECOs.
+The partition was rebuilt from an empty build folder with ``ROUTE_THREADS`` 12 for its route and ECO.
+
+1. Partition: SRAM clock feeds chosen by measurement
+====================================================
+
+1.1 Cause
+---------
+
+The tree stage hangs each SRAM clock pin on a buffer of its own beside the nearest ungated flip-flop, fed
+from the net ahead of that flip-flop's leaf buffer. Where that feed net is long, the buffer sits at its far
+end: u_gpr_a's buffers were 38 um from the feed's driver, and its pins were the latest core_clk sinks of the
+routed partition, 10.6 ps after the latest flip-flop (run clock_tree_balance). At the tree stage's own
+estimate the SRAM pins were already the latest sinks (243.7 to 251.5 ps against flip-flops up to 242.8 ps).
+
+1.2 Fix
+-------
+
+After the tree is built and the constraints are read with it, the stage measures (placement estimates, clock
+wires on M5, SS, late) the mean arrival of the flip-flops of each SRAM's clock and, for each SRAM, the
+arrival at its pins for each candidate feed: the feed net as before, and a branch buffer of each of the three
+clock buffer sizes beside the driver of each of the two tree levels above the feed, fed from that driver's
+input net and driving the SRAM's buffers. The candidate whose arrival comes nearest the flip-flops' mean is
+kept. The stage writes every candidate to ``reports/5_cts_sram_clocks.txt``:
+
+.. code-block:: text
+
+    SRAM             tree net                        branch     arrival  flop mean  flop max
+    u_gpr_a.u_ram    clknet_3_1__leaf_core_clk_regs  none         251.1      235.0     244.1
+    u_gpr_a.u_ram    clknet_2_0_0_core_clk_regs      BUFx6f       232.6      235.0     244.1   chosen
+    u_gpr_b.u_ram    clknet_3_3__leaf_core_clk_regs  none         244.3      235.0     245.1
+    u_gpr_b.u_ram    clknet_2_1_0_core_clk_regs      BUFx4        238.9      235.0     245.1   chosen
+    u_rtf_a.u_ram    clknet_3_4__leaf_core_clk_regs  none         248.9      234.9     245.1
+    u_rtf_a.u_ram    clknet_0_core_clk_regs          BUFx4        234.3      234.9     245.1   chosen
+    u_rtf_b.u_ram    clknet_3_7__leaf_core_clk_regs  none         252.8      235.0     245.5
+    u_rtf_b.u_ram    clknet_2_3_0_core_clk_regs      BUFx4        240.9      235.0     245.5   chosen
+    u_wtf.u_ram      clknet_3_7__leaf_core_clk_regs  none         245.4      234.9     245.5
+    u_wtf.u_ram      clknet_2_3_0_core_clk_regs      BUFx4        236.1      234.9     245.5   chosen
+
+A branch moves the pins by 4 to 20 ps for each step of buffer size and by about 20 ps for each level, so the
+candidates cover the flip-flops' range in steps smaller than the range. The ECO stage no longer edits the
+clock, and it keeps the routed database when its repair changes nothing.
+
+1.3 Global route setup margin
+-----------------------------
+
+With the SRAM clocks earlier, the global route stage first read setup +3.0 ps at SS after repair, on a path
+into u_wtf's write data (``u_mbist.bist_active_reg`` to ``u_wtf.u_ram/wdata_in[37]``, the SRAM's clock at
+208.4 ps early), against +26.9 ps in release 1.2. The routed partition of release 1.2 had read 22.5 ps
+worse than its global route (+4.4 against +26.9 ps), so the stage now repairs setup to 25 ps
+(``grt_setup_margin``): after repair, setup +32.2 ps and hold +22.4 ps at SS, +9.0 ps hold at FF.
+
+1.4 Arrival by sink kind
+------------------------
+
+The partition's clock reports (``reports/5_cts_clock.txt``, ``6_grt_clock.txt``) give, at SS, late arrival
+(ps) and the spread of all core_clk sinks (latest late less earliest early):
+
+.. list-table:: Partition core_clk arrival, release 1.2 and this run
+   :header-rows: 1
+
+   * - Stage
+     - Flip-flops, free
+     - Flip-flops, gated
+     - SRAM pins
+     - Spread
+   * - tree, release 1.2
+     - 219.7 to 242.8
+     - 220.1 to 242.4
+     - 243.7 to 251.5
+     - 68.2
+   * - tree, this run
+     - 220.6 to 244.6
+     - 220.1 to 242.4
+     - 230.7 to 241.5
+     - 61.3
+   * - global route, release 1.2
+     - 225.5 to 262.7
+     - 227.7 to 260.1
+     - 252.1 to 273.4
+     - 83.2
+   * - global route, this run
+     - 226.4 to 258.9
+     - 228.2 to 256.0
+     - 238.7 to 248.0
+     - 68.1
+
+At global route the SRAM pins now lie inside the flip-flops' range, 11 ps before the latest, where they had
+been 10.7 ps after it.
