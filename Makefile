@@ -158,7 +158,7 @@ RELEASE_OUT          := $(BUILD)/release
 
 # Longest first; the top's sign-off run follows the partition's
 RELEASE_CHECK_NAMES := release_rf_cluster signoff_rf_cluster release_rf_part signoff_rf_part \
-  flat_timing insertion gate scan_flush vt_share flat_ir utilization handoff_check sram_reads xcheck
+  flat_timing insertion gate scan_flush vt_share flat_ir utilization handoff_check clock_reports sram_reads xcheck
 
 RELEASE_CHECK_signoff_rf_cluster = $(SIGNOFF) run signoff/rf_cluster.toml -j $(RELEASE_TOP_THREADS) --record
 RELEASE_CHECK_signoff_rf_part    = $(SIGNOFF) run signoff/rf_part.toml -j $(RELEASE_PART_THREADS) --record
@@ -175,6 +175,7 @@ RELEASE_CHECK_vt_share      = $(MAKE) --no-print-directory vt-share vt-share-bad
 RELEASE_CHECK_flat_ir       = $(MAKE) --no-print-directory flat-ir flat-ir-bad
 RELEASE_CHECK_utilization   = $(MAKE) --no-print-directory utilization utilization-bad
 RELEASE_CHECK_handoff_check = $(MAKE) --no-print-directory handoff-check handoff-check-bad
+RELEASE_CHECK_clock_reports = $(MAKE) --no-print-directory clock-report-bad rf_cluster-clock-report-bad
 RELEASE_CHECK_sram_reads    = $(MAKE) --no-print-directory test-sram-reads test-sram-reads-bad
 RELEASE_CHECK_xcheck        = $(MAKE) --no-print-directory xcheck xcheck-bad
 

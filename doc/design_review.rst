@@ -160,3 +160,75 @@ A second reading found four more cases, each of which held for the plan. They ar
        per core cycle must not exceed 1.
      - specification, section on the drain limit; cluster bench ``test=workload``
      - closed
+
+Hand-off review
+===============
+
+The flow was read again for hand-off. Six items held only for the present route or database, or for the
+records, and are numbered H1 to H6. A row stays open until the release run that covers it passes.
+
+.. list-table:: Findings of the hand-off review
+   :header-rows: 1
+   :widths: 5 8 32 30 20 8
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - high
+     - The top's stages timed the partitions by views of the partition's global-route database on placement
+       estimates, which read core_clk hold at FF 15 ps worse than the final views (-21.1 ps against sign-off's
+       -6.3 ps). The top's hold margins were set against a model that was not the one signed off, and flat
+       hold at FF was +2.5 ps.
+     - The top's stages read the partition's hand-off views, written from its final database with its
+       extracted parasitics, one session a corner. The top's ECO keeps 10 ps of hold margin on them, because
+       flat timing read hold 3.4 ps worse than the top alone.
+     - flat timing at FF in the release run after run clock_stage_balance
+     - open
+   * - H2
+     - high
+     - Both levels' clock balance came from ECOs on the routed databases with values chosen on those databases:
+       a branch beside a generated tree cell (``clkbuf_3_1__f_core_clk_regs``) in the partition, and a table of
+       column leaf masters at the top. After any new route the values no longer fit and the name need not
+       exist.
+     - The partition's tree stage feeds each SRAM's clock buffers from the tree level and branch size whose
+       measured arrival comes nearest the flip-flops' mean. The top's tree gives each column a driver of its
+       own at the split, places each leaf midway between its partition pins, and puts the tap heads behind
+       one driver per half where the halves keep different taps. Neither ECO edits the clock.
+     - run clock_stage_balance; flat skew and insertion in the release run after it
+     - open
+   * - H3
+     - medium
+     - ``flow/experiments/`` held scripts that the flow did not run, whose measurements the records cited.
+     - Clock reports of the tree, global route and final stages at both levels (arrival by sink kind in the
+       partition, at each partition pin at the top), each failing on a missing kind or an unannotated clock
+       driver. The scripts are removed.
+     - ``make clock-report-bad``, ``make rf_cluster-clock-report-bad``
+     - closed
+   * - H4
+     - medium
+     - In shift mode the flow's own timing left the 1,704 flip-flops behind clock gates without a clock edge,
+       because OpenSTA passes no rising edge through a gate whose SE is held at 1.
+     - The flow's shift sessions leave the gates' SE pins unknown, and every timing report fails on a register
+       clock pin that its own edge does not reach.
+     - run shift_timing; ``make shift-report-bad``
+     - closed
+   * - H5
+     - medium
+     - Flat IR judged the project's own solve alone, while OpenROAD's analysis read 10.4 mV on VSS at a top
+       cell where the own solve read 8.3 mV.
+     - Both figures are given per rail and level, with OpenROAD's loads made equal to the own solve's, and
+       the limit is judged on the worse.
+     - run flat_ir_tool; ``make flat-ir-bad``
+     - closed
+   * - H6
+     - low
+     - The README carried release history and named tags that the repository does not hold, and the
+       integration notes opened with run provenance.
+     - A short README, releases marked by commit in the document Releases, and every figure of the
+       integration notes named with its run.
+     - README, integration notes, Releases
+     - closed

@@ -317,3 +317,15 @@ marked with it in the following table.
      - not run
      - not run
      - not measured
+   * - flat_ir_tool
+     - 15d5958
+     - both
+     - ``make flat-ir`` on the final databases of release 1.2 with OpenROAD's analysis beside the own solve,
+       its loads made equal to the own solve's, the limit judged on the worse
+     - not timed
+     - not timed
+     - flat VDD 11.72 mV (1.67%), VSS 13.39 mV (1.91%) by OpenROAD's analysis, 1.22% and 1.34% by the own
+       solve
+     - not run
+     - not run
+     - not measured

@@ -88,11 +88,6 @@ $(RFC_FLOW)/bumps.csv: $(RFC_FLOW)/make_bumps.tcl $(RFC_SETTINGS)
 $(RFC_OUT)/1_synth.v: $(RFC_OUT)/1_synth.sha
 	$(call rfc_run,1_synth,$(RFC_ENV) yosys -c $(RFC_FLOW)/synth.tcl)
 
-# The partition's views come from its own flow, which takes hours, so they
-# are never built from here
-$(RFC_PART_LEF) $(RFC_PART_LIB) $(RFC_PART_LIB_TT) $(RFC_PART_LIB_FF):
-	@echo "no partition view $@: make -f flow/flow.mk LEVEL=rf_part views, or make handoff"; exit 1
-
 $(RFC_OUT)/2_floorplan.odb: $(RFC_OUT)/2_floorplan.sha
 	$(call rfc_run,2_floorplan,$(RFC_ENV) $(RFC_OPENROAD) $(RFC_FLOW)/floorplan.tcl)
 

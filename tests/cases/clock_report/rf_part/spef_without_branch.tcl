@@ -1,13 +1,23 @@
 # -----------------------------------------------------------------------------
-# spef_without_branch.tcl  Final SPEF missing the ECO's SRAM clock branch
+# spef_without_branch.tcl  Final SPEF missing an SRAM's clock branch
 # -----------------------------------------------------------------------------
 
 # Expect: clock drivers without parasitics
 
-# A SPEF extracted before the ECO has no net for the branch that the ECO
-# adds. The branch's net is cut from a copy of the final SPEF.
-set branch [[block] findInst [lindex $eco_clock_branches 0]]
-set branch_net [[[$branch findITerm Y] getNet] getName]
+# A SPEF extracted before the tree stage's branch was in place has no net
+# for it. The net that feeds u_gpr_a's SRAM clock buffers is cut from a copy
+# of the final SPEF.
+set sram_pin [[[block] findInst u_gpr_a.u_ram] findITerm wclk]
+set sram_buffer ""
+foreach iterm [[$sram_pin getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set sram_buffer [$iterm getInst]
+  }
+}
+if {$sram_buffer eq ""} {
+  error "case: no driver of u_gpr_a.u_ram/wclk"
+}
+set branch_net [[[$sram_buffer findITerm A] getNet] getName]
 
 set file [open $spef]
 set text [read $file]

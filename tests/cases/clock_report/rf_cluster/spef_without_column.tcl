@@ -1,13 +1,16 @@
 # -----------------------------------------------------------------------------
-# spef_without_trim.tcl  Final SPEF missing column 3's trim stage
+# spef_without_column.tcl  Final SPEF missing column 3's column net
 # -----------------------------------------------------------------------------
 
 # Expect: clock drivers without parasitics
 
-# A SPEF extracted before the ECO has no net between the delay stage that
-# the ECO adds and column 3's leaf buffer. That net is cut from a copy of
-# the final SPEF.
-set leaf [$block findInst core_clk_column3_rep_0]
+# The net from column 3's driver at the split to its leaf buffer is cut from
+# a copy of the final SPEF, as in an extraction that missed part of the
+# trunk.
+set leaf [$block findInst core_clk_column3_rep_1]
+if {$leaf eq "NULL"} {
+  error "case: no leaf buffer core_clk_column3_rep_1"
+}
 set trim_net [[[$leaf findITerm A] getNet] getName]
 
 set file [open $spef]
