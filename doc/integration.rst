@@ -668,12 +668,11 @@ Open items
 Both levels are signed off on their ECO databases, and flat timing passes in every mode and corner (run
 release_balance). The items that are open for integration are the following:
 
-* The clock balance through both levels rests on two ECOs on the routed databases (the top's column trims
-  and the partition's SRAM clock branch), whose settings were read from those databases' parasitics. A new
-  route of either level must measure them again in the clock reports of its final stage
-  (``reports/8_final_clock.txt`` of each level) before flat skew is judged.
-* The top's stages time the partitions by views of the partition's global-route database; flat timing on the
-  final netlists passes setup and hold in every mode and corner (run release_balance).
+* In the databases of release 1.2 the clock balance through both levels rests on two ECOs on the routed
+  databases (the top's column trims and the partition's SRAM clock branch), and the top's stages timed the
+  partitions by views of the partition's global-route database. The present flow balances each level in its
+  tree stage and builds the top on the partition's hand-off views (run clock_stage_balance, review items H1
+  and H2). Its release run has not been made, so the figures of this document remain those of release 1.2.
 * The shift constraints hold ``scan_en`` at 1, where OpenSTA passes no rising clock through the kit's clock
   gate, so a chip-level run with the shift SDC alone leaves the 1,704 flip-flops behind each partition's 24
   gates untimed. The flow's reports and flat timing set the gates' SE pins unknown in shift before the SDC is

@@ -13,10 +13,11 @@ test access port and the memory BIST sequencer.
 *rf_cluster routed (run release_balance, 461.9 x 232.2 um): eight partitions of 103.0 x 96.1 um, the north
 row mirrored, the spine between the rows, the clock trunks' repeaters (red) from the southwest corner.*
 
-Release 1.2 is commit 15d5958. Both levels give SIGNOFF PASS on their ECO databases, recorded and with the
-release bars, and flat timing, flat IR, the gate-level runs and every own check pass with their bad cases. One
-`make signoff` ends with RELEASE PASS (run release_clean), and `signoff/pending` is empty. The earlier
-releases and the source of the figures are given in [runs/releases.rst](runs/releases.rst).
+Release 1.2 (commit 15d5958) is the signed-off release, and the figures below are its own. Both levels give
+SIGNOFF PASS on their ECO databases, recorded and with the release bars, and flat timing, flat IR, the
+gate-level runs and every own check pass with their bad cases (run release_clean). The flow has changed since
+then, as the Status section says, and its release run has not been made. The earlier releases and the source
+of the figures are given in [runs/releases.rst](runs/releases.rst).
 
 ## Targets and measured results
 
@@ -44,7 +45,8 @@ names any earlier run that it rests on. Runs are recorded in `runs/`.
 | Partition utilization | 52% at RTL freeze | 52.0% at freeze, 51.3% placed, 55.2% routed (`make utilization`) | release_clean, 902df4c |
 | Die | rf_part at most 9,900 um2, rf_cluster at most 108,700 um2 | 9,898 um2 (102.978 x 96.120 um); 107,274 um2 (461.912 x 232.240 um) | release_clean, 902df4c |
 | Channels between partitions | at most 12 um | 9.774 to 10.206 um (`make utilization`) | release_clean, 902df4c |
-| Static IR drop per rail | 0.4% partition and 2.0% top at the workload; 3% flat at 1.25 x peak | partition 0.217% VDD, 0.207% VSS; top 1.13% VDD, 1.39% VSS at 323.3 mW with the partitions counted; flat 1.22% VDD, 1.34% VSS at 311.8 mW | release_clean, 902df4c |
+| Static IR drop per rail | 0.4% partition and 2.0% top at the workload; 3% flat at 1.25 x peak | partition 0.217% VDD, 0.207% VSS; top 1.13% VDD, 1.39% VSS at 323.3 mW with the partitions counted (sign-off) | release_clean, 902df4c |
+| Flat IR drop, judged on the worse of two solves | 3% at 1.25 x peak | OpenROAD's analysis 1.67% VDD, 1.91% VSS; the project's own solve 1.22% VDD, 1.34% VSS, at 311.8 mW | flat_ir_tool, on the databases of release 1.2 |
 | Power at the workload | none | partition 38.9 mW; cluster 323.3 mW, each partition counted at its own 38.9 mW | release_clean, 902df4c |
 | Coverage | 90% of lines and branches | partition 100% lines, 99.5% branches; top 100% lines, 99.7% branches | release_clean, 902df4c |
 | Mutants | the command's bars | partition 96.7% (100% control), top 100% (100% control); survivor 11 is caught by `make test-sram-reads` | release_clean, 902df4c |
@@ -59,21 +61,21 @@ Closed:
   models (`make model`).
 - RTL of both levels at full size, frozen at commit 81af2af, with self-checking benches of both levels on one
   reference model, the four-state reset run and the SRAM read check.
-- Both levels route clean from the main flow and take one incremental ECO each: the partition gives the SRAM
-  clock of `u_gpr_a` a branch of its own, and the top trims its clock trunk's column leaf buffers. Both give
-  SIGNOFF PASS on their ECO databases.
-- Flat timing, insertion and skew pass in all 9 sessions, flat IR passes at 1.25 x peak, and memory BIST and
-  all 18 scan chains pass on the final netlists.
-- `make handoff` builds the GDS and views of both levels, and `make handoff-check` checks them.
+- Release 1.2: both levels signed off, flat timing, insertion and skew in all 9 sessions, flat IR, memory
+  BIST and all 18 scan chains on the final netlists, and `make handoff` with its check.
+- Each level's clock balance comes from its tree stage. The partition feeds each SRAM's clock buffers from
+  the tree level whose measured arrival comes nearest the flip-flops' mean, and the top gives each column a
+  driver of its own (run clock_stage_balance). Neither ECO edits the clock.
+- The top's stages read the partition's hand-off views. The flow's shift timing covers the flip-flops behind
+  clock gates (run shift_timing). Flat IR is judged on the worse of OpenROAD's and the own solve (run
+  flat_ir_tool). The clock reports of each level's tree, global route and final stages replace the trial
+  scripts.
 
 Open:
 
-- The top's hold repair times the partitions by views of the partition's global-route database, not of its
-  final ECO database. Flat hold on the final netlists passes (+2.5 ps at FF).
-- In shift mode the SDC holds `scan_en` at 1, where OpenSTA passes no rising clock through the kit's clock
-  gate, so the flow's own shift timing skips the gated flip-flops. Sign-off times them.
-- The clock trims were read from the routed databases' own parasitics (runs clock_column_trim and
-  clock_tree_balance), so a new route of either level needs them measured again.
+- The partition has been rebuilt by the present flow from an empty build folder (run clock_stage_balance),
+  and the top and the release run of both levels have not. Flat skew and insertion, flat hold at FF and both
+  sign-off runs of the present flow are therefore not measured.
 
 ## Tools
 
@@ -91,7 +93,7 @@ run and the SRAM read check, each with its failing case. The main targets are li
 | Command | What it does |
 |---|---|
 | `make synth floorplan pdn place cts grt route eco final views` | partition stages, each with a checkpoint database in `build/rf_part/`, and its hand-off views |
-| `make rf_cluster-route`, `rf_cluster-eco`, `rf_cluster-final` | top stages in `build/rf_cluster/`, against views of a partition database (`RFC_PART_ODB`) |
+| `make rf_cluster-route`, `rf_cluster-eco`, `rf_cluster-final` | top stages in `build/rf_cluster/`, timing the partitions by the partition's hand-off views (`RFC_PART_VIEWS`) |
 | `make handoff`, `make handoff-check` | GDS and views of both levels from their final databases, and their check |
 | `make signoff` | both levels to GDS, then each level's sign-off run (recorded in `runs/signoff.csv`) followed by its run with the release bars, and every own check with its bad case, side by side (`RELEASE_JOBS`), ending with RELEASE PASS or the failed checks |
 | `make signoff-release` | both sign-off runs with the release bars alone |
