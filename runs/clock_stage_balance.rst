@@ -95,3 +95,73 @@ The partition's clock reports (``reports/5_cts_clock.txt``, ``6_grt_clock.txt``)
 
 At global route the SRAM pins now lie inside the flip-flops' range, 11 ps before the latest, where they had
 been 10.7 ps after it.
+
+2. Top: column drivers by construction
+======================================
+
+2.1 Cause
+---------
+
+The trunk's half net fed both columns' leaf buffers and, beside them, the tap heads of the top's own
+flip-flops. Core_clk column 3 has none of the top's flip-flops nearest to it and so keeps no tap, and its leaf
+saw a lighter branch of the half net. The partition pins of column 3 arrived first at every stage: 361.6 ps
+against 369.3 to 374.8 ps at the tree's estimate (spread 13.2 ps), and 9 to 12 ps early once routed, which the
+ECO's column trims (run clock_column_trim) then mended with masters chosen on that route.
+
+2.2 Trials at the tree stage
+----------------------------
+
+Each trial ran the top's tree stage on the placed top of release 1.2 with the partition's hand-off views of
+release 1.2, at 3 threads. The arrivals are the late rising arrival at the eight partition core_clk pins, at
+SS on the tree stage's placement estimates (``reports/5_cts_balance.txt`` and the clock report of the stage).
+
+.. list-table:: Core_clk partition pins at the tree's estimate
+   :header-rows: 1
+
+   * - Structure
+     - Columns 0 and 1 (ps)
+     - Columns 2 and 3 (ps)
+     - Spread (ps)
+     - Bus_clk spread (ps)
+   * - release 1.2: leaves and tap heads on the half net
+     - 369.3 to 374.8
+     - 361.6 to 373.0
+     - 13.2
+     - not read
+   * - a: a driver for each column at the split, tap heads beside the leaf
+     - 376.2 to 381.9
+     - 367.9 to 382.2
+     - 14.3
+     - not read
+   * - b: as a, tap heads on the half net
+     - 390.3 to 394.0
+     - 379.5 to 383.1
+     - 14.5
+     - 6.3
+   * - c: as b, every half's tap heads behind one tap driver, leaves midway between the pins
+     - within 1.2
+     - within 1.2
+     - 1.2
+     - 1.8
+   * - d: as c, the tap driver only where the halves keep different numbers of taps
+     - within 1.2
+     - within 1.2
+     - 1.2
+     - 4.7
+
+In trial a the column without a tap (column 3) stayed early, and in trial b the half that keeps two core_clk
+taps (columns 0 and 1) was 10 ps later than the half with one, because each tap head's delay chain adds its
+wire to the half net. Trial c made both halves alike, but the tap driver put the top's bus_clk flip-flops 37 to
+47 ps after the partitions' (against 26 to 31 ps before), where no delay stage can help. Trial d keeps the tap
+driver for core_clk alone, whose halves differ, and the bus_clk gaps are 8 to 15 ps. It is the flow's tree
+stage (``flow/rf_cluster/cts.tcl``).
+
+With trial d the stand-in top's global route stage added 1,544 hold buffers (1,279 in release 1.2) and ended
+with setup +107.5 ps at SS and hold +15.2 ps core_clk and +14.4 ps bus_clk at FF.
+
+2.3 Not yet measured
+--------------------
+
+The placement estimate puts the clock wires on M5, while the trunk routes on M6 and M7 at three times the
+width. The routed spread of this structure, and flat skew and insertion through both levels, are measured only
+once the top has been built on the rebuilt partition's views.
