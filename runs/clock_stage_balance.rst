@@ -7,7 +7,9 @@ a clock branch beside ``clkbuf_3_1__f_core_clk_regs`` for the register file u_gp
 partition (run clock_tree_balance) and a table of column leaf masters at the top (run clock_column_trim). A
 new route changes both the values and the generated names. This run moves both into the clock tree stages,
 where the choices are made by measurement and by construction, and takes the clock edits out of both ECOs.
-The partition was rebuilt from an empty build folder with ``ROUTE_THREADS`` 12 for its route and ECO.
+Both levels were built by the flow of commit 1b7ee12 from an empty build folder (``make handoff``, with
+``ROUTE_THREADS`` 12 for the partition's route and ECO), and every figure of the partition below and of the
+top in section 2.3 comes from that build.
 
 1. Partition: SRAM clock feeds chosen by measurement
 ====================================================
@@ -56,7 +58,7 @@ With the SRAM clocks earlier, the global route stage first read setup +3.0 ps at
 into u_wtf's write data (``u_mbist.bist_active_reg`` to ``u_wtf.u_ram/wdata_in[37]``, the SRAM's clock at
 208.4 ps early), against +26.9 ps in release 1.2. The routed partition of release 1.2 had read 22.5 ps
 worse than its global route (+4.4 against +26.9 ps), so the stage now repairs setup to 25 ps
-(``grt_setup_margin``): after repair, setup +32.2 ps and hold +22.4 ps at SS, +9.0 ps hold at FF.
+(``grt_setup_margin``): after repair, setup +32.2 ps and hold +22.4 ps at SS, +8.5 ps hold at FF.
 
 1.4 Arrival by sink kind
 ------------------------
@@ -89,12 +91,47 @@ The partition's clock reports (``reports/5_cts_clock.txt``, ``6_grt_clock.txt``)
      - 83.2
    * - global route, this run
      - 226.4 to 258.9
-     - 228.2 to 256.0
+     - 228.2 to 256.5
      - 238.7 to 248.0
      - 68.1
 
+   * - final, this run
+     - 211.3 to 247.7
+     - 213.6 to 241.5
+     - 220.4 to 228.7
+     - 70.5
+
 At global route the SRAM pins now lie inside the flip-flops' range, 11 ps before the latest, where they had
-been 10.7 ps after it.
+been 10.7 ps after it, and in the final database (``reports/8_final_clock.txt``, extracted parasitics) they
+are 19 ps before the latest flip-flop. In release 1.2 the routed partition's SRAM pins were 10.6 ps after the
+latest flip-flop before the ECO's clock branch (run clock_tree_balance).
+
+1.5 Route, ECO and final
+------------------------
+
+The detailed route took 2,064 s at 12 threads, its passes leaving 12,921, 2,969, 2,413, 141, 21, 1, 1 and 0
+violations. The ECO stage read the routed database at setup +20.4 ps and hold +20.0 ps at SS and hold +7.3 ps
+at FF, with no slew miss (worst slack 7.3 ps). Its repair added one slew buffer and routed two nets again
+(passes 201, 140, 123, 5, 3, 3 and then clean; 1,552 s in all), and edited no clock net. The final
+database's stage report (``reports/8_final_timing_func_SS.txt``, ``_FF.txt``) reads:
+
+.. code-block:: text
+
+    rf_part at 8_final, mode func, corner SS, extracted parasitics
+    Setup
+    clock        WNS (ps)     TNS (ps)  endpoints    failing
+    core_clk         20.9          0.0       6137          0
+    bus_clk         713.8          0.0       3168          0
+    Hold
+    core_clk         20.6          0.0       5969          0
+    bus_clk          28.0          0.0       3088          0
+
+    rf_part at 8_final, mode func, corner FF, extracted parasitics
+    Hold
+    core_clk          7.3          0.0       5969          0
+    bus_clk           7.3          0.0       3088          0
+
+Release 1.2's flow read setup +4.4 ps at SS on its routed partition; sign-off of release 1.2 read +10.6 ps.
 
 2. Top: column drivers by construction
 ======================================
@@ -159,9 +196,46 @@ stage (``flow/rf_cluster/cts.tcl``).
 With trial d the stand-in top's global route stage added 1,544 hold buffers (1,279 in release 1.2) and ended
 with setup +107.5 ps at SS and hold +15.2 ps core_clk and +14.4 ps bus_clk at FF.
 
-2.3 Not yet measured
---------------------
+2.3 Top built on the rebuilt partition's views
+----------------------------------------------
 
-The placement estimate puts the clock wires on M5, while the trunk routes on M6 and M7 at three times the
-width. The routed spread of this structure, and flat skew and insertion through both levels, are measured only
-once the top has been built on the rebuilt partition's views.
+The top's stages of the same build read the rebuilt partition's hand-off views. The tree stage's balance
+report (``reports/5_cts_balance.txt``, placement estimates, clock wires on M5, SS) puts the core_clk partition
+pins at 373.3 to 374.6 ps, a spread of 1.3 ps (13.2 ps in release 1.2), and the bus_clk partition pins at
+379.8 to 384.2 ps, a spread of 4.5 ps.
+
+Global route (430 s) ended with no overflow. Its hold repair added 1,282 buffers (1,279 in release 1.2), and
+after repair it read setup +121.4 ps core_clk and +110.6 ps bus_clk at SS, and hold +12.9 ps core_clk and
++14.6 ps bus_clk at FF. Detailed route took 720 s at 12 threads, its passes leaving 13,692, 1,243, 692, 22,
+7, 3, 3 and 0 violations. On the routed top with extracted parasitics the ECO stage read:
+
+.. code-block:: text
+
+    routed       SS core_clk  setup endpoints   1485  WNS      99.5 ps
+    routed       SS core_clk  hold  endpoints   1485  WNS      19.9 ps
+    routed       SS bus_clk   setup endpoints  14033  WNS     116.5 ps
+    routed       FF core_clk  hold  endpoints   1485  WNS      11.9 ps
+    routed       FF bus_clk   hold  endpoints  14033  WNS       6.1 ps
+    routed       FF tck       hold  endpoints     64  WNS      14.1 ps
+    Routed: 0 max slew violations (worst slack 31.0 ps), 0 max capacitance violations
+
+2.4 Open: the top's ECO route
+-----------------------------
+
+The ECO stage, with its 10 ps hold margin and 10% slew margin, added one slew buffer and 11 hold buffers on
+bus_clk endpoints (those between +6.1 and +10 ps at FF) and routed 24 nets again. Its detailed route left 20
+violations after 18 passes, the count unchanged from the fifth pass on: shorts and spacing on M2 to M6 among
+19 signal nets, seven of them on net ``_03847_`` alone, three between old nets and the new buffer nets
+``net8042``, ``net8051`` and ``net8052``, and two between ``_05361_`` and the rails. The stage stops on them
+(``reports/7_eco_drc.rpt``), as it must, and the top's final database was not built.
+
+One further attempt was made in the ECO script: after such a route, destroy the wires of every signal net that
+the violation report names and route again. The route repeated the first one exactly (20 violations), and the
+round with 19 nets drawn anew went from 93 violations back to the same 20. The attempt was taken out of the
+flow again. The next attempts, in order: give the new buffers' nets fresh global-route guides (the
+violations lie along their guides, near the spine at y 103 to 118 um), and judge whether the 10 ps hold
+margin, which asks for the 11 bus_clk buffers, is needed on bus_clk, whose flat hold was not the one short
+in release 1.2 (that was a core_clk path).
+
+Flat skew and insertion, flat hold at FF and the top's routed spread of the partition pins are therefore
+not measured in this build.

@@ -329,3 +329,14 @@ marked with it in the following table.
      - not run
      - not run
      - not measured
+   * - clock_stage_balance
+     - 1b7ee12
+     - both
+     - ``make handoff`` from an empty build folder: the partition to its final database and views, the top on
+       those views to its ECO, which stops on 20 route violations
+     - +20.9 partition (flow, SS); top +99.5 core_clk routed (flow, SS)
+     - 0
+     - +7.3 FF partition (flow); top routed +11.9 core_clk, +6.1 bus_clk FF (flow); flat not run
+     - 0 at both levels' global route
+     - partition 0 by the router (ECO pass 7); top route 0 (pass 8), its ECO route left 20
+     - not measured

@@ -73,9 +73,11 @@ Closed:
 
 Open:
 
-- The partition has been rebuilt by the present flow from an empty build folder (run clock_stage_balance),
-  and the top and the release run of both levels have not. Flat skew and insertion, flat hold at FF and both
-  sign-off runs of the present flow are therefore not measured.
+- Both levels were built by the present flow (commit 1b7ee12) from an empty build folder up to the top's ECO
+  (run clock_stage_balance). The partition is complete (setup +20.9 ps SS, hold +7.3 ps FF in the flow's
+  final report), and the top's tree puts the core_clk partition pins 1.3 ps apart at its estimate. The top's
+  ECO route stops on 20 violations around its new buffers, so the top's final database, flat skew and
+  insertion, flat hold at FF and the release run of the present flow are not made.
 
 ## Tools
 
