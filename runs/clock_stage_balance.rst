@@ -133,6 +133,13 @@ database's stage report (``reports/8_final_timing_func_SS.txt``, ``_FF.txt``) re
 
 Release 1.2's flow read setup +4.4 ps at SS on its routed partition; sign-off of release 1.2 read +10.6 ps.
 
+.. image:: img/rf_part_stage_balance.png
+   :width: 480
+   :alt: rf_part final database of this build
+
+*rf_part final database of this build (the flow's stage picture, ``reports/8_final.png``), written by
+flow/scripts/image.tcl and image.py.*
+
 2. Top: column drivers by construction
 ======================================
 
