@@ -241,8 +241,10 @@ the violation report names and route again. The route repeated the first one exa
 round with 19 nets drawn anew went from 93 violations back to the same 20. The attempt was taken out of the
 flow again. The next attempts, in order: give the new buffers' nets fresh global-route guides (the
 violations lie along their guides, near the spine at y 103 to 118 um), and judge whether the 10 ps hold
-margin, which asks for the 11 bus_clk buffers, is needed on bus_clk, whose flat hold was not the one short
-in release 1.2 (that was a core_clk path).
+margin, which asks for the 11 bus_clk buffers, is needed on bus_clk. It is: the path that was short in flat
+timing of release 1.2, a partition's pull data register into a top flip-flop, is a bus_clk path (the
+partition registers its pull data on bus_clk), so section 2.5 gives that margin to the global route stage
+instead.
 
 Flat skew and insertion, flat hold at FF and the top's routed spread of the partition pins are therefore
 not measured in this build.

@@ -86,15 +86,31 @@ set route_hold_margin  15
 # 20 ps more, and the SDC is read again after the repair. On every core_clk
 # endpoint the same margin asked for buffers on 1,588 paths into the
 # partitions, and on the bus_clk flip-flops too on 7,422 endpoints, where
-# repair had added 4,892 buffers and still went on.
+# repair had added 4,892 buffers and still went on. Set on the partition's
+# global-route views, it was read again on its final views: the routed top
+# kept core_clk hold +11.9 ps at FF and +19.9 ps at SS (run
+# clock_stage_balance), above the ECO's 10 ps, so it stays.
 set core_clk_repair_hold_uncertainty 28
 
 # Flat timing of the second rebuild read 3.1 ps short of hold at FF on a pull
 # request input where the top alone read +2.5 ps (run flat_outline): the
 # ports' budgets count from the register nearest the mean clock arrival,
 # which flat timing finds among the partitions' flip-flops. The bus inputs'
-# minimum delay is lowered by this much (ps) for the hold repair only.
+# minimum delay is lowered by this much (ps) for the hold repair only. The
+# cause lies in the ports' budgets and not in the partition's views, so the
+# margin stays with the final views.
 set bus_input_repair_hold_margin 12
+
+# The top's bus_clk flip-flops that capture a partition's output (the first
+# stage of each pull beat return, among others) are repaired with a hold
+# uncertainty of 18 ps, the SDC's 8 ps and 10 ps more. The bus_clk endpoints
+# lost up to 8.5 ps of hold at FF from this stage to the routed database
+# (+14.6 ps after repair, +6.1 ps routed, run clock_stage_balance), where the
+# ECO's 10 ps margin then added 11 hold buffers whose route did not close;
+# and flat timing reads the weakest such path, a partition's pull data
+# register into a top flip-flop, 3.4 ps worse than the top
+# alone (run release_clean).
+set bus_capture_repair_hold_uncertainty 18
 
 # Long nets are buffered at this length (um). The routed top had three pins
 # up to 333 ps of slew on two test nets of about 160 um, a tdo inverter in the

@@ -79,6 +79,22 @@ foreach cell [get_cells [all_registers -clock core_clk]] {
   }
 }
 set_clock_uncertainty -hold $core_clk_repair_hold_uncertainty $top_clock_pins
+set bus_registers {}
+foreach cell [get_cells [all_registers -clock bus_clk]] {
+  dict set bus_registers [get_full_name $cell] 1
+}
+set bus_capture_pins {}
+foreach name [partition_capture_registers] {
+  if {[dict exists $bus_registers $name]} {
+    lappend bus_capture_pins [get_pins $name/CLK]
+  }
+}
+if {![llength $bus_capture_pins]} {
+  error "no top bus_clk flip-flop captures a partition output"
+}
+puts "Hold repair: [llength $top_clock_pins] top core_clk flip-flops at $core_clk_repair_hold_uncertainty ps,\
+  [llength $bus_capture_pins] top bus_clk flip-flops capturing partition outputs at $bus_capture_repair_hold_uncertainty ps"
+set_clock_uncertainty -hold $bus_capture_repair_hold_uncertainty $bus_capture_pins
 set_input_delay {*}$::bus_outside -min [expr {-$bus_input_repair_hold_margin}] $::bus_inputs
 repair_timing -hold -hold_margin $route_hold_margin -verbose
 read_constraints

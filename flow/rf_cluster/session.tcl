@@ -116,6 +116,52 @@ proc check_supply_pins {} {
   }
 }
 
+# The top's flip-flops whose data input a partition's output reaches through
+# the top's gates alone, by full name: a walk from the partitions' output
+# nets forward through combinational cells, stopping at flip-flops, clock
+# gates and partitions. Only data inputs named D count.
+proc partition_capture_registers {} {
+  set queue {}
+  foreach pin [get_pins -of_objects [get_cells u_part*] -filter "direction == output"] {
+    foreach net [get_nets -quiet -of_objects $pin] {
+      lappend queue $net
+    }
+  }
+  if {![llength $queue]} {
+    error "partition_capture_registers: no partition output nets"
+  }
+  set seen {}
+  set registers {}
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lreplace $queue end end]
+    set net_name [get_full_name $net]
+    if {[dict exists $seen $net_name]} {
+      continue
+    }
+    dict set seen $net_name 1
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      if {$master eq "rf_part" || [string match *ICG* $master]} {
+        continue
+      }
+      if {[string match *DF* $master]} {
+        if {[get_property $load lib_pin_name] eq "D"} {
+          dict set registers [get_full_name $cell] 1
+        }
+        continue
+      }
+      foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+        foreach next [get_nets -quiet -of_objects $out] {
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
 proc checkpoint {name} {
   global build
   write_db $build/$name.odb.tmp
