@@ -186,7 +186,8 @@ records, and are numbered H1 to H6. A row stays open until the release run that 
      - The top's stages read the partition's hand-off views, written from its final database with its
        extracted parasitics, one session a corner. The top's ECO keeps 10 ps of hold margin on them, because
        flat timing read hold 3.4 ps worse than the top alone.
-     - flat timing at FF in the release run after run clock_stage_balance
+     - flat timing at FF in the release run after run clock_stage_balance; run capture_hold, on the top
+       built on the final views, reads flat hold +7.3 ps at FF
      - open
    * - H2
      - high
@@ -198,7 +199,9 @@ records, and are numbered H1 to H6. A row stays open until the release run that 
        measured arrival comes nearest the flip-flops' mean. The top's tree gives each column a driver of its
        own at the split, places each leaf midway between its partition pins, and puts the tap heads behind
        one driver per half where the halves keep different taps. Neither ECO edits the clock.
-     - run clock_stage_balance; flat skew and insertion in the release run after it
+     - run clock_stage_balance; flat skew and insertion in the release run after it. Run capture_hold
+       reads the top's columns 15.7 ps apart routed (1.2 ps at the tree's estimate) and flat skew 102.1 ps
+       at SS, over its limit
      - open
    * - H3
      - medium

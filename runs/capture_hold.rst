@@ -25,7 +25,8 @@ and the routed database read +6.1 ps: routing took up to 8.5 ps of hold from the
 top's own flip-flops hang on tap nets whose routed clock arrives later than its estimate (the reason for the
 28 ps core_clk uncertainty of the same stage), while a partition's launch clock is its pin's, so the loss
 falls on paths from a partition or a port into a top flip-flop. Ports already had 12 ps more at global route;
-paths from the partitions had nothing more.
+paths from the partitions had nothing more. Sections 4 and 5 show that this reading of the loss was wrong:
+on both tops of this run the routed misses lie on other paths.
 
 2. Fix
 ======
@@ -117,5 +118,145 @@ tree stage hangs each top flip-flop on the tap net of the nearest column, so tha
 sit on the taps of two columns. For the three worst pairs, the clocks were 26 to 29 ps apart at global
 route (187.3 to 189.3 against 215.6 to 216.4 ps at FF, hold +18.9 to +22.4 ps), and 57 to 61 ps apart routed
 (249.4 to 251.9 against 308.8 to 310.8 ps). The routed tap trees came about 63 ps (tap 2) and 93 ps (tap 1)
-later than the global route estimate, and their difference is what these shift paths lose. The margin of section 2 does not reach these paths; the ECO's 10 ps margin
-asked for 37 hold buffers and one slew buffer and routed 76 nets again.
+later than the global route estimate, and their difference is what these shift paths lose. The margin of section 2 does not reach these paths.
+
+The ECO's 10 ps margin added 37 hold buffers and its slew margin one buffer (38 cells), and it routed 76 nets
+again. Unlike run clock_stage_balance, whose 11 hold buffers on bus_clk endpoints left 20
+violations, this detailed route closed: its passes left 64, 2, 2 and 0 violations (1,632 s for the stage).
+After the ECO:
+
+.. code-block:: text
+
+    after ECO    SS core_clk  setup  WNS   69.8 ps     SS bus_clk  setup  WNS  156.9 ps
+    after ECO    SS core_clk  hold   WNS   32.8 ps     SS bus_clk  hold   WNS   31.4 ps
+    after ECO    FF core_clk  hold   WNS   13.1 ps     FF bus_clk  hold   WNS   10.4 ps
+    after ECO    FF tck       hold   WNS   14.5 ps
+    After ECO: 0 max slew violations (worst slack 33.5 ps), 0 max capacitance violations
+
+5. Top on the partition's final views
+=====================================
+
+The top of this run (``build/rf_cluster``, the flow's own) read the partition's hand-off views of section 3.
+Its floorplan and power grid stages were run on an abstract written from the partition's global-route
+database before the partition's route ended; the final abstract has the same content, so the flow kept them.
+
+Global route ended with no overflow. Its hold repair found 1,811 endpoints short and added 1,939 buffers, and
+after repair read setup +108.3 ps core_clk and +75.1 ps bus_clk at SS, and hold +4.3 ps core_clk and +15.0 ps
+bus_clk at FF. The detailed route (2,467 s) left 13,874, 1,352, 745, 9, 5, 5 and 0 violations. The ECO
+stage read the routed top and repaired it:
+
+.. code-block:: text
+
+                          routed       after ECO
+    SS core_clk  setup     86.6 ps      86.6 ps
+    SS bus_clk   setup     75.5 ps      75.5 ps
+    SS core_clk  hold       5.5 ps      17.5 ps
+    FF core_clk  hold       3.3 ps      10.2 ps
+    FF bus_clk   hold       6.7 ps      10.3 ps
+    FF tck       hold      14.1 ps      14.1 ps
+    slew, worst slack      37.1 ps      37.1 ps   (no capacitance miss)
+
+Its 10 ps hold margin added 48 hold buffers and routed 96 nets again, and the ECO's detailed route closed
+(passes 5, 1, 1 and 0; 1,327 s for the stage). The top's final database of the present flow is therefore
+built. Of the 47 routed endpoints under 10 ps at FF, the seven bus_clk ones (6.7 to 9.0 ps) are again scan
+inputs of the top's own flip-flops fed from a neighbour in the chain; the 40 core_clk ones (3.3 to 9.6 ps)
+are engine ports into partition inputs, 35 of them into ``u_part5`` and two into ``u_part1`` (column 1), and
+three engine event ports into top flip-flops. None is a partition's capture flip-flop.
+
+.. image:: img/rf_cluster_capture_hold.png
+   :width: 640
+   :alt: rf_cluster final database of run capture_hold
+
+*The top's final database of this run (``reports/8_final.png``): the spine between the rows, the clock
+trunks' and columns' repeaters in red.*
+
+6. Clock arrival at the partitions
+==================================
+
+The top's clock reports (SS, func, late with derates) put the core_clk partition pins 1.2 ps apart at the
+tree stage's estimate and 0.9 ps apart at global route, and 15.7 ps apart in the final database, where
+``u_part5`` (column 1, north) comes last with 57.9 ps of slew against 41.5 to 49.3 ps at the others:
+
+.. code-block:: text
+
+    stage     core_clk partition pins, late      spread    bus_clk partition pins, late   spread
+    5_cts     373.2 to 374.4 ps (estimate)        1.2 ps    380.1 to 384.2 ps              4.1 ps
+    6_grt     230.7 to 231.5 ps                   0.9 ps    237.0 to 241.8 ps              4.8 ps
+    8_final   333.2 to 348.9 ps (extracted)      15.7 ps    337.6 to 346.7 ps              9.1 ps
+
+    8_final   core_clk top flip-flops 163, late 514.2 to 537.4 ps; bus_clk top flip-flops 6336, late 444.9 to 475.6 ps
+
+The stand-in top of section 4 read 13.1 ps core_clk and 32.6 ps bus_clk in its final database. The columns'
+balance built by the tree stage on estimates (run clock_stage_balance) does not hold through routing, and the
+global route stage, where hold is repaired, reads the partition pins' clock arrival 102 to 117 ps earlier than
+the final extraction. Both the shift paths of section 4 and the engine ports into ``u_part5`` of section 5 lose their
+hold where the routed clock tree departs from what that stage read.
+
+7. Flat timing and insertion
+============================
+
+``make flat-timing FLAT_JOBS=5`` on the final views of both levels of this run (the top of section 5), in
+all nine sessions:
+
+.. code-block:: text
+
+    corner mode       setup  fails      hold  fails   open      late     early     skew   no RC  verdict
+    SS     func        22.1      0      20.8      0      0     573.0     444.6    102.1       0  FAIL  skew 102.1 ps over 100 ps
+    SS     mbist       22.1      0      20.8      0      0     573.0     444.6    102.1       0  FAIL  skew 102.1 ps over 100 ps
+    SS     shift      618.3      0      20.8      0      0     573.0     444.6    102.1       0  FAIL  skew 102.1 ps over 100 ps
+    FF     func       361.9      0       7.3      0      0     371.6     273.8     78.3       0  pass
+    FF     mbist      361.9      0       7.3      0      0     371.6     273.8     78.3       0  pass
+    FF     shift      819.4      0       7.3      0      0     371.6     273.8     78.3       0  pass
+    TT     func       262.2      0      14.5      0      0     444.1     337.1     87.0       0  pass
+    TT     mbist      262.2      0      14.5      0      0     444.1     337.1     87.0       0  pass
+    TT     shift      751.6      0      14.5      0      0     444.1     337.1     87.0       0  pass
+    FLAT TIMING FAIL: 3 of 9 sessions miss or did not run
+
+    latest             573.0  u_part5/u_fill.hit_a_data[14]_reg/CLK
+    earliest           444.6  u_part3/u_fill.g_entry[2].data_q[18]_reg/CLK
+    skew               102.1  ... 26.3 ps credit
+    clock pins by copy   latest 553.4 (u_part3, u_part7) to 573.0 (u_part5)
+
+Setup and hold pass in every session, and flat hold at FF is +7.3 ps (+2.5 ps in release 1.2), now on a
+path inside a partition, the same figure as the partition's own final report. The pull data paths into the
+top are no longer the worst. Insertion at SS is 573.0 ps, inside the target of 585 ps. Flat skew at SS is
+102.1 ps, over the limit of 100 ps and the target of 95 ps (84.6 ps in release 1.2): the partition's own
+core_clk spread (70.1 ps, section 3) and the routed 15.7 ps between its pins at the top, with ``u_part5``
+last and ``u_part3`` first. The flat run on the stand-in top of section 4 (SS and FF, func and shift) read
+skew 95.9 ps, insertion 561.1 ps and hold +7.3 ps at FF.
+
+``make rf_cluster-insertion rf_cluster-insertion-bad`` (the top's final database on its final SPEF, the
+partition's latency from its view) passes, and its bad cases fail as they must:
+
+.. code-block:: text
+
+    partition pins, late spread                15.7 ps
+    partition flip-flops, derated skew         77.1 ps  (u_part5/core_clk late, u_part3/core_clk early)
+    insertion    552.7 ps  limit   595.0 ps  pass
+    skew          77.1 ps  limit   100.0 ps  pass
+
+The two measures differ as before: the insertion check takes the partition's latency from its view, and
+flat timing takes every sink with its own derated arrival.
+
+8. State and next attempts
+==========================
+
+The top's final database of the present flow is built and its ECO route closes, with 48 hold buffers; flat
+hold at FF is +7.3 ps. The core_clk balance of the top's tree stage, 1.2 ps at its estimate, is 15.7 ps in
+the final database, and flat skew misses its limit, so the release run of this flow was not made and
+release 1.2 stays the signed-off release. Next, in order:
+
+- The column balance must hold on routed clocks: measure the columns on the routed clock nets (or on
+  global-route parasitics that match the extraction) and size or delay the column drivers by rule in a stage
+  that sees them, or route the column branches on the trunk rule so that their wires are matched. The
+  global route stage reads the partition pins 102 to 117 ps earlier than the extraction (section 6), so its
+  estimate cannot decide the trims.
+- The shift paths between two columns' tap nets (section 4) lose 30 ps from global route to the routed
+  database; keep each scan chain's neighbours on one tap net, or give those scan inputs the measured loss as
+  hold margin at global route.
+- The margin of section 2 gave the partitions' capture flip-flops no routed miss in either top, and added
+  676 hold buffers against run clock_stage_balance (1,939 against 1,282); its need is to be judged again once
+  the clocks above are matched.
+- The top's column balance from its tree stage was tried at the estimate in run clock_stage_balance (trials
+  a to d) and is measured routed in this run. Should one more attempt of those above miss the flat skew
+  target, the top keeps release 1.2's column trims in its ECO, with the attempts recorded here.

@@ -243,8 +243,8 @@ flow again. The next attempts, in order: give the new buffers' nets fresh global
 violations lie along their guides, near the spine at y 103 to 118 um), and judge whether the 10 ps hold
 margin, which asks for the 11 bus_clk buffers, is needed on bus_clk. It is: the path that was short in flat
 timing of release 1.2, a partition's pull data register into a top flip-flop, is a bus_clk path (the
-partition registers its pull data on bus_clk), so section 2.5 gives that margin to the global route stage
-instead.
+partition registers its pull data on bus_clk), so run capture_hold gives the partitions' capture flip-flops
+that margin in the global route stage instead, and records the top's ECO and final database that follow.
 
 Flat skew and insertion, flat hold at FF and the top's routed spread of the partition pins are therefore
 not measured in this build.

@@ -340,3 +340,16 @@ marked with it in the following table.
      - 0 at both levels' global route
      - partition 0 by the router (ECO pass 7); top route 0 (pass 8), its ECO route left 20
      - not measured
+   * - capture_hold
+     - a922bb6
+     - both
+     - both levels from an empty build folder: the partition to its final views, the top on them to its final
+       database and handoff views, with its capture flip-flops' hold margin at global route; flat timing and
+       insertion on them
+     - +22.1 partition (flow, SS); top +86.6 core_clk, +75.5 bus_clk (ECO stage, SS); flat +22.1 SS
+     - 0
+     - +7.3 FF partition (flow); top +10.2 core_clk, +10.3 bus_clk FF after ECO; flat +7.3 FF, skew 102.1 SS
+       (fail), insertion 573.0 SS
+     - 0 at both levels' global route
+     - partition route 0 (pass 8), ECO 0 (pass 7); top route 0 (pass 7), ECO 0 (pass 4)
+     - not measured

@@ -63,9 +63,10 @@ Closed:
   reference model, the four-state reset run and the SRAM read check.
 - Release 1.2: both levels signed off, flat timing, insertion and skew in all 9 sessions, flat IR, memory
   BIST and all 18 scan chains on the final netlists, and `make handoff` with its check.
-- Each level's clock balance comes from its tree stage. The partition feeds each SRAM's clock buffers from
-  the tree level whose measured arrival comes nearest the flip-flops' mean, and the top gives each column a
-  driver of its own (run clock_stage_balance). Neither ECO edits the clock.
+- The partition's clock balance comes from its tree stage, which feeds each SRAM's clock buffers from the
+  tree level whose measured arrival comes nearest the flip-flops' mean (run clock_stage_balance; SRAM pins
+  17.8 ps before the latest flip-flop in run capture_hold). The top's tree gives each column a driver of its
+  own, and neither ECO edits the clock; the top's routed balance is open, below.
 - The top's stages read the partition's hand-off views. The flow's shift timing covers the flip-flops behind
   clock gates (run shift_timing). Flat IR is judged on the worse of OpenROAD's and the own solve (run
   flat_ir_tool). The clock reports of each level's tree, global route and final stages replace the trial
@@ -73,11 +74,14 @@ Closed:
 
 Open:
 
-- Both levels were built by the present flow (commit 1b7ee12) from an empty build folder up to the top's ECO
-  (run clock_stage_balance). The partition is complete (setup +20.9 ps SS, hold +7.3 ps FF in the flow's
-  final report), and the top's tree puts the core_clk partition pins 1.3 ps apart at its estimate. The top's
-  ECO route stops on 20 violations around its new buffers, so the top's final database, flat skew and
-  insertion, flat hold at FF and the release run of the present flow are not made.
+- Both levels were built again from an empty build folder by the present flow (commit a922bb6, run
+  capture_hold). The partition is complete (setup +22.1 ps SS, hold +7.3 ps FF in the flow's final report).
+  The top's global route stage now repairs the partitions' capture flip-flops with 10 ps more hold margin,
+  and the top's ECO route closes (48 hold buffers), so the top's final database is built. Flat timing on it
+  passes setup and hold in all 9 sessions (flat hold +7.3 ps at FF) with insertion 573.0 ps at SS, but flat
+  skew at SS is 102.1 ps, over the 100 ps limit: the columns that the top's tree balances to 1.2 ps at its
+  estimate are 15.7 ps apart routed. The release run of the present flow is therefore not made, and the
+  next attempts are listed in the run's record.
 
 ## Tools
 
