@@ -79,11 +79,12 @@ proc pin_center {iterm} {
 # Trunks
 # -----------------------------------------------------------------------------
 
-# Every sink leaves the port net. Partition pins go to the leaf buffer of
+# Every sink leaves the port net. Partition pins go to leaf buffers of
 # their column and the top's flip-flops to the tap net of the nearest column.
 set tap_master [[ord::get_db] findMaster $tap_buffer]
 set tap_nets   {}
 set taps       {}
+set column_leaves {}
 foreach {clock x_north y_east} $trunks {
   set port_net [[[block] findBTerm $clock] getNet]
   lassign [pin_center [lindex [[[block] findBTerm $clock] getBPins] 0]] port_x port_y
@@ -115,15 +116,15 @@ foreach {clock x_north y_east} $trunks {
   set north  [repeat ${clock}_north $port_net [leg $x_north $port_y $x_north $y_east 1]]
   set middle [repeat ${clock}_east $north [leg $x_north $y_east $center $y_east 0]]
 
-  # Binary split to the columns, each leaf buffer driving both partitions of
-  # its column. With both columns' leaf buffers and the tap heads on one
+  # Binary split to the columns, each column feeding the leaf buffers of
+  # both its partitions. With both columns' leaf buffers and the tap heads on one
   # half net, the column without a tap (column 3 of core_clk, with none of
   # the top's flip-flops nearest to it) was clocked 9 to 12 ps ahead of the
   # others (run clock_column_trim). Each column therefore has a driver of
   # its own at the split, so that the two columns of a half are mirror
   # images, and the tap heads of the top's flip-flops hang on the half net
-  # at the split. Each leaf buffer stands midway between its two partition
-  # pins.
+  # at the split. The column's leaf buffers stand midway between its two
+  # partition pins.
   foreach half {0 1} half_x $halves {
     set half_net [repeat ${clock}_half$half $middle [leg $center $y_east $half_x $y_east 0]]
     foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
@@ -137,15 +138,30 @@ foreach {clock x_north y_east} $trunks {
         }
       }
       set leaf_y [expr {([tcl::mathfunc::min {*}$pins_y] + [tcl::mathfunc::max {*}$pins_y]) / 2}]
-      set leaf [repeat ${clock}_column$column $half_net [list $half_x $y_east $column_x $leaf_y]]
-      foreach iterm $column_pins {
+      set feed [repeat ${clock}_column$column $half_net [list $half_x $y_east]]
+
+      # One leaf buffer for each partition pin, so that every leaf net has
+      # two pins and no topology to choose. With one leaf buffer driving
+      # both pins of a column, the router fed column 1's north pin from its
+      # south pin (29.4 um of M7 against 14.9 um at the other columns), and
+      # u_part5 came 15.7 ps after the earliest partition in the routed top
+      # (run capture_hold, section 6).
+      set leaves {}
+      set by_y [lsort -real -index 1 [lmap iterm $column_pins {list $iterm [lindex [pin_center $iterm] 1]}]]
+      foreach iterm [lmap pair $by_y {lindex $pair 0}] {
+        set leaf [new_net ${clock}_column${column}_leaf[llength $leaves]]
+        lappend trunk_insts [new_buffer ${clock}_column${column}_leaf[llength $leaves]_buffer \
+          $trunk_master $column_x $leaf_y $feed $leaf]
+        lappend trunk_nets $leaf
         $iterm connect $leaf
+        lappend leaves [$leaf getName]
       }
+      dict set column_leaves $clock $column $leaves
 
       set tap [new_net ${clock}_tap$column]
       set head [new_buffer ${clock}_tap${column}_head $tap_master $half_x $y_east $half_net $tap]
       lappend tap_nets $tap
-      dict set taps $clock $column [dict create head $head x $column_x leaf [$leaf getName]]
+      dict set taps $clock $column [dict create head $head x $column_x]
     }
   }
 
@@ -300,9 +316,11 @@ proc set_stages {clock column kind count} {
 proc column_gap {clock column} {
   global part_cell
   set part_arrivals {}
-  foreach iterm [[[block] findNet [dict get $::taps $clock $column leaf]] getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq $part_cell} {
-      lappend part_arrivals [arrival $iterm]
+  foreach leaf [dict get $::column_leaves $clock $column] {
+    foreach iterm [[[block] findNet $leaf] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $part_cell} {
+        lappend part_arrivals [arrival $iterm]
+      }
     }
   }
   set flop_arrivals {}
@@ -400,10 +418,12 @@ foreach {clock x_north y_east} $trunks {
   set arrivals {}
   for {set column 0} {$column < 4} {incr column} {
     set pins {}
-    foreach iterm [[[[[block] findInst ${clock}_column${column}_rep_1] findITerm Y] getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq $part_cell} {
-        lappend pins [format %.1f [arrival $iterm]]
-        lappend arrivals [arrival $iterm]
+    foreach leaf [dict get $column_leaves $clock $column] {
+      foreach iterm [[[block] findNet $leaf] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $part_cell} {
+          lappend pins [format %.1f [arrival $iterm]]
+          lappend arrivals [arrival $iterm]
+        }
       }
     }
     puts $balance [format "%-8s column %d  partition pins %s ps" $clock $column [join $pins " "]]

@@ -4,12 +4,12 @@
 
 # Expect: clock drivers without parasitics
 
-# The net from column 3's driver at the split to its leaf buffer is cut from
+# The net from column 3's driver at the split to its leaf buffers is cut from
 # a copy of the final SPEF, as in an extraction that missed part of the
 # trunk.
-set leaf [$block findInst core_clk_column3_rep_1]
+set leaf [$block findInst core_clk_column3_leaf0_buffer]
 if {$leaf eq "NULL"} {
-  error "case: no leaf buffer core_clk_column3_rep_1"
+  error "case: no leaf buffer core_clk_column3_leaf0_buffer"
 }
 set trim_net [[[$leaf findITerm A] getNet] getName]
 
