@@ -186,8 +186,9 @@ records, and are numbered H1 to H6. A row stays open until the release run that 
      - The top's stages read the partition's hand-off views, written from its final database with its
        extracted parasitics, one session a corner. The top's ECO keeps 10 ps of hold margin on them, because
        flat timing read hold 3.4 ps worse than the top alone.
-     - flat timing at FF in the release run after run clock_stage_balance; run capture_hold, on the top
-       built on the final views, reads flat hold +7.3 ps at FF
+     - flat timing at FF in the release run after run clock_stage_balance; runs capture_hold and
+       column_leaves, on the top built on the final views, read flat hold +7.3 ps at FF; the release run is
+       not made
      - open
    * - H2
      - high
@@ -197,11 +198,13 @@ records, and are numbered H1 to H6. A row stays open until the release run that 
        exist.
      - The partition's tree stage feeds each SRAM's clock buffers from the tree level and branch size whose
        measured arrival comes nearest the flip-flops' mean. The top's tree gives each column a driver of its
-       own at the split, places each leaf midway between its partition pins, and puts the tap heads behind
-       one driver per half where the halves keep different taps. Neither ECO edits the clock.
+       own at the split, gives each partition pin a leaf buffer of its own midway between the column's two
+       pins, and puts the tap heads behind one driver per half where the halves keep different taps. Neither
+       ECO edits the clock.
      - run clock_stage_balance; flat skew and insertion in the release run after it. Run capture_hold
-       reads the top's columns 15.7 ps apart routed (1.2 ps at the tree's estimate) and flat skew 102.1 ps
-       at SS, over its limit
+       read the top's partition pins 15.7 ps apart routed (one leaf net routed through its far pin) and flat
+       skew 102.1 ps at SS; with a leaf buffer per pin, run column_leaves reads 7.5 ps and flat skew 90.3 ps,
+       insertion 556.5 ps at SS; the release run is not made
      - open
    * - H3
      - medium

@@ -672,9 +672,10 @@ release_balance). The items that are open for integration are the following:
   databases (the top's column trims and the partition's SRAM clock branch), and the top's stages timed the
   partitions by views of the partition's global-route database. The present flow balances each level in its
   tree stage and builds the top on the partition's hand-off views (run clock_stage_balance, review items H1
-  and H2). Built by it, the top's columns lie 15.7 ps apart routed and flat skew reads 102.1 ps at SS, over
-  its limit (run capture_hold). Its release run has not been made, so the figures of this document remain
-  those of release 1.2.
+  and H2). Built by it, with a leaf buffer for each partition pin, the top's partition pins lie 7.5 ps
+  apart routed, and flat timing passes in all nine sessions with skew 90.3 ps and insertion 556.5 ps at SS
+  and hold +7.3 ps at FF (run column_leaves). Its release run has not been made, so the figures of this
+  document remain those of release 1.2.
 * The shift constraints hold ``scan_en`` at 1, where OpenSTA passes no rising clock through the kit's clock
   gate, so a chip-level run with the shift SDC alone leaves the 1,704 flip-flops behind each partition's 24
   gates untimed. The flow's reports and flat timing set the gates' SE pins unknown in shift before the SDC is

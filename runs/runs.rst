@@ -353,3 +353,15 @@ marked with it in the following table.
      - 0 at both levels' global route
      - partition route 0 (pass 8), ECO 0 (pass 7); top route 0 (pass 7), ECO 0 (pass 4)
      - not measured
+   * - column_leaves
+     - 9238f4d
+     - both
+     - the top of the present flow rebuilt from its tree stage with a leaf buffer per partition clock pin, on
+       the partition of run capture_hold, to its final database; flat timing, insertion, and each level's
+       sign-off run outside the release
+     - top +76.8 core_clk, +71.3 bus_clk (final stage, SS); flat +22.1 SS
+     - 0
+     - top +11.7 core_clk, +10.5 bus_clk FF (final stage); flat +7.3 FF, skew 90.3 SS, insertion 556.5 SS
+     - 0 at the top's global route
+     - top route 0 (pass 5), ECO 0 (pass 3)
+     - not measured

@@ -66,7 +66,9 @@ Closed:
 - The partition's clock balance comes from its tree stage, which feeds each SRAM's clock buffers from the
   tree level whose measured arrival comes nearest the flip-flops' mean (run clock_stage_balance; SRAM pins
   17.8 ps before the latest flip-flop in run capture_hold). The top's tree gives each column a driver of its
-  own, and neither ECO edits the clock; the top's routed balance is open, below.
+  own and each partition pin a leaf buffer of its own, and neither ECO edits the clock: routed, the top's
+  partition pins lie 7.5 ps apart, and flat skew is 90.3 ps and insertion 556.5 ps at SS (run
+  column_leaves, commit 9238f4d).
 - The top's stages read the partition's hand-off views. The flow's shift timing covers the flip-flops behind
   clock gates (run shift_timing). Flat IR is judged on the worse of OpenROAD's and the own solve (run
   flat_ir_tool). The clock reports of each level's tree, global route and final stages replace the trial
@@ -74,14 +76,14 @@ Closed:
 
 Open:
 
-- Both levels were built again from an empty build folder by the present flow (commit a922bb6, run
-  capture_hold). The partition is complete (setup +22.1 ps SS, hold +7.3 ps FF in the flow's final report).
-  The top's global route stage now repairs the partitions' capture flip-flops with 10 ps more hold margin,
-  and the top's ECO route closes (48 hold buffers), so the top's final database is built. Flat timing on it
-  passes setup and hold in all 9 sessions (flat hold +7.3 ps at FF) with insertion 573.0 ps at SS, but flat
-  skew at SS is 102.1 ps, over the 100 ps limit: the columns that the top's tree balances to 1.2 ps at its
-  estimate are 15.7 ps apart routed. The release run of the present flow is therefore not made, and the
-  next attempts are listed in the run's record.
+- Release 1.3, one `make signoff` on the present flow, has not been run. Its databases are built: the
+  partition by commit a922bb6 from an empty build folder (run capture_hold; setup +22.1 ps SS, hold +7.3 ps
+  FF), the top on its final views by commit 9238f4d (run column_leaves). Flat timing on them passes in all
+  9 sessions (setup +22.1 ps SS, hold +7.3 ps FF, skew 90.3 ps, insertion 556.5 ps at SS), and the
+  partition's own sign-off run, made outside the release, gives SIGNOFF PASS. The release run takes about
+  5.5 hours on the machine that built them.
+- The top's columns still differ by 7.3 ps routed, from the nets between each column's driver and its leaf
+  buffers, which the router lays on M4 with 8.5 to 12.4 fF (run column_leaves, section 4).
 
 ## Tools
 
