@@ -81,9 +81,10 @@ The findings of the first review are numbered R1 to R11.
      - Budget of 20 ps at the top, 40 ps in the partition and 35 ps for variation, judged flat with derates.
      - own insertion and skew script at SS (``make rf_cluster-insertion``); flat timing through both netlists
        (``make flat-timing``)
-     - open (flat timing on both final netlists at the 52% outline: insertion 569.8 ps, skew 119.4 ps at SS,
-       between the partitions' fill-entry gated flip-flops and the register files' clock pins, run
-       flat_outline; 102.6 ps on the larger outline, run flat_eco)
+     - closed (flat timing on both final netlists: insertion 556.5 ps and skew 90.3 ps at SS, run
+       release_stages; earlier 119.4 ps at SS in run flat_outline and 102.1 ps in run capture_hold. The
+       partition's own core_clk sinks spread over 70.1 ps, more than the 40 ps planned, and the top's pins
+       over 7.5 ps)
    * - R9
      - medium
      - The east-west clock trunk cannot run on M7 and was too slow on M6 with RVT repeaters.
@@ -100,11 +101,10 @@ The findings of the first review are numbered R1 to R11.
        per rail, and an early IR run on estimated currents.
      - early IR run and grid changes (run grid_drop); ``signoff`` ir on the partition (run rf_part_final); own flat
        IR figure (``make flat-ir``)
-     - open (partition 0.228% VDD and 0.207% VSS at sign-off with the core straps carried to 0.5 um of each
-       SRAM, run rf_part_outline, 0.445% before, run rf_part_final; the top's sign-off 1.22% and 1.21% against
-       2.0% on the larger outline, run rf_cluster_signoff, and not yet measured with the partitions counted on
-       the new one; own flat figure 1.76% VDD and 1.05% VSS against 3% at 1.25 x peak, run flat_checks, not yet
-       run on the new outline)
+     - closed (run release_stages: partition 0.215% VDD and 0.207% VSS at sign-off; the top's sign-off
+       1.127% VDD and 1.390% VSS at 323.4 mW with the partitions counted; flat at 1.25 x peak 1.67% VDD and 1.91% VSS on the worse
+       of OpenROAD's and the own solve, against 3%. Earlier: partition 0.445% in run rf_part_final before the
+       core straps were carried to the SRAMs)
    * - R11
      - medium
      - ``u_wtf`` did not fit above the east column, and SRAM inputs need hold buffers at every corner.
@@ -186,10 +186,10 @@ records, and are numbered H1 to H6. A row stays open until the release run that 
      - The top's stages read the partition's hand-off views, written from its final database with its
        extracted parasitics, one session a corner. The top's ECO keeps 10 ps of hold margin on them, because
        flat timing read hold 3.4 ps worse than the top alone.
-     - flat timing at FF in the release run after run clock_stage_balance; runs capture_hold and
-       column_leaves, on the top built on the final views, read flat hold +7.3 ps at FF; the release run is
-       not made
-     - open
+     - runs capture_hold and column_leaves, on the top built on the final views; in run release_stages flat
+       hold is +7.3 ps at FF, on a path inside the partition, and both levels give SIGNOFF PASS with the
+       release bars, but that ``make signoff`` failed on a tool error in the top's recorded run
+     - open until release 1.3
    * - H2
      - high
      - Both levels' clock balance came from ECOs on the routed databases with values chosen on those databases:
@@ -201,11 +201,11 @@ records, and are numbered H1 to H6. A row stays open until the release run that 
        own at the split, gives each partition pin a leaf buffer of its own midway between the column's two
        pins, and puts the tap heads behind one driver per half where the halves keep different taps. Neither
        ECO edits the clock.
-     - run clock_stage_balance; flat skew and insertion in the release run after it. Run capture_hold
-       read the top's partition pins 15.7 ps apart routed (one leaf net routed through its far pin) and flat
-       skew 102.1 ps at SS; with a leaf buffer per pin, run column_leaves reads 7.5 ps and flat skew 90.3 ps,
-       insertion 556.5 ps at SS; the release run is not made
-     - open
+     - runs clock_stage_balance and column_leaves. Run capture_hold read the top's partition pins 15.7 ps
+       apart routed (one leaf net routed through its far pin) and flat skew 102.1 ps at SS; with a leaf
+       buffer per pin the pins lie 7.5 ps apart, and in run release_stages flat skew is 90.3 ps and
+       insertion 556.5 ps at SS, but that ``make signoff`` failed on a tool error in the top's recorded run
+     - open until release 1.3
    * - H3
      - medium
      - ``flow/experiments/`` held scripts that the flow did not run, whose measurements the records cited.

@@ -296,43 +296,44 @@ both levels. The measured figures are given in the following table.
      - Source
    * - ``core_clk`` insertion, corner pin to the latest flip-flop, late
      - 595 ps
-     - 552.9 ps
-     - run release_balance, ``make flat-timing``, column ``late`` of ``build/flat/summary.txt``
+     - 556.5 ps
+     - run release_stages, ``make flat-timing``, column ``late`` of ``build/flat/summary.txt``
    * - ``core_clk`` earliest arrival at a flip-flop, early
      -
-     - 442.8 ps
-     - run release_balance, column ``early`` of ``summary.txt``
+     - 440.6 ps
+     - run release_stages, column ``early`` of ``summary.txt``
    * - ``core_clk`` skew between any two flip-flops of both levels
      - 100 ps
-     - 84.6 ps
-     - run release_balance, column ``skew`` of ``summary.txt``
+     - 90.3 ps
+     - run release_stages, column ``skew`` of ``summary.txt``
    * - ``core_clk`` spread between the eight partition pins, late
      - 20 ps
-     - 5.4 ps (331.5 to 336.9 ps from the corner pin)
-     - run release_balance, on the final stage's SPEF, ``make rf_cluster-insertion``, line ``partition pins``
+     - 7.5 ps (330.4 to 337.9 ps from the corner pin)
+     - run release_stages, on the final stage's SPEF, ``make rf_cluster-insertion``, line ``partition pins``
        of ``build/rf_cluster/reports/clock_insertion.txt``
    * - ``core_clk`` from a partition pin to its flip-flops
      -
-     - 209.3 ps
-     - run rf_part_outline, sign-off figure ``clock_arrival_core_clk_func_SS``
+     - 209.8 ps
+     - run release_stages, sign-off figure ``clock_arrival_core_clk_func_SS`` of ``rf_part``
    * - ``core_clk`` skew between the flip-flops of one partition
      -
-     - 36.2 ps
-     - run rf_part_outline, sign-off figure ``clock_skew``
+     - 33.3 ps
+     - run release_stages, sign-off figure ``clock_skew`` of ``rf_part``
    * - ``bus_clk`` insertion and skew
      - none
-     - 355.2 to 496.0 ps at SS (140.8 ps apart), OpenSTA's latency without derates or credit
-     - run release_balance, ``report_clock_latency`` in ``build/flat/SS_func/core_clk.txt``
+     - 375.2 to 481.2 ps at SS (105.9 ps apart), OpenSTA's latency without derates or credit
+     - run release_stages, ``report_clock_latency`` in ``build/flat/SS_func/core_clk.txt``
 
 The insertion limit is planned as 290 ps from the corner pin to a partition pin, 240 ps inside the partition
 and 65 ps of margin, all estimates at SS with the late derate.
 
-The flat skew is 63.6 ps at FF and 69.2 ps at TT (run release_balance). Two ECOs brought it under its limit
-from 116.7 ps in run flat_release: the top's column leaf buffers are trimmed so that the eight partition pins
-lie within 5.4 ps (21.1 ps before; run clock_column_trim), and the partition's register file ``u_gpr_a``,
-whose SRAM clock pins were its latest sinks, takes its clock from a branch of its own (run
-clock_tree_balance). The latest sinks are now flip-flops of the fill entries' gated branches, and the
-earliest is still a fill entry's gated flip-flop.
+The flat skew is 68.7 ps at FF and 76.4 ps at TT (run release_stages). Both levels' balance comes from
+their clock-tree stages, and no ECO edits a clock net. The partition's tree feeds each SRAM's clock buffers
+from the tree level whose measured arrival comes nearest the flip-flops' mean (run clock_stage_balance), and
+the top's tree gives each column a driver of its own at the split and each partition pin a leaf buffer of its
+own, so that every leaf net has one sink (run column_leaves). The latest sink is a fill buffer flip-flop of
+``u_part5`` and the earliest a fill entry's gated flip-flop of ``u_part7``; the partition's own core_clk
+sinks spread over 70.1 ps (run capture_hold) and the top's partition pins over 7.5 ps.
 
 Port timing
 ===========
@@ -507,7 +508,7 @@ during which the engine ports must be idle. Capture-DR of the MBIST register the
 of each partition, and the same bits can be read on the pull bus from the configuration register
 ``BIST_STATUS`` (target 8, register 2: bits 7:0 done, bits 15:8 fail).
 
-On the final netlists of the release (run release_balance, ``make gate-bist gate-scan``), the BIST started
+On the final netlists of the release (run release_stages, ``make gate-bist gate-scan``), the BIST started
 through the TAP tests all 40 SRAMs in 2,565 core cycles; its status, read through the TAP 2,700 core cycles
 (135 tck cycles) after the start, shows every done bit set and no fail bit. With one SRAM model faulty the same
 run reports its fail bit. All 18 scan chains of the cluster flush (40,083 flip-flops), and a chain with its
@@ -520,7 +521,7 @@ The block has 18 scan chains from ``scan_in[n]`` to ``scan_out[n]``, each in one
 placement. Their lengths come from the scan stitching of each level (``flow/scripts/place.tcl`` for the partition
 and ``flow/rf_cluster/scan.tcl`` for the top) and are fixed by the frozen netlist. They are given in the
 following table, as the scan flush counted them in run rf_part_place (partition chains) and run flat_checks
-(top chains). Run release_balance flushed all 18 chains on the final netlists, 40,083 flip-flops in all.
+(top chains). Run release_stages flushed all 18 chains on the final netlists, 40,083 flip-flops in all.
 
 .. table:: Scan chains
 
@@ -588,7 +589,7 @@ write back every cycle while both push buses run full and the pull bus drains. T
    ============================================= ============== ===========================================
    Figure                                        Value          Source
    ============================================= ============== ===========================================
-   partition power at the workload               38.9 mW        run release_balance, ``make signoff``,
+   partition power at the workload               38.9 mW        run release_stages, ``make signoff``,
                                                                 ``power_mw`` of ``rf_part`` in
                                                                 ``runs/signoff.csv``
    the partition's macros, of the above          31.3 mW        the same run
@@ -596,11 +597,11 @@ write back every cycle while both push buses run full and the pull bus drains. T
                                                                 ``rf_cluster``
    block power at the workload                   about 323 mW   the sum 8 x 38.9 + 12.0 mW of the two
                                                                 runs above
-   block peak power                              311.8 mW       run release_balance, ``make flat-ir``, line
+   block peak power                              312.1 mW       run release_stages, ``make flat-ir``, line
                                                                 ``power`` of ``rf_cluster`` in
-                                                                ``build/ir/flat_ir.txt`` (cells 33.1 mW,
-                                                                partitions 278.7 mW)
-   block peak current at 0.7 V                   445 mA         peak power / 0.7 V
+                                                                ``build/ir/flat_ir.txt`` (cells 33.3 mW,
+                                                                partitions 278.8 mW)
+   block peak current at 0.7 V                   446 mA         peak power / 0.7 V
    peak current per VDD bump, average            19.4 mA        peak current / 23 VDD pads
    ============================================= ============== ===========================================
 
@@ -628,26 +629,26 @@ loads by more than 0.1%. The measured figures are given in the following table.
    ============================================ ========= ================ ==========================================
    Figure                                       Limit     Value            Source
    ============================================ ========= ================ ==========================================
-   partition, VDD, at the workload              0.4%      0.217%           run release_balance, ``make signoff``,
-                                                          (1.52 mV)        check ``ir`` of ``rf_part``
+   partition, VDD, at the workload              0.4%      0.215%           run release_stages, ``make signoff``,
+                                                          (1.50 mV)        check ``ir`` of ``rf_part``
    partition, VSS, at the workload              0.4%      0.207%           the same
                                                           (1.45 mV)
-   top, VDD, at the workload                    2.0%      1.127%           run release_balance, ``make signoff``,
+   top, VDD, at the workload                    2.0%      1.127%           run release_stages, ``make signoff``,
                                                           (7.89 mV)        check ``ir`` of ``rf_cluster``, at
-                                                                           323.3 mW with the partitions counted
+                                                                           323.4 mW with the partitions counted
    top, VSS, at the workload                    2.0%      1.390%           the same
                                                           (9.73 mV)
-   flat, VDD, at 1.25 x peak, own solve         3.0%      1.22% (8.57 mV)  run flat_ir_tool, ``make flat-ir``,
+   flat, VDD, at 1.25 x peak, own solve         3.0%      1.22% (8.56 mV)  run release_stages, ``make flat-ir``,
                                                                            ``build/ir/flat_ir.txt``; worst in
                                                                            ``u_part3``
    flat, VDD, at 1.25 x peak, psm               3.0%      1.67%            the same; worst in ``u_part3``
-                                                          (11.72 mV)
-   flat, VSS, at 1.25 x peak, own solve         3.0%      1.34% (9.41 mV)  the same; worst in ``u_part3``
-   flat, VSS, at 1.25 x peak, psm               3.0%      1.91%            the same; worst in ``u_part7``
-                                                          (13.39 mV)
-   IR maps of both levels                                 committed        ``runs/img/ir_<level>_<rail>.png``,
+                                                          (11.71 mV)
+   flat, VSS, at 1.25 x peak, own solve         3.0%      1.34% (9.37 mV)  the same; worst in ``u_part3``
+   flat, VSS, at 1.25 x peak, psm               3.0%      1.91%            the same; worst in ``u_part3`` and
+                                                          (13.35 mV)       ``u_part7``
+   IR maps of both levels                                 committed        ``runs/img/ir_release_stages_<level>_<rail>.png``,
                                                                            from ``build/ir/img/`` of run
-                                                                           release_balance
+                                                                           release_stages
    ============================================ ========= ================ ==========================================
 
 The maps show the own solve.
@@ -665,17 +666,15 @@ their layout, and DRC and LVS inside the SRAM outlines are not covered by this b
 Open items
 ==========
 
-Both levels are signed off on their ECO databases, and flat timing passes in every mode and corner (run
-release_balance). The items that are open for integration are the following:
+Both levels give SIGNOFF PASS with the release bars on their final databases, and flat timing passes in
+every mode and corner (run release_stages). That ``make signoff`` failed on one tool error in the top's
+recorded sign-off run, so release 1.3 is not yet marked on it. The top was built on the partition's hand-off views, and each level's clock
+balance comes from its clock-tree stage, with no clock edit in either ECO. The items that are open for
+integration are the following:
 
-* In the databases of release 1.2 the clock balance through both levels rests on two ECOs on the routed
-  databases (the top's column trims and the partition's SRAM clock branch), and the top's stages timed the
-  partitions by views of the partition's global-route database. The present flow balances each level in its
-  tree stage and builds the top on the partition's hand-off views (run clock_stage_balance, review items H1
-  and H2). Built by it, with a leaf buffer for each partition pin, the top's partition pins lie 7.5 ps
-  apart routed, and flat timing passes in all nine sessions with skew 90.3 ps and insertion 556.5 ps at SS
-  and hold +7.3 ps at FF (run column_leaves). Its release run has not been made, so the figures of this
-  document remain those of release 1.2.
+* The top's columns differ by 7.3 ps at their partition pins, from the nets between each column's driver at
+  the split and its leaf buffers, which the router lays on M4 (run column_leaves). A chip that reroutes the
+  block's clock nets should measure the partition pins again (``make rf_cluster-insertion``).
 * The shift constraints hold ``scan_en`` at 1, where OpenSTA passes no rising clock through the kit's clock
   gate, so a chip-level run with the shift SDC alone leaves the 1,704 flip-flops behind each partition's 24
   gates untimed. The flow's reports and flat timing set the gates' SE pins unknown in shift before the SDC is

@@ -162,3 +162,43 @@ levels and faults. Its figures: setup +22.1 ps at SS, hold +7.3 ps at FF (+15.1 
 every mode, IR drop 0.215%, power 38.9 mW at the workload, utilization 55.5%, no router violation. drc ran
 on 36 of the die's 110 windows (20,635 markers in 11 rules that stock blocks
 break are not judged, as the command notes), and the mutants check reports survivor 11 as before.
+
+The top (``signoff run signoff/rf_cluster.toml -j 11``, the final database of this run, commit 9238f4d), in
+3,143 s: SIGNOFF FAIL, on ``record`` alone, with the other 29 checks passed (not applicable: frozen,
+antenna, rebuilt, faults). ``record`` compares the run's main figures with ``runs/signoff.csv``, which
+holds release 1.2's: setup slack +77.2 ps against the recorded +100.5 ps, outside the bar of 20 ps. The
+top of this run has other figures than release 1.2's, and the release run's recorded run writes them; the
+check is not a miss of the design. Its figures: setup +77.2 ps at SS, hold +10.5 ps at FF (+19.6 ps TT,
++25.2 ps SS), IR drop 1.39% (9.73 mV) and 323.4 mW with the partitions counted, no router violation, drc
+clean on 226 of the die's 1,128 windows (436,825 markers in 19 rules that stock blocks break are not
+judged). ``levels`` read the partition's run above and passed.
+
+The partition's hand-off views were written again, with the same content (the top's stage keys, which hash
+them, are unchanged), by ``make`` targets started beside the first minutes of these runs; ``make handoff``
+then wrote the partition's TT timing view again at 01:19, while the top's run was in its first checks.
+
+Beside the top's run, ``make handoff handoff-check handoff-check-bad`` passed (570 s and 107 s), and
+``make gate-bist gate-bist-bad gate-scan gate-scan-bad`` passed in 1,420 s on the final netlists of this run.
+``make flat-ir`` was stopped unfinished when the release run started.
+
+7. State and next
+=================
+
+Both levels of the present flow are built: the partition by commit a922bb6 from an empty build folder (run
+capture_hold) and the top on the partition's final views by commit 9238f4d. The top's clock balance comes
+from its tree stage, no ECO edits a clock net at either level, and flat timing passes in all nine sessions
+with skew 90.3 ps and insertion 556.5 ps at SS and hold +7.3 ps at FF. Run release_stages made the release
+run on these databases.
+
+Left as they are:
+
+- The columns still differ by 7.3 ps routed (section 4), from the nets between each column's driver at the
+  split and its leaf buffers. Standing the driver level with its leaf buffers would make those nets straight,
+  so that the global route stage gives them a run on M6 under the trunk rule; this was not tried, since flat
+  skew meets its target without it.
+- The bus_clk columns spread 17.4 ps (9.1 ps in run capture_hold). bus_clk has no skew limit of its own and
+  its paths meet setup and hold.
+- The 18 ps hold margin of the partitions' capture flip-flops at global route (run capture_hold, section 2)
+  was kept; whether the routed top needs it was not tried again.
+- The picture's script marks the clock cells by the names of the earlier tree, and the leaf buffers are not
+  marked.

@@ -55,6 +55,12 @@ that commit is given with the run.
        leave the gated flip-flops untimed in the flow's own timing. The clock trims must be measured again
        after a new route of either level.
 
+Run release_stages, one ``make signoff`` at commit 85c57a9 on the databases of the present flow (runs
+capture_hold and column_leaves), was made for release 1.3 and ended RELEASE FAIL on the top's recorded
+sign-off run alone, whose mutants check could not start a bench (``Text file busy``). Every other check
+passed, both levels gave SIGNOFF PASS with the release bars, and the README gives that run's figures.
+Release 1.3 is not marked on it.
+
 Source of the figures
 =====================
 

@@ -365,3 +365,15 @@ marked with it in the following table.
      - 0 at the top's global route
      - top route 0 (pass 5), ECO 0 (pass 3)
      - not measured
+   * - release_stages
+     - 85c57a9
+     - both
+     - one ``make signoff`` on the databases of runs capture_hold (partition) and column_leaves (top): RELEASE
+       FAIL on the top's recorded sign-off run alone (mutants could not start a bench, ``Text file busy``);
+       both levels SIGNOFF PASS with the release bars, every own check passes
+     - +22.1 partition, +77.2 top (sign-off, SS); flat +22.1 SS
+     - 0
+     - +7.3 partition, +10.5 top (sign-off, FF); flat +7.3 FF, skew 90.3 SS, insertion 556.5 SS
+     - not run
+     - sign-off routing and drc pass at both levels
+     - partition 3,821.0, top 5,084.6 (sign-off)
