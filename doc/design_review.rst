@@ -187,9 +187,9 @@ records, and are numbered H1 to H6. A row stays open until the release run that 
        extracted parasitics, one session a corner. The top's ECO keeps 10 ps of hold margin on them, because
        flat timing read hold 3.4 ps worse than the top alone.
      - runs capture_hold and column_leaves, on the top built on the final views; in run release_stages flat
-       hold is +7.3 ps at FF, on a path inside the partition, and both levels give SIGNOFF PASS with the
-       release bars, but that ``make signoff`` failed on a tool error in the top's recorded run
-     - open until release 1.3
+       hold is +7.3 ps at FF, on a path inside the partition; run release_repeat, one ``make signoff`` on
+       the same databases, gives RELEASE PASS with every figure the same
+     - closed (release 1.3, run release_repeat)
    * - H2
      - high
      - Both levels' clock balance came from ECOs on the routed databases with values chosen on those databases:
@@ -204,8 +204,9 @@ records, and are numbered H1 to H6. A row stays open until the release run that 
      - runs clock_stage_balance and column_leaves. Run capture_hold read the top's partition pins 15.7 ps
        apart routed (one leaf net routed through its far pin) and flat skew 102.1 ps at SS; with a leaf
        buffer per pin the pins lie 7.5 ps apart, and in run release_stages flat skew is 90.3 ps and
-       insertion 556.5 ps at SS, but that ``make signoff`` failed on a tool error in the top's recorded run
-     - open until release 1.3
+       insertion 556.5 ps at SS; run release_repeat, one ``make signoff`` on the same databases, gives
+       RELEASE PASS with every figure the same
+     - closed (release 1.3, run release_repeat)
    * - H3
      - medium
      - ``flow/experiments/`` held scripts that the flow did not run, whose measurements the records cited.

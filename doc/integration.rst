@@ -666,10 +666,10 @@ their layout, and DRC and LVS inside the SRAM outlines are not covered by this b
 Open items
 ==========
 
-Both levels give SIGNOFF PASS with the release bars on their final databases, and flat timing passes in
-every mode and corner (run release_stages). That ``make signoff`` failed on one tool error in the top's
-recorded sign-off run, so release 1.3 is not yet marked on it. The top was built on the partition's hand-off views, and each level's clock
-balance comes from its clock-tree stage, with no clock edit in either ECO. The items that are open for
+Both levels give SIGNOFF PASS, recorded and with the release bars, on their final databases, and flat
+timing passes in every mode and corner (run release_repeat, one ``make signoff`` with RELEASE PASS, and run
+release_stages before it on the same databases). The top was built on the partition's hand-off views, and
+each level's clock balance comes from its clock-tree stage, with no clock edit in either ECO. The items that are open for
 integration are the following:
 
 * The top's columns differ by 7.3 ps at their partition pins, from the nets between each column's driver at

@@ -54,15 +54,34 @@ that commit is given with the run.
      - The top's hold repair reads views of the partition's global-route database. The shift constraints
        leave the gated flip-flops untimed in the flow's own timing. The clock trims must be measured again
        after a new route of either level.
+   * - 1.3
+     - the commit that records run release_repeat
+     - release_repeat (made at commit 873fcb6)
+     - The top is built on the partition's hand-off views of its final database, and each level's clock
+       balance comes from its own tree stage: the partition feeds each SRAM's clock buffers from the tree
+       level nearest the flip-flops' mean (run clock_stage_balance), and the top gives each column a driver
+       and each partition pin a leaf buffer (run column_leaves). No ECO edits a clock net. One invocation of
+       ``make signoff`` gives RELEASE PASS in 116 minutes, with SIGNOFF PASS at both levels recorded (28 and
+       29 checks) and with the release bars (29 and 30). Flat skew is 90.3 ps and insertion 556.5 ps at SS,
+       flat hold +7.3 ps at FF; partition setup +22.1 ps, top setup +77.2 ps at SS.
+     - The top's columns differ by 7.3 ps routed, from their feed nets on M4. The SRAM views are the kit's
+       estimates, and drc is judged on the command's sample of windows.
 
-Run release_stages, one ``make signoff`` at commit 85c57a9 on the databases of the present flow (runs
-capture_hold and column_leaves), was made for release 1.3 and ended RELEASE FAIL on the top's recorded
-sign-off run alone, whose mutants check could not start a bench (``Text file busy``). Every other check
-passed, both levels gave SIGNOFF PASS with the release bars, and the README gives that run's figures.
-Release 1.3 is not marked on it.
+Run release_stages, one ``make signoff`` at commit 85c57a9 on the same databases as release 1.3, ended
+RELEASE FAIL on the top's recorded sign-off run alone, whose mutants check could not start a bench (``Text
+file busy``, an error of the command's own run), and every other check passed. Release 1.3 was marked on the
+next invocation, run release_repeat, which passed whole with every figure the same.
 
 Source of the figures
 =====================
+
+Release 1.3 records run release_repeat, one ``make signoff`` at commit 873fcb6 in a working tree equal to
+that commit. Commit 873fcb6 changed only records and documents after commit 85c57a9, and ``make handoff``
+found every stage of both levels up to date by the content of their inputs, so the run used the databases
+that the flow of commit 9238f4d builds: the partition from an empty build folder by the flow of commit
+a922bb6 (run capture_hold; its stages have not changed since), and the top on the partition's final views,
+with its stages before the tree from run capture_hold and its tree stage and every later stage from run
+column_leaves. The README gives this run's figures.
 
 Release 1.2 records run release_clean, one ``make signoff`` at commit 902df4c in a working tree equal to that
 commit. Commit 902df4c changed only the ``signoff`` target of the Makefile, and ``make handoff`` found every

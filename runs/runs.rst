@@ -5,8 +5,9 @@ Table of runs
 Each row is one run of the flow that decided something. Slack is the worst setup slack at SS in func mode
 with 5% derates; hold is the worst hold slack (SS) where the run reached a clock tree. Overflow is the global
 router's, and the DRC count is the detailed router's. Area is the standard-cell area without macros. A
-release is the commit that records its runs. Release 1.0 is commit 73e0aed, release 1.1 is commit 1cda3ca and
-release 1.2 is commit 15d5958, and the document Releases says what each changed. The runs of each release are
+release is the commit that records its runs. Release 1.0 is commit 73e0aed, release 1.1 is commit 1cda3ca,
+release 1.2 is commit 15d5958, and release 1.3 is the commit that records run release_repeat; the document
+Releases says what each changed. The runs of each release are
 marked with it in the following table.
 
 .. list-table:: Runs
@@ -371,6 +372,17 @@ marked with it in the following table.
      - one ``make signoff`` on the databases of runs capture_hold (partition) and column_leaves (top): RELEASE
        FAIL on the top's recorded sign-off run alone (mutants could not start a bench, ``Text file busy``);
        both levels SIGNOFF PASS with the release bars, every own check passes
+     - +22.1 partition, +77.2 top (sign-off, SS); flat +22.1 SS
+     - 0
+     - +7.3 partition, +10.5 top (sign-off, FF); flat +7.3 FF, skew 90.3 SS, insertion 556.5 SS
+     - not run
+     - sign-off routing and drc pass at both levels
+     - partition 3,821.0, top 5,084.6 (sign-off)
+   * - release_repeat (release 1.3)
+     - 873fcb6
+     - both
+     - one ``make signoff`` on the databases of run release_stages: RELEASE PASS in 116 minutes, both levels
+       SIGNOFF PASS recorded and with the release bars, every own check passes with its bad cases
      - +22.1 partition, +77.2 top (sign-off, SS); flat +22.1 SS
      - 0
      - +7.3 partition, +10.5 top (sign-off, FF); flat +7.3 FF, skew 90.3 SS, insertion 556.5 SS

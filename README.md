@@ -13,49 +13,47 @@ test access port and the memory BIST sequencer.
 *rf_cluster routed (run column_leaves, 461.9 x 232.2 um): eight partitions of 103.0 x 96.1 um, the north
 row mirrored, the spine between the rows, the clock trunks' repeaters (red) from the southwest corner.*
 
-The figures below are those of the present flow, from run release_stages, one `make signoff` at commit
-85c57a9. Both levels give SIGNOFF PASS with the release bars, and flat timing, flat IR, the gate-level runs
-and every own check pass with their bad cases. The top is built on the partition's final views, and each
-level's clock balance comes from its own clock-tree stage, with no clock edit in any ECO. The invocation
-ended RELEASE FAIL on one check, the top's recorded sign-off run, whose mutants check could not start a
-bench (`Text file busy`, an error of the command's run) and passed in the same invocation's run with the
-release bars. Release 1.3 is therefore not yet marked, and release 1.2 (commit 15d5958) is the last marked
-release. The releases are given in [runs/releases.rst](runs/releases.rst).
+Release 1.3 is the signed-off release: run release_repeat, one `make signoff` at commit 873fcb6, ended with
+RELEASE PASS. Both levels give SIGNOFF PASS recorded and with the release bars, and flat timing, flat IR, the
+gate-level runs and every own check pass with their bad cases. The top is built on the partition's final
+views, and each level's clock balance comes from its own clock-tree stage, with no clock edit in any ECO.
+The commit that marks each release is given in [runs/releases.rst](runs/releases.rst).
 
 ## Targets and measured results
 
 "Sign-off" is the `signoff` command's whole run of that level, and other figures come from the project's own
-checks. Every figure below comes from run release_stages, one `make signoff` at commit 85c57a9, and a row
-names any other run that it rests on. Runs are recorded in `runs/`.
+checks. Every figure below comes from run release_repeat, one `make signoff` at commit 873fcb6, and a row
+names any other run that it rests on. Run release_stages at commit 85c57a9, on the same databases, gave every
+figure the same. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with the release bars | release_stages, 85c57a9 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks (drc on 226 of 1,128 windows); the recorded run failed on its mutants check alone, which could not start a bench (`Text file busy`), and passed again alone | release_stages, 85c57a9 |
-| Core and bus clock, partition | 1.0 GHz and 667 MHz at SS, 5% OCV, setup uncertainty 30 and 45 ps | setup +22.1 ps (func and mbist, SS) | release_stages, 85c57a9 |
-| Hold, partition | at least 0 at SS, TT and FF, 8 ps uncertainty | +7.3 ps FF, +15.1 ps TT, +19.9 ps SS | release_stages, 85c57a9 |
-| Top timing | same clocks, tck 50 MHz | sign-off: setup +77.2 ps (SS), hold +10.5 ps (FF), +19.6 ps (TT), +25.2 ps (SS), every mode | release_stages, 85c57a9 |
-| Routing and drc | no violation | partition ECO route clean at pass 7 (run capture_hold), top ECO route clean at pass 3 (run column_leaves); sign-off routing and drc pass at both levels (258 rules) | release_stages, 85c57a9 |
-| Slew | 0.32 ns | partition worst 0.276 ns; top worst 0.282 ns | release_stages, 85c57a9 |
-| Flat timing through both levels | setup and hold at least 0 in 9 sessions | setup +22.1 ps SS; hold +22.8 ps SS, +15.2 ps TT, +7.3 ps FF: pass in all 9 | release_stages, 85c57a9 |
-| Core clock insertion and skew from the corner pin | 595 ps and 100 ps (targets 585 ps and 95 ps) | flat at SS: 556.5 ps and 90.3 ps; skew 68.7 ps at FF, 76.4 ps at TT | release_stages, 85c57a9 |
-| Clock spread of each level | none | top: partition core_clk pins 7.5 ps apart (run column_leaves); partition: core_clk sinks 70.1 ps, SRAM clock pins 17.8 ps before the latest flip-flop (run capture_hold) | release_stages, 85c57a9 |
-| Operand reads per cycle | at least 2.0 | 2.000 (sign-off benches of both levels) | release_stages, 85c57a9 |
-| Write-backs per cycle | at least 1.0 | 1.000 (sign-off benches of both levels) | release_stages, 85c57a9 |
-| Operand read latency | at most 4 core cycles, address to data at the block edge | 4 (sign-off benches of both levels) | release_stages, 85c57a9 |
-| Fill to read | a fill written into the fill buffer is returned to a read issued the next core cycle | the partition's sign-off bench passes, comparing every read with the reference model, which returns a fill from the cycle after its write (case `fills` reads a register on both ports every cycle across two fills of it) | release_stages, 85c57a9 |
-| Push beats per bus cycle | at least 1.0 | 1.000 (cluster sign-off bench) | release_stages, 85c57a9 |
-| SLVT share | at most 25% of instances | 0.00% at both levels (`make vt-share`) | release_stages, 85c57a9 |
-| Partition utilization | 52% at RTL freeze | 52.0% at freeze, 51.3% placed, 55.2% routed (`make utilization`) | release_stages, 85c57a9 |
-| Die | rf_part at most 9,900 um2, rf_cluster at most 108,700 um2 | 9,898 um2 (102.978 x 96.120 um); 107,274 um2 (461.912 x 232.240 um) | release_stages, 85c57a9 |
-| Channels between partitions | at most 12 um | 9.774 to 10.206 um (`make utilization`) | release_stages, 85c57a9 |
-| Static IR drop per rail | 0.4% partition and 2.0% top at the workload; 3% flat at 1.25 x peak | partition 0.215% VDD, 0.207% VSS; top 1.13% VDD, 1.39% VSS at 323.4 mW with the partitions counted (sign-off) | release_stages, 85c57a9 |
-| Flat IR drop, judged on the worse of two solves | 3% at 1.25 x peak | OpenROAD's analysis 1.67% VDD, 1.91% VSS; the project's own solve 1.22% VDD, 1.34% VSS, at 312.1 mW | release_stages, 85c57a9 |
-| Power at the workload | none | partition 38.9 mW; cluster 323.4 mW, each partition counted at its own 38.9 mW | release_stages, 85c57a9 |
-| Coverage | 90% of lines and branches | partition 100% lines, 99.5% branches; top 100% lines, 99.7% branches | release_stages, 85c57a9 |
-| Mutants | the command's bars | partition 96.7% (100% control), top 100% (100% control); survivor 11 is caught by `make test-sram-reads` | release_stages, 85c57a9 |
-| Memory BIST and scan on gate netlists | all 40 SRAMs through the TAP; every chain | BIST passes on the final netlists (2,565 core cycles, status read after 2,700) and fails with one faulty SRAM model; 18 of 18 chains flush (40,083 flip-flops), partition 2 of 2 (4,198) | release_stages, 85c57a9 |
-| Cells | rf_part 24,000; top 11,000 (estimate) | rf_part 24,045 synthesized; top 30,256 | release_stages, 85c57a9 (sign-off figure `synth_cells`) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 29 with the release bars | release_repeat, 873fcb6 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the release bars (drc on 226 of 1,128 windows) | release_repeat, 873fcb6 |
+| Core and bus clock, partition | 1.0 GHz and 667 MHz at SS, 5% OCV, setup uncertainty 30 and 45 ps | setup +22.1 ps (func and mbist, SS) | release_repeat, 873fcb6 |
+| Hold, partition | at least 0 at SS, TT and FF, 8 ps uncertainty | +7.3 ps FF, +15.1 ps TT, +19.9 ps SS | release_repeat, 873fcb6 |
+| Top timing | same clocks, tck 50 MHz | sign-off: setup +77.2 ps (SS), hold +10.5 ps (FF), +19.6 ps (TT), +25.2 ps (SS), every mode | release_repeat, 873fcb6 |
+| Routing and drc | no violation | partition ECO route clean at pass 7 (run capture_hold), top ECO route clean at pass 3 (run column_leaves); sign-off routing and drc pass at both levels (258 rules) | release_repeat, 873fcb6 |
+| Slew | 0.32 ns | partition worst 0.276 ns; top worst 0.282 ns | release_repeat, 873fcb6 |
+| Flat timing through both levels | setup and hold at least 0 in 9 sessions | setup +22.1 ps SS; hold +22.8 ps SS, +15.2 ps TT, +7.3 ps FF: pass in all 9 | release_repeat, 873fcb6 |
+| Core clock insertion and skew from the corner pin | 595 ps and 100 ps (targets 585 ps and 95 ps) | flat at SS: 556.5 ps and 90.3 ps; skew 68.7 ps at FF, 76.4 ps at TT | release_repeat, 873fcb6 |
+| Clock spread of each level | none | top: partition core_clk pins 7.5 ps apart (run column_leaves); partition: core_clk sinks 70.1 ps, SRAM clock pins 17.8 ps before the latest flip-flop (run capture_hold) | release_repeat, 873fcb6 |
+| Operand reads per cycle | at least 2.0 | 2.000 (sign-off benches of both levels) | release_repeat, 873fcb6 |
+| Write-backs per cycle | at least 1.0 | 1.000 (sign-off benches of both levels) | release_repeat, 873fcb6 |
+| Operand read latency | at most 4 core cycles, address to data at the block edge | 4 (sign-off benches of both levels) | release_repeat, 873fcb6 |
+| Fill to read | a fill written into the fill buffer is returned to a read issued the next core cycle | the partition's sign-off bench passes, comparing every read with the reference model, which returns a fill from the cycle after its write (case `fills` reads a register on both ports every cycle across two fills of it) | release_repeat, 873fcb6 |
+| Push beats per bus cycle | at least 1.0 | 1.000 (cluster sign-off bench) | release_repeat, 873fcb6 |
+| SLVT share | at most 25% of instances | 0.00% at both levels (`make vt-share`) | release_repeat, 873fcb6 |
+| Partition utilization | 52% at RTL freeze | 52.0% at freeze, 51.3% placed, 55.2% routed (`make utilization`) | release_repeat, 873fcb6 |
+| Die | rf_part at most 9,900 um2, rf_cluster at most 108,700 um2 | 9,898 um2 (102.978 x 96.120 um); 107,274 um2 (461.912 x 232.240 um) | release_repeat, 873fcb6 |
+| Channels between partitions | at most 12 um | 9.774 to 10.206 um (`make utilization`) | release_repeat, 873fcb6 |
+| Static IR drop per rail | 0.4% partition and 2.0% top at the workload; 3% flat at 1.25 x peak | partition 0.215% VDD, 0.207% VSS; top 1.13% VDD, 1.39% VSS at 323.4 mW with the partitions counted (sign-off) | release_repeat, 873fcb6 |
+| Flat IR drop, judged on the worse of two solves | 3% at 1.25 x peak | OpenROAD's analysis 1.67% VDD, 1.91% VSS; the project's own solve 1.22% VDD, 1.34% VSS, at 312.1 mW | release_repeat, 873fcb6 |
+| Power at the workload | none | partition 38.9 mW; cluster 323.4 mW, each partition counted at its own 38.9 mW | release_repeat, 873fcb6 |
+| Coverage | 90% of lines and branches | partition 100% lines, 99.5% branches; top 100% lines, 99.7% branches | release_repeat, 873fcb6 |
+| Mutants | the command's bars | partition 96.7% (100% control), top 100% (100% control); survivor 11 is caught by `make test-sram-reads` | release_repeat, 873fcb6 |
+| Memory BIST and scan on gate netlists | all 40 SRAMs through the TAP; every chain | BIST passes on the final netlists (2,565 core cycles, status read after 2,700) and fails with one faulty SRAM model; 18 of 18 chains flush (40,083 flip-flops), partition 2 of 2 (4,198) | release_repeat, 873fcb6 |
+| Cells | rf_part 24,000; top 11,000 (estimate) | rf_part 24,045 synthesized; top 30,256 | release_repeat, 873fcb6 (sign-off figure `synth_cells`) |
 
 ## Status
 
@@ -67,7 +65,7 @@ Closed:
   reference model, the four-state reset run and the SRAM read check.
 - Both levels of the present flow signed off with the release bars, flat timing, insertion and skew in all
   9 sessions, flat IR, memory BIST and all 18 scan chains on the final netlists, and `make handoff` with its
-  check (run release_stages).
+  check: release 1.3, one `make signoff` with RELEASE PASS in 116 minutes (run release_repeat).
 - The top's stages read the partition's hand-off views of its final database, and the top's hold margins
   are read against them (runs capture_hold, column_leaves).
 - Each level's clock balance comes from its clock-tree stage, and no ECO edits a clock net: the partition
@@ -80,10 +78,6 @@ Closed:
 
 Open:
 
-- Release 1.3: one `make signoff` that passes whole on these databases (run release_stages failed on the
-  top's recorded run alone, above). Every stage is up to date in a kept build folder, and the run takes
-  about 2 h 15 min on a machine of 15 cores at 2.0 GHz; from an empty build folder both levels take about
-  6 hours more there.
 - The top's columns differ by 7.3 ps routed, from the nets between each column's driver and its leaf
   buffers, which the router lays on M4 with 8.5 to 12.4 fF (run column_leaves, section 4).
 - The SRAM views are the kit's estimates, and drc is judged on the command's sample of windows (the
