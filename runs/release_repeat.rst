@@ -122,8 +122,8 @@ Verdict
 
 ``make signoff`` ended with RELEASE PASS: both levels give SIGNOFF PASS recorded (28 checks at the
 partition, 29 at the top) and with the release bars (29 and 30), and flat timing, insertion, flat IR, the
-gate-level runs and every own check pass with their bad cases. Release 1.3 is the commit that records this
-run. Its figures are those of run release_stages, which the README gives.
+gate-level runs and every own check pass with their bad cases. Release 1.3 is commit 561618e, which records
+this run. Its figures equal those of run release_stages, and the README gives them.
 
 The layout is that of run column_leaves (the same databases):
 

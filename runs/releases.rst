@@ -55,7 +55,7 @@ that commit is given with the run.
        leave the gated flip-flops untimed in the flow's own timing. The clock trims must be measured again
        after a new route of either level.
    * - 1.3
-     - the commit that records run release_repeat
+     - 561618e
      - release_repeat (made at commit 873fcb6)
      - The top is built on the partition's hand-off views of its final database, and each level's clock
        balance comes from its own tree stage: the partition feeds each SRAM's clock buffers from the tree
@@ -75,8 +75,8 @@ next invocation, run release_repeat, which passed whole with every figure the sa
 Source of the figures
 =====================
 
-Release 1.3 records run release_repeat, one ``make signoff`` at commit 873fcb6 in a working tree equal to
-that commit. Commit 873fcb6 changed only records and documents after commit 85c57a9, and ``make handoff``
+Release 1.3 (commit 561618e) records run release_repeat, one ``make signoff`` at commit 873fcb6 in a
+working tree equal to that commit. Commit 873fcb6 changed only records and documents after commit 85c57a9, and ``make handoff``
 found every stage of both levels up to date by the content of their inputs, so the run used the databases
 that the flow of commit 9238f4d builds: the partition from an empty build folder by the flow of commit
 a922bb6 (run capture_hold; its stages have not changed since), and the top on the partition's final views,

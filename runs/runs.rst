@@ -6,9 +6,8 @@ Each row is one run of the flow that decided something. Slack is the worst setup
 with 5% derates; hold is the worst hold slack (SS) where the run reached a clock tree. Overflow is the global
 router's, and the DRC count is the detailed router's. Area is the standard-cell area without macros. A
 release is the commit that records its runs. Release 1.0 is commit 73e0aed, release 1.1 is commit 1cda3ca,
-release 1.2 is commit 15d5958, and release 1.3 is the commit that records run release_repeat; the document
-Releases says what each changed. The runs of each release are
-marked with it in the following table.
+release 1.2 is commit 15d5958 and release 1.3 is commit 561618e, and the document Releases says what each
+changed. The runs of each release are marked with it in the following table.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -378,7 +377,7 @@ marked with it in the following table.
      - not run
      - sign-off routing and drc pass at both levels
      - partition 3,821.0, top 5,084.6 (sign-off)
-   * - release_repeat (release 1.3)
+   * - release_repeat (release 1.3, commit 561618e)
      - 873fcb6
      - both
      - one ``make signoff`` on the databases of run release_stages: RELEASE PASS in 116 minutes, both levels

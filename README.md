@@ -13,9 +13,9 @@ test access port and the memory BIST sequencer.
 *rf_cluster routed (run column_leaves, 461.9 x 232.2 um): eight partitions of 103.0 x 96.1 um, the north
 row mirrored, the spine between the rows, the clock trunks' repeaters (red) from the southwest corner.*
 
-Release 1.3 is the signed-off release: run release_repeat, one `make signoff` at commit 873fcb6, ended with
-RELEASE PASS. Both levels give SIGNOFF PASS recorded and with the release bars, and flat timing, flat IR, the
-gate-level runs and every own check pass with their bad cases. The top is built on the partition's final
+Release 1.3 (commit 561618e) is the signed-off release: run release_repeat, one `make signoff` at commit
+873fcb6, ended with RELEASE PASS. Both levels give SIGNOFF PASS recorded and with the release bars, and flat
+timing, flat IR, the gate-level runs and every own check pass with their bad cases. The top is built on the partition's final
 views, and each level's clock balance comes from its own clock-tree stage, with no clock edit in any ECO.
 The commit that marks each release is given in [runs/releases.rst](runs/releases.rst).
 
