@@ -31,6 +31,7 @@ help:
 -include flow/gate.mk
 -include flow/flat.mk
 -include flow/measure.mk
+-include flow/eco.mk
 
 # -----------------------------------------------------------------------------
 # Function: bench, coverage, mutants

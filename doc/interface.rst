@@ -422,16 +422,54 @@ its ingress queue. A read-back is a pull request with target 8, whose word field
    ======= ================ ====== ============ ===========================================================
    Address Name             Access Reset        Function
    ======= ================ ====== ============ ===========================================================
-   0       ``ID``           RO     0x0052_4601  identification
+   0       ``ID``           RO     0x1052_4601  identification; bits 31:28 give the top's revision (0x0052_4601
+                                                in revision 0)
    1       ``EVENT_ENABLE`` RW     0x0000_00FF  bit k: events from engine k are routed; bits 31:8 read 0
    2       ``BIST_STATUS``  RO     0            bits 7:0 done, bits 15:8 fail of each partition
-   3 to 7  reserved         RO     0            writes are ignored
+   3       ``CREDIT_STALL`` W1C    0            revision 1: bit k is set when a push head waits for a credit of
+                                                partition k; bits 31:8 read 0 (revision 0: reserved)
+   4 to 7  reserved         RO     0            writes are ignored
    ======= ================ ====== ============ ===========================================================
 
 A configuration write and a read-back of the same register are on different buses, so their order is free.
 A read-back that the consumer requests after the sender has received every credit that it spent up to and
 including the write returns the written value. A change of ``EVENT_ENABLE`` reaches the event router within
 four core cycles.
+
+The configuration registers are reset by the bus reset alone. A core reset alone keeps them, and so does the
+link reset that it causes. The TAP's ``IDCODE`` equals ``ID`` in every revision.
+
+Credit stalls
+-------------
+
+Revision 1 of the top adds ``CREDIT_STALL``, which shows the partitions that have held a push bus back for want
+of credits. Bit k is set at the bus edge that ends a cycle in which the head of either push ingress queue
+requests partition k and is not granted a credit. A head requests partition k when it holds a beat with target
+k that is not being discarded after a core reset, while the link reset is released. Both causes of a refusal
+count: partition k's count is zero, or the count is 1 and the other bus takes the credit.
+
+Bit k is armed only after the first credit of partition k has returned to the top's counter since the last
+link reset. Until then every head for partition k waits for the partition's initial grant of
+``FILL_ENTRIES`` credits, and that wait sets no bit. The arming flags are cleared by the link reset, so a
+bus reset, a core reset and a link reset each disarm every partition until its next credit returns.
+
+A configuration write to address 3 clears each bit whose data bit is 1, at the edge at which the beat leaves
+the head of its ingress queue. Writes from both buses at one edge clear the union of their data. A read-back
+samples the register in the cycle at whose end its request leaves the head of the pull request queue. The
+following table gives the outcomes at one bus edge E.
+
+.. table:: Set, clear and read-back of CREDIT_STALL bit k at bus edge E
+
+   ============================================ ============================= ===========================
+   At edge E                                    Bit k after E                 Read-back leaving at E
+   ============================================ ============================= ===========================
+   head for k refused, armed                    1                             value before E
+   write with data bit k = 1                    0                             value before E
+   refusal and write with data bit k = 1        1 (the stall is not lost)     value before E
+   writes from both buses                       cleared on the union of data  value before E
+   refusal before the first returned credit     unchanged                     value before E
+   bus reset asserted                           0                             no read-back is accepted
+   ============================================ ============================= ===========================
 
 Events
 ======
