@@ -239,3 +239,66 @@ records, and are numbered H1 to H6. A row stays open until the release run that 
        integration notes named with its run.
      - README, integration notes, Releases
      - closed
+
+Functional ECO 1 review
+=======================
+
+Revision 1 of the top (the credit stall register and the revision field) is made as a functional ECO on the
+routed top of release 1.3. Its plan was read against the built release before any ECO work, and the findings
+are numbered E1 to E5.
+
+.. list-table:: Findings of the ECO review
+   :header-rows: 1
+   :widths: 5 8 32 30 20 8
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - high
+     - A new flip-flop joined to a ``bus_clk`` tap net hangs above the tree's root buffer and clocks one tree
+       early. A new flip-flop that drives its chain neighbour's SI then loses hold at FF, and about 100 um of new
+       wire on the tap net delays every flip-flop under it, which the ECO may not repair.
+     - Each new flip-flop takes the leaf net that clocks its neighbour in the scan chain, and only a leaf that
+       feeds clock pins alone and stays below the largest leaf fanout of the chain. Tap nets are not touched.
+     - ECO stage report (new sinks, their leaves and fanouts); hold at FF in the ECO's sign-off and flat timing
+     - open
+   * - E2
+     - medium
+     - The top's synthesis numbers its flip-flops and nets, so a register map by instance or net name pairs the
+       wrong registers once the changed synthesis renumbers them.
+     - Both syntheses are run again by the unchanged synthesis script with their generic designs kept, so each
+       register is named by the RTL signals that it drives, and both netlists are checked equal to the ones
+       that they name. The comparison stops on a register that is unmatched and not declared new, or matched
+       twice.
+     - ``make eco1-compare-bad`` (a renamed register, a register with two names); sign-off equivalence of the
+       ECO netlist with the changed synthesis
+     - open
+   * - E3
+     - medium
+     - After a bus, core or link reset, beats wait at a push head for the partition's initial credits for ten
+       or more bus cycles, so every reset would set stall bits with no load on the cluster.
+     - One arming flag for each partition, cleared by the link reset and set by its first returned credit. A
+       bit is set only while armed.
+     - cluster bench cases for each reset alone in mid-traffic, with a push and a configuration read in the
+       first cycle after it
+     - open
+   * - E4
+     - low
+     - With a count of 1 and both heads requesting one partition, one bus is held back for want of a credit
+       while the count is not zero, so a test of the count alone sets no bit.
+     - A bit is set when a head requests partition k and is not granted, which covers a zero count and a lost
+       contest.
+     - cluster bench case with both buses pushing to one partition at a count of 1
+     - open
+   * - E5
+     - low
+     - Bit 28 of every configuration read is 0 in release 1.3, so the ECO was budgeted as 8 flip-flops and
+       under 100 cells, while the revision field and the cones copied back to registers add more.
+     - The ECO's goals are set from the comparison of the two syntheses, not from an estimate.
+     - ECO run record (registers and cells added, removed and resized) and the goals of the ECO's sign-off
+       configuration
+     - open

@@ -658,6 +658,50 @@ The top grid is checked with an IR run on estimated currents before the outline 
 
 .. include:: model_checking.rst
 
+Revision 1 of the top
+=====================
+
+Chip bring-up needs to see which partitions hold the push buses back for want of credits. Revision 1 of the
+top adds the configuration register ``CREDIT_STALL`` (address 3) for this, and raises the version field of
+``ID`` and of the TAP's ``IDCODE`` to 1 (0x1052_4601). The register, its set and clear rules and the order
+of a read against a set or a clear are given in the interface specification, section Credit stalls. The
+partition and every port of both levels are unchanged.
+
+A stall is taken from the push spine's requests and grants, so it covers both a zero count and a contest
+lost at a count of 1. Each partition has an arming flag beside its credit counter, cleared by the link reset
+and set by the partition's first returned credit, so that the initial credit load after any reset sets no
+bit. The flags and the register bits are on ``bus_clk`` in the spine's west column, so no clock crossing is
+added.
+
+Revision 1 is built as a functional ECO on the routed top of release 1.3, which stays buildable as it is.
+The RTL and bench changes are patches that make applies to copies of the release's sources. The patched RTL
+is synthesized by the release's synthesis script and settings, and that netlist is the reference of the ECO
+for equivalence. Both syntheses are compared register by register: the changed registers' input cones are
+copied from the patched synthesis into the release's final database, reusing every release net that they
+prove equal to, and the new registers become scan flip-flops on the ``bus_clk`` chain, clocked from their
+chain neighbour's clock leaf. The comparison of the two syntheses sets the ECO's size, given in the
+following table.
+
+.. table:: Comparison of the release and patched syntheses
+
+   ============================================ ========= ===========================================
+   Item                                         Count     Registers
+   ============================================ ========= ===========================================
+   registers unchanged                          6,561
+   registers with a changed input               18        pull reply storage bits 7:0 of both entries,
+                                                          pull output register bit 28, TAP data
+                                                          register bit 28
+   new registers                                16        ``credit_stall[7:0]``, ``armed[7:0]``
+   cone cells copied from the patched synthesis 174
+   release nets reused by the cones             138
+   release cells left without a load            88
+   ============================================ ========= ===========================================
+
+The plan expected the pull reply's bit-28 flip-flops to return with the revision field. They do not. Of the
+reply bits above 15 only an ID read sets any, so the synthesis stores bit 17 of each reply entry and derives
+the ID's other high bits from it. In revision 1, bit 28 of the pull output register takes its value from
+that stored bit as well.
+
 Verification and sign-off
 =========================
 

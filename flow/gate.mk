@@ -35,8 +35,10 @@ gate-netlist-rf_part gate-netlist-rf_cluster: gate-netlist-%:
 # Memory BIST through the test access port
 # -----------------------------------------------------------------------------
 
+GATE_BENCH ?= tb/gate/gate_bist_tb.sv
 GATE_BIST = $(PYTHON_EXE) scripts/gate_bist.py --top-netlist $(GATE_TOP_NETLIST) \
-            --part-netlist $(GATE_PART_NETLIST) --out $(GATE_BUILD)/bist --threads $(GATE_THREADS)
+            --part-netlist $(GATE_PART_NETLIST) --out $(GATE_BUILD)/bist --threads $(GATE_THREADS) \
+            --bench $(GATE_BENCH)
 
 gate-bist-build:
 	$(GATE_BIST) --build-only

@@ -24,6 +24,7 @@ HANDOFF_CHECK := tclsh scripts/check_handoff.tcl
 handoff:
 	$(MAKE) -f flow/flow.mk LEVEL=rf_part final views
 	$(MAKE) rf_cluster-bumps rf_cluster-final rf_cluster-handoff
+	$(if $(filter eco1,$(ECOS)),$(MAKE) eco1-final eco1-handoff)
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -79,7 +79,7 @@ def build(arguments, out):
 
     obj = out / "obj"
     binary = obj / "Vgate_bist_tb"
-    sources = scan.cell_sources([top, part]) + [str(BENCH)]
+    sources = scan.cell_sources([top, part]) + [str(arguments.bench)]
     command = ["verilator", "--binary", "--timing", *scan.VERILATOR_WARNINGS, "-j", str(arguments.threads),
                "--Mdir", str(obj), "--top-module", "gate_bist_tb", f"+incdir+{out}",
                "-CFLAGS", "-O1", *sources]
@@ -118,6 +118,7 @@ def main():
     parser.add_argument("--log", help="name of the run's log in the output folder", default="bist.log")
     parser.add_argument("--build-only", action="store_true")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--bench", type=Path, default=BENCH, help="bench, the release's by default")
     arguments = parser.parse_args()
 
     out = arguments.out.resolve()

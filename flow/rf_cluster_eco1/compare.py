@@ -450,6 +450,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--release", required=True, help="register_names.tcl folder of the release's synthesis")
     parser.add_argument("--eco", required=True, help="register_names.tcl folder of the changed synthesis")
+    parser.add_argument("--start-cells", required=True, help="cell names and masters of the start database")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--new", nargs="+", default=[], help="RTL names of the ECO's new registers (* wildcards)")
     parser.add_argument("--out", required=True)
@@ -466,6 +467,14 @@ def main():
         eco.register_key[register] = "r." + matched[register] if register in matched else "new." + register
     eco_register = {key: register for register, key in eco.register_key.items()}
     new_names = {register: "eco1." + min(eco.registers[register]) for register in new}
+
+    start_cells = {}
+    for line in open(args.start_cells):
+        name, master = line.split()
+        start_cells[name] = master
+    missing = [register for register in release.registers if register not in start_cells]
+    if missing:
+        fail("%d release registers are not in the start database, first %s" % (len(missing), missing[0]))
 
     # Random simulation of both netlists from the same values at the cuts
     width = 512
@@ -484,10 +493,19 @@ def main():
             return None
         return driver
 
+    # A release net is reused through its driver, which the start database
+    # must still hold with the same function
+    def kept_driver(name, pin):
+        master = start_cells.get(name)
+        if master is None:
+            return False
+        function = functions.get(master, {}).get(pin)
+        return function is not None and function == functions.get(release.cells[name]["type"], {}).get(pin)
+
     by_value = {}
     for bit, value in release_value.items():
         driver = combinational_driver(release, bit)
-        if driver is None or value in (0, mask):
+        if driver is None or value in (0, mask) or not kept_driver(driver[0], driver[1]):
             continue
         buffer = release.cells[driver[0]]["type"].startswith(("BUF", "HB"))
         by_value.setdefault(value, []).append((buffer, driver[0], driver[1], bit))
