@@ -9,6 +9,9 @@ package require json
 # Hold repair of the new nets keeps the release ECO's margin
 set eco1_hold_margin 10
 
+# Highest layer of the new and changed signal nets, below the clock trunks
+set eco1_top_signal_layer M5
+
 set file [open $::env(CONES)]
 set cones [json::json2dict [read $file]]
 close $file
@@ -528,7 +531,12 @@ if {[llength $moved]} {
   error "eco1: [llength $moved] start cells moved, first [lindex $moved 0]"
 }
 
+# The new and changed signal nets are routed below the clock trunks, which
+# run on M6 and M7 with a double-width rule. Routed up to M7, the detailed
+# route ended clean but sign-off found 13 M6 spacing violations between
+# rerouted nets and the east trunks (run eco1, first route).
 set opened [eco_open_nets $start_connections]
+set_routing_layers -signal $min_signal_layer-$eco1_top_signal_layer -clock $min_clock_layer-$top_signal_layer
 global_route -end_incremental -congestion_report_file $reports/eco1_congestion.rpt
 
 set added_count 0
