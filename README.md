@@ -82,6 +82,14 @@ Open:
   buffers, which the router lays on M4 with 8.5 to 12.4 fF (run column_leaves, section 4).
 - The SRAM views are the kit's estimates, and drc is judged on the command's sample of windows (the
   integration notes say what this leaves to the chip).
+- Revision 1 of the top (functional ECO 1, the credit stall register and ID version 1) is built on release
+  1.3's final top but not signed off, and release 1.4 is not marked. The comparison of the two syntheses,
+  the ECO stage, its route and the final database run (run eco1_first). The first sign-off run of
+  `rf_cluster_eco1` passed equivalence with the patched synthesis, rtl, slack in every mode and corner, drc,
+  lvs and crossings, and failed on the bench (the bench patch came later), the frozen exceptions (now
+  generated from the stage's report), 13 M6 spacing misses beside the clock trunks (the new nets are now
+  routed on M2 to M5, routed clean, not yet signed off) and the goals. The ECO's own checks and the release
+  run from an empty build folder have not run on the present database.
 
 ## Tools
 
@@ -101,6 +109,8 @@ run and the SRAM read check, each with its failing case. The main targets are li
 | `make synth floorplan pdn place cts grt route eco final views` | partition stages, each with a checkpoint database in `build/rf_part/`, and its hand-off views |
 | `make rf_cluster-route`, `rf_cluster-eco`, `rf_cluster-final` | top stages in `build/rf_cluster/`, timing the partitions by the partition's hand-off views (`RFC_PART_VIEWS`) |
 | `make handoff`, `make handoff-check` | GDS and views of both levels from their final databases, and their check |
+| `make eco1-final`, `make eco1-compare-bad` | the top's functional ECO 1 on release 1.3's final top in `build/rf_cluster_eco1/`, and the comparison's bad cases |
+| `make signoff ECOS=` | release 1.3 alone: both levels to GDS and their checks, without the ECO |
 | `make signoff` | both levels to GDS, then each level's sign-off run (recorded in `runs/signoff.csv`) followed by its run with the release bars, and every own check with its bad case, side by side (`RELEASE_JOBS`), ending with RELEASE PASS or the failed checks |
 | `make signoff-release` | both sign-off runs with the release bars alone |
 | `make flat-timing`, `make flat-ir` | flat timing through both levels in every mode and corner, and static IR drop at 1.25 times peak power with IR maps |
