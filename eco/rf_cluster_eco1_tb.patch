@@ -411,7 +411,7 @@ diff -ruN a/tb/cluster/rf_cluster_tb.sv b/tb/cluster/rf_cluster_tb.sv
      end
      if (bus_release_request) begin
        bus_rst_n          <= 1'b1;
-@@ -2257,6 +2489,481 @@
+@@ -2257,6 +2489,483 @@
    endtask
  
    // ===========================================================================
@@ -878,8 +878,10 @@ diff -ruN a/tb/cluster/rf_cluster_tb.sv b/tb/cluster/rf_cluster_tb.sv
 +      stall_zero_count(part);
 +    expect_stall_now(8'hFF, 8'hFF, "after a stall of every partition");
 +    stall_clears();
-+    stall_contest(5);
-+    expect_stall_now(8'hFF, 8'h20, "after the contests");
++    /*verilator unroll_disable*/
++    for (int part = 0; part < 8; part++)
++      stall_contest(part);
++    expect_stall_now(8'hFF, 8'hFF, "after a contest on every partition");
 +    stall_write(1, 32'hFFFF_FFFF, 0);
 +    wait_config_applied(1);
 +
@@ -893,7 +895,7 @@ diff -ruN a/tb/cluster/rf_cluster_tb.sv b/tb/cluster/rf_cluster_tb.sv
    // Memory BIST through the test access port
    // ===========================================================================
  
-@@ -2396,7 +3103,9 @@
+@@ -2396,7 +3105,9 @@
      bus_window_end            = 1 << 30;
      push_logging              = 1'b0;
      random_config             = 1'b0;
@@ -903,7 +905,7 @@ diff -ruN a/tb/cluster/rf_cluster_tb.sv b/tb/cluster/rf_cluster_tb.sv
      pull_mode                 = MODE_IDLE;
      grant_mode                = GRANT_ALWAYS;
      pull_rotation             = 0;
-@@ -2455,6 +3164,13 @@
+@@ -2455,6 +3166,13 @@
      end
      for (int tag = 0; tag < 64; tag++)
        tag_quarantine[tag] = 0;
@@ -917,7 +919,7 @@ diff -ruN a/tb/cluster/rf_cluster_tb.sv b/tb/cluster/rf_cluster_tb.sv
      pull_req_valid  = 1'b0;
      pull_req_target = '0;
      pull_req_thread = '0;
-@@ -2488,16 +3204,20 @@
+@@ -2488,16 +3206,20 @@
  
      power_on();
      case (test_name)
