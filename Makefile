@@ -14,7 +14,7 @@ export TMPDIR := /tmp
 
 help:
 	@echo "make test        the CI checks (bench, coverage, mutants, SRAM reads, flow to placement, early sign-off,"
-	@echo "                 floorplan check, the ECO's function run), in five lanes side by side"
+	@echo "                 floorplan check), in four lanes side by side"
 	@echo "make model       the Murphi models (outside CI)"
 	@echo "make xcheck      four-state reset run of the cluster (Icarus)"
 	@echo "make signoff     every level to GDS and the full sign-off run (hours)"
@@ -31,7 +31,6 @@ help:
 -include flow/gate.mk
 -include flow/flat.mk
 -include flow/measure.mk
--include flow/eco.mk
 
 # -----------------------------------------------------------------------------
 # Function: bench, coverage, mutants
@@ -42,18 +41,13 @@ LEVELS          := rf_part rf_cluster
 HALF_THREADS    := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: $(LEVELS:%=function-%) function-rf_cluster_eco1 $(LEVELS:%=early-%) lane-flow lane-top
+.PHONY: $(LEVELS:%=function-%) $(LEVELS:%=early-%) lane-flow lane-top
 
 test-function:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target $(LEVELS:%=function-%) function-rf_cluster_eco1
+	$(MAKE) --no-print-directory -j 2 --output-sync=target $(LEVELS:%=function-%)
 
 $(LEVELS:%=function-%): function-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(HALF_THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_$*_function
-
-# The ECO's bench, coverage and mutants run on the patched copies
-function-rf_cluster_eco1: eco1-src
-	$(SIGNOFF) run signoff/rf_cluster_eco1.toml -j $(HALF_THREADS) --only $(FUNCTION_CHECKS) \
-	  --out $(BUILD)/signoff/ci_rf_cluster_eco1_function
 
 # -----------------------------------------------------------------------------
 # SRAM reads: the partition bench with a checker bound to the SRAM pins
@@ -114,13 +108,12 @@ xcheck-bad:
 # CI
 # -----------------------------------------------------------------------------
 
-# Five lanes side by side: the function run of each level and of the ECO, the
-# partition's flow to placement with its early run, and the top's synthesis
-# with its early run, the four-state run and the SRAM read check. The flow
-# keeps its own thread count, and runs one stage at a time.
+# Four lanes side by side: the function run of each level, the partition's
+# flow to placement with its early run, and the top's synthesis with its early
+# run, the four-state run and the SRAM read check. The flow keeps its own
+# thread count, and runs one stage at a time.
 test:
-	$(MAKE) --no-print-directory -j 5 --output-sync=target $(LEVELS:%=function-%) function-rf_cluster_eco1 \
-	  lane-flow lane-top
+	$(MAKE) --no-print-directory -j 4 --output-sync=target $(LEVELS:%=function-%) lane-flow lane-top
 
 lane-flow:
 	$(MAKE) --no-print-directory -j 1 test-flow
@@ -150,29 +143,26 @@ early-rf_cluster: build/rf_cluster/1_synth.v
 # Release: both levels to GDS, sign-off and the project's own checks
 # -----------------------------------------------------------------------------
 
-# The top's flow, sign-off and the own checks read the partition's final
-# database and its hand-off views, and the top's final database and views. Each level's sign-off run records its
-# figures in runs/signoff.csv, and its release bars (signoff run --release,
-# which compares a run with that record and refuses to write it) follow in a
-# folder of their own. The checks run side by side, RELEASE_JOBS at a time,
-# each logging to build/release/NAME.log; every check runs even when another
-# fails, and the target fails if any did. The target signoff-release runs
-# the release bars alone.
-RELEASE_JOBS         ?= 3
+# The partition is built first. The top's build and the partition's sign-off
+# runs then go side by side, and the checks of the top and of the flat design
+# follow the top's hand-off. Each level's sign-off run records its figures in
+# runs/signoff.csv, and its release bars (signoff run --release, which
+# compares a run with that record and refuses to write it) follow in a folder
+# of their own. Builds and checks share RELEASE_JOBS slots, each check logging
+# to build/release/NAME.log; every check runs even when another fails, and the
+# target fails if any did. The target signoff-release runs the release bars
+# alone.
+RELEASE_JOBS         ?= 4
 RELEASE_TOP_THREADS  ?= 8
 RELEASE_PART_THREADS ?= 4
 RELEASE_OUT          := $(BUILD)/release
 
-# The functional ECOs of the top are built and checked with the release;
-# ECOS= builds and checks the release alone
-ECOS ?= eco1
-
-# Longest first; the top's sign-off run follows the partition's
-RELEASE_CHECK_NAMES := release_rf_cluster signoff_rf_cluster \
-  $(if $(filter eco1,$(ECOS)),release_rf_cluster_eco1 signoff_rf_cluster_eco1) release_rf_part signoff_rf_part \
-  flat_timing insertion gate scan_flush vt_share flat_ir utilization handoff_check clock_reports sram_reads xcheck \
-  $(if $(filter eco1,$(ECOS)),eco1_flat_timing eco1_gate eco1_flat_ir eco1_insertion eco1_handoff_check \
-    eco1_compare eco1_xcheck eco1_sinks eco1_vt_share)
+# Longest first
+RELEASE_PART_CHECKS := signoff_rf_part release_rf_part scan_flush
+RELEASE_TOP_CHECKS  := signoff_rf_cluster release_rf_cluster flat_timing insertion gate vt_share flat_ir \
+  utilization handoff_check clock_reports
+RELEASE_RTL_CHECKS  := sram_reads xcheck
+RELEASE_CHECK_NAMES := $(RELEASE_PART_CHECKS) $(RELEASE_TOP_CHECKS) $(RELEASE_RTL_CHECKS)
 
 RELEASE_CHECK_signoff_rf_cluster = $(SIGNOFF) run signoff/rf_cluster.toml -j $(RELEASE_TOP_THREADS) --record
 RELEASE_CHECK_signoff_rf_part    = $(SIGNOFF) run signoff/rf_part.toml -j $(RELEASE_PART_THREADS) --record
@@ -193,19 +183,19 @@ RELEASE_CHECK_clock_reports = $(MAKE) --no-print-directory clock-report-bad rf_c
 RELEASE_CHECK_sram_reads    = $(MAKE) --no-print-directory test-sram-reads test-sram-reads-bad
 RELEASE_CHECK_xcheck        = $(MAKE) --no-print-directory xcheck xcheck-bad
 
-# ECO 1 on the release's top, with the release's partitions
-RELEASE_CHECK_signoff_rf_cluster_eco1 = $(SIGNOFF) run signoff/rf_cluster_eco1.toml -j $(RELEASE_TOP_THREADS) --record
-RELEASE_CHECK_release_rf_cluster_eco1 = $(SIGNOFF) run signoff/rf_cluster_eco1.toml -j $(RELEASE_TOP_THREADS) \
-                                        --release --out $(BUILD)/signoff/rf_cluster_eco1_release
-RELEASE_CHECK_eco1_flat_timing    = $(MAKE) --no-print-directory eco1-flat-timing
-RELEASE_CHECK_eco1_gate           = $(MAKE) --no-print-directory eco1-gate
-RELEASE_CHECK_eco1_flat_ir        = $(MAKE) --no-print-directory eco1-flat-ir
-RELEASE_CHECK_eco1_insertion      = $(MAKE) --no-print-directory eco1-insertion eco1-insertion-bad
-RELEASE_CHECK_eco1_handoff_check  = $(MAKE) --no-print-directory eco1-handoff-check
-RELEASE_CHECK_eco1_compare        = $(MAKE) --no-print-directory eco1-compare-bad
-RELEASE_CHECK_eco1_xcheck         = $(MAKE) --no-print-directory eco1-xcheck
-RELEASE_CHECK_eco1_sinks          = $(MAKE) --no-print-directory eco1-sinks
-RELEASE_CHECK_eco1_vt_share       = $(MAKE) --no-print-directory eco1-vt-share
+# Builds, as prerequisites that stop the checks behind them when they fail
+.PHONY: release-build-rf_part release-build-rf_cluster
+release-build-rf_part:
+	@mkdir -p $(RELEASE_OUT)
+	$(MAKE) --no-print-directory handoff-rf_part > $(RELEASE_OUT)/build_rf_part.log 2>&1 \
+	  || { tail -20 $(RELEASE_OUT)/build_rf_part.log; exit 1; }
+
+release-build-rf_cluster: release-build-rf_part
+	$(MAKE) --no-print-directory handoff-rf_cluster > $(RELEASE_OUT)/build_rf_cluster.log 2>&1 \
+	  || { tail -20 $(RELEASE_OUT)/build_rf_cluster.log; exit 1; }
+
+$(RELEASE_PART_CHECKS:%=release-check-%): release-build-rf_part
+$(RELEASE_TOP_CHECKS:%=release-check-%): release-build-rf_cluster
 
 # The top's sign-off run judges the partition's GDS by the partition's own
 # latest run under build/signoff (check levels), and reads it when it
@@ -216,8 +206,6 @@ RELEASE_CHECK_eco1_vt_share       = $(MAKE) --no-print-directory eco1-vt-share
 release-check-release_rf_part: release-check-signoff_rf_part
 release-check-signoff_rf_cluster: release-check-release_rf_part
 release-check-release_rf_cluster: release-check-signoff_rf_cluster
-release-check-signoff_rf_cluster_eco1: release-check-release_rf_part
-release-check-release_rf_cluster_eco1: release-check-signoff_rf_cluster_eco1
 
 # A check that leaves no status file counts as failed
 release-check-%:
@@ -229,9 +217,9 @@ release-check-%:
 	echo "== $* $$status in $$(( $$(date +%s) - start )) s, log $(RELEASE_OUT)/$*.log"
 
 signoff:
-	$(MAKE) handoff
 	@rm -rf $(RELEASE_OUT)
-	@$(MAKE) --no-print-directory -j$(RELEASE_JOBS) $(RELEASE_CHECK_NAMES:%=release-check-%)
+	@mkdir -p $(RELEASE_OUT)
+	@-$(MAKE) --no-print-directory -k -j$(RELEASE_JOBS) $(RELEASE_CHECK_NAMES:%=release-check-%)
 	@failed=""; \
 	for check in $(RELEASE_CHECK_NAMES); do \
 	  status=$$(cat $(RELEASE_OUT)/$$check.status 2>/dev/null || echo "missing"); \
@@ -246,8 +234,6 @@ signoff:
 signoff-release:
 	$(SIGNOFF) run signoff/rf_part.toml -j $(RELEASE_PART_THREADS) --release --out $(BUILD)/signoff/rf_part_release
 	$(SIGNOFF) run signoff/rf_cluster.toml -j $(RELEASE_TOP_THREADS) --release --out $(BUILD)/signoff/rf_cluster_release
-	$(if $(filter eco1,$(ECOS)),$(SIGNOFF) run signoff/rf_cluster_eco1.toml -j $(RELEASE_TOP_THREADS) --release \
-	  --out $(BUILD)/signoff/rf_cluster_eco1_release)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -21,10 +21,14 @@ HANDOFF_CHECK := tclsh scripts/check_handoff.tcl
 # the partition's hand-off views and the top's GDS merges the partition's
 # GDS. The bump map is written again whenever the top's settings change the
 # die.
-handoff:
+.PHONY: handoff handoff-rf_part handoff-rf_cluster
+handoff: handoff-rf_cluster
+
+handoff-rf_part:
 	$(MAKE) -f flow/flow.mk LEVEL=rf_part final views
+
+handoff-rf_cluster: handoff-rf_part
 	$(MAKE) rf_cluster-bumps rf_cluster-final rf_cluster-handoff
-	$(if $(filter eco1,$(ECOS)),$(MAKE) eco1-final eco1-handoff)
 
 # -----------------------------------------------------------------------------
 # Checks
