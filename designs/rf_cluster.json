@@ -88,7 +88,8 @@
       "+test=mbist",
       "+test=mbist_fault +mbist_fault=u_part5.u_rtf_b.u_ram",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=credit_stall"
     ]
   },
   "spec": "doc/spec.rst",

@@ -93,7 +93,7 @@ load_ff = 3
 [[crossing]]
 scheme = "synchroniser"
 from   = ["start_acknowledge", "u_cfg_regs.g_status_sync[*].u_sync.d", "u_event_router.g_enable_sync[*].u_sync.d", "u_jtag_tap.u_request.g_bit[0].g_clear.u_cell"]
-reason = "BIST start request and acknowledge between tck and core_clk, BIST status into bus_clk and EVENT_ENABLE into core_clk, each bit a quasi-static level through cdc_sync"
+reason = "BIST start request and acknowledge between tck and core_clk and EVENT_ENABLE into core_clk, each a level held until the other side answers or software changes it, through cdc_sync; BIST status into tck and bus_clk through cdc_sync, where each done bit rises two core_clk cycles after its fail bit has settled and both then hold until the next start, so a receiver that sees done sees the final fail"
 
 [[crossing]]
 scheme = "reset"
@@ -109,12 +109,12 @@ to     = ["u_reset_ctrl.u_bus_sync.meta"]
 modes  = ["func", "shift", "mbist"]
 reason = "outside reset pin, synchronized into bus_clk"
 
-# IEEE 1149.1 resets the test access port asynchronously; the tester releases
-# trst_n with tck stopped, so no synchronizer is needed
+# IEEE 1149.1 resets the test access port asynchronously. The tester holds tms
+# high while it releases trst_n, so no synchronizer is needed.
 [[crossing]]
 scheme = "other"
 from   = ["trst_n"]
-reason = "asynchronous reset of the test access port's flip-flops, released while tck is stopped"
+reason = "asynchronous reset of the test access port's flip-flops; tms is held high while trst_n is released, so in Test-Logic-Reset every flip-flop of the port has its reset value at its input and a release near a tck edge changes no state"
 
 # -----------------------------------------------------------------------------
 # Scan, stitched after placement

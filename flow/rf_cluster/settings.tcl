@@ -106,9 +106,10 @@ set pdn_halo   1.0
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
-# The kit gives M8 and M9 no resistance, which stops drop analysis
-set rc_m8 8.4e-3
-set rc_m9 8.9e-3
+# The kit gives M8 and M9 no resistance, which stops drop analysis. Both take
+# 0.40 ohm/sq, the M7 sheet figure, here per um at the tech LEF's 0.040 um width.
+set rc_m8 1.0e-2
+set rc_m9 1.0e-2
 
 # -----------------------------------------------------------------------------
 # Placement

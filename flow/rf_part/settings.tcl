@@ -49,6 +49,11 @@ set utilization   0.52
 set aspect        1.073
 set core_margin   1.08
 
+# Outline frozen at RTL freeze: 52% of the frozen netlist's cells after the
+# scan swap and its macros, rounded up to whole rows and sites. The top places
+# the partition at this size.
+set core_size     {100.818 93.96}
+
 # Macros by instance: the west column mirrored (MY) so that the pins face
 # east, the east column in R0 with the pins facing west, both flush with the
 # core edge. u_gpr sits gpr_offset above the core's south edge and u_rtf above

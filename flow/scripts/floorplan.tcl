@@ -113,9 +113,15 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width  [microns [$site_master getWidth]]
 set row_height  [microns [$site_master getHeight]]
 
-set core_area   [expr {$placed_area / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+# A level whose outline is frozen keeps it, since the level above places it
+# at that size
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+} else {
+  set core_area   [expr {$placed_area / $utilization}]
+  set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+  set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
