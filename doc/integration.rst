@@ -276,8 +276,11 @@ following table.
 
 Inside the block ``core_clk`` and ``bus_clk`` each run north from the corner on M7 to the spine, east along the
 spine on M6, and then as a balanced tree to the eight partition clock pins and the top's own registers. Every
-crossing between clocks is a synchronizer or a Gray-coded FIFO, bounded inside the block, so the chip needs no
-relation between the clocks.
+crossing between clocks is a synchronizer or a Gray-coded FIFO, bounded inside the block. ``core_clk`` must
+run at least as fast as ``bus_clk``, and neither above its rated frequency. Within that the two clocks need no
+relation. The lower bound comes from the push crossings into a partition, which have no back-pressure. The
+credits let ``FILL_ENTRIES`` beats through at one a bus cycle, and each crossing FIFO holds eight beats and is
+read once a core cycle, so a core clock slower than the bus clock can overflow it.
 
 Insertion and skew
 ------------------
@@ -447,20 +450,22 @@ while the logic behind it is in reset.
    ==================== ======================================================================================
    ``core_rst_n`` alone engine ports, read pipelines, fill buffers, ready vectors, event router and BIST are
                         reset. The links to every partition restart from zero. The push and pull ingress
-                        queues, the configuration registers and the credits held by the senders and the
-                        consumer are kept. The remaining beats of every request that was open for a partition
-                        are discarded at the ingress queue and their credits returned, and such a request
-                        raises no ready pulse.
-   ``bus_rst_n`` alone  ingress queues, configuration registers, spine, pull arbiter and every partition link
-                        are reset. The fill buffers keep the beats that they hold and drain them, so a request
-                        that has raised its ready pulse keeps its data. The senders and the consumer must be
-                        reset by the same signal, since they restart from zero credits.
+                        queues, the configuration registers other than ``BIST_STATUS`` and the credits held by
+                        the senders and the consumer are kept. The remaining beats of every request that was
+                        open for a partition are discarded at the ingress queue and their credits returned,
+                        and such a request raises no ready pulse.
+   ``bus_rst_n`` alone  ingress queues, configuration registers other than ``BIST_STATUS``, spine, pull arbiter
+                        and every partition link are reset. The fill buffers keep the beats that they hold and
+                        drain them, so a request that has raised its ready pulse keeps its data. The senders
+                        and the consumer must be reset by the same signal, since they restart from zero
+                        credits.
    ``trst_n``           the test access port only
    ==================== ======================================================================================
 
 A pull request that has left the top's request queue when the link reset is asserted is lost, and no beat
-returns for its tag. The consumer must time such a request out. The full rules are in the Okushiri-RF
-Interface Specification, sections "Credit links" and "Resets".
+returns for its tag. The consumer must time such a request out. The full rules, and the bound that the
+time-out must exceed, are in the Okushiri-RF Interface Specification, sections "Credit links", "Resets" and
+"Pulls and the write-transfer file".
 
 Test access
 ===========
@@ -493,7 +498,7 @@ table.
    ========= ======= ===================================================================================
    Code      Name    Data register
    ========= ======= ===================================================================================
-   ``0001``  IDCODE  32 bits, 0x0052_4601
+   ``0001``  IDCODE  32 bits, 0x1052_4601
    ``1000``  MBIST   17 bits: bit 0 start, bits 8:1 done, bits 16:9 fail of partitions 0 to 7
    ``1111``  BYPASS  1 bit; every other code selects it too
    ========= ======= ===================================================================================

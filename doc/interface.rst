@@ -61,14 +61,18 @@ Partition ports
 ===============
 
 The partition's ports are listed below by interface. Engine ports are the top's ``eng<k>_*`` ports without the
-index. Resets arrive already synchronous to their clock from the top.
+index. Resets arrive already synchronous to their clock from the top. ``push_credit``, ``pull_req_credit`` and
+``pull_valid`` are low from the fourth bus edge at which ``bus_rst_n`` is sampled low until the reset ends, and
+free before it.
 
 .. table:: Clocks, resets and test
 
    ================== ===== ======== ===============================================================
    Port               Dir   Clock    Function
    ================== ===== ======== ===============================================================
-   ``core_clk``       in             core clock, 1.0 GHz
+   ``core_clk``       in             core clock, 1.0 GHz. ``core_clk`` must run at least as fast as
+                                     ``bus_clk``, and neither above its rated frequency. Within that
+                                     the two clocks need no relation.
    ``bus_clk``        in             bus clock, 667 MHz, asynchronous to ``core_clk``
    ``core_rst_n``     in    core     reset of the core side, active low, synchronous
    ``bus_rst_n``      in    bus      reset of the credit links and bus side, active low, synchronous
@@ -190,7 +194,9 @@ exception of the events below, which the top routes.
    ================== ===== ===============================================================
    Port               Dir   Function
    ================== ===== ===============================================================
-   ``core_clk``       in    core clock, southwest corner
+   ``core_clk``       in    core clock, southwest corner. ``core_clk`` must run at least as fast
+                            as ``bus_clk``, and neither above its rated frequency. Within that the
+                            two clocks need no relation.
    ``bus_clk``        in    bus clock, southwest corner
    ``core_rst_n``     in    core reset, active low, asynchronous to ``core_clk``
    ``bus_rst_n``      in    bus reset, active low, asynchronous to ``bus_clk``
@@ -287,6 +293,14 @@ A pull request names one 64-bit word and returns exactly one beat with the reque
 in any order, across partitions and against configuration read-back, so the consumer matches them by tag. A
 consumer must not hold two requests with the same tag outstanding.
 
+A pull that is not lost returns its beat within 32 bus cycles of entering the top's pull port while the
+consumer holds beat credits, plus one core cycle for each core edge in a row that writes its word. A
+consumer's time-out must be longer. The bound includes a wait in the pull arbiter behind one beat from each
+other partition and from the configuration read-back. It holds while the consumer keeps at most one pull
+outstanding for each partition and one for targets 8 to 15. Further pulls for one partition queue behind each
+other and, once that partition's request credits run out, hold up the pull request queue, so a consumer with
+more pulls outstanding must allow for them in its time-out.
+
 .. table:: Pull against write-back
 
    ============================================================= ======================================
@@ -308,7 +322,7 @@ Each hop of a bus has one credit link: the top's ingress queues against the send
 counters against each partition's fill buffer, and the same for pull requests and pull beats. The top keeps
 one push counter for each partition, shared by push0 and push1, and forwards a beat only while that counter is
 above zero. When both ingress heads want the last credit of one partition, the bus that lost the previous
-such contest goes first.
+such contest for that partition goes first, and push0 wins the first contest after a link reset.
 
 Push credit return
 ------------------
@@ -350,7 +364,8 @@ Link reset
 The link between the top and a partition lives in the bus clock domain on both sides and is reset by the
 partition's ``bus_rst_n``, which the top asserts for a reset of either clock domain. The top's counters and
 spine stages are reset by the same signal at the same edge, so every beat, request and credit that is in
-flight on these links is dropped at once, and both sides restart from zero. The partition then grants
+flight on these links is dropped, and both sides restart from zero. Only the beats that the partition has
+already sampled may still be written, as the table in section `Resets`_ gives. The partition then grants
 ``FILL_ENTRIES`` push credits once its fill path is idle on both clock sides, and ``PULL_REQ_DEPTH`` request
 credits; the top grants ``PULL_BEAT_DEPTH`` beat credits.
 
@@ -371,20 +386,25 @@ synchronized into the bus clock domain, and passes the bus pipeline to each part
    ``core_rst_n`` alone engine ports, read pipelines, fill buffers, ready vectors, event router, BIST sequencer and
                         controllers are reset, and the core side of every crossing stops. The link reset is
                         asserted too, so all partition links restart from zero, and the crossings' pointers
-                        clear with it on both sides. The push and pull ingress queues, the
-                        configuration registers and the credits held by senders and the consumer are kept.
-   ``bus_rst_n`` alone  the ingress queues, configuration registers, spine, pull arbiter and every partition
-                        link are reset, with the bus side of every crossing and the core side of its FIFOs. The
-                        fill buffer keeps the beats that it holds and drains them, so a request that has raised
-                        its ready pulse keeps its data. The senders and the consumer share ``bus_rst_n`` and
-                        restart from zero credits.
+                        clear with it on both sides. The push and pull ingress queues, the configuration
+                        registers other than ``BIST_STATUS`` and the credits held by senders and the consumer
+                        are kept.
+   ``bus_rst_n`` alone  the ingress queues, configuration registers other than ``BIST_STATUS``, spine, pull
+                        arbiter and every partition link are reset, with the bus side of every crossing and the
+                        core side of its FIFOs. Beats that the partition sampled up to the first bus edge at
+                        which it samples its ``bus_rst_n`` low may still be written, in bus order and with their
+                        ready pulses, within 4 core cycles of that edge. Later beats are dropped. The fill buffer
+                        keeps the beats that it holds and drains them, so a request that has raised its ready
+                        pulse keeps its data. The senders and the consumer share ``bus_rst_n`` and restart from
+                        zero credits.
    ``trst_n``           the test access port only, asynchronously
    ==================== =========================================================================================
 
 A request that loses a beat to a core reset never raises its ready pulse. After a core reset alone the top
 discards, at the ingress queue, the remaining beats of every request that was open on that bus for that
 partition when the link reset was asserted, up to and including its last beat, and returns their credits to
-the sender. Beats already forwarded and not yet written were dropped by the reset, so no ``last`` of such a
+the sender. A request is open from the edge at which its first beat leaves the ingress queue until its last
+beat leaves it. Beats already forwarded and not yet written were dropped by the reset, so no ``last`` of such a
 request is written.
 
 A pull request that has left the top's pull request queue when the link reset is asserted is lost, and no beat
@@ -407,8 +427,12 @@ port accepts a transfer while the logic behind it is in reset, and every column 
    ``pull_credit``                                 counted from bus edge 7
    =============================================== ========================================================
 
-At the partition, each reset input is registered once, so a transfer is accepted from the second edge at
-which the reset input is sampled high.
+At the partition, each reset input must stay low for at least 16 cycles of its clock. Each is registered once,
+so a transfer is accepted from the second edge at which the reset input is sampled high. After ``core_rst_n``
+is asserted, the partition's crossings stay in reset until ``bus_rst_n`` has been low at some edge since then,
+which the top ensures, and the two resets may then be released in either order. Pull requests that the
+partition accepts after its bus reset ends and before its core reset ends are kept, and are served once the
+core side leaves reset.
 
 Configuration
 =============
@@ -425,7 +449,11 @@ its ingress queue. A read-back is a pull request with target 8, whose word field
    0       ``ID``           RO     0x1052_4601  identification; bits 31:28 give the top's revision (0x0052_4601
                                                 in revision 0)
    1       ``EVENT_ENABLE`` RW     0x0000_00FF  bit k: events from engine k are routed; bits 31:8 read 0
-   2       ``BIST_STATUS``  RO     0            bits 7:0 done, bits 15:8 fail of each partition
+   2       ``BIST_STATUS``  RO     0            bits 7:0 done, bits 15:8 fail of each partition. Follows the
+                                                partitions' done and fail bits (0 after a core reset), and
+                                                reads both as 0 from at most four core cycles and three bus
+                                                cycles after the Update-DR that starts a run until the run
+                                                ends.
    3       ``CREDIT_STALL`` W1C    0            revision 1: bit k is set when a push head waits for a credit of
                                                 partition k; bits 31:8 read 0 (revision 0: reserved)
    4 to 7  reserved         RO     0            writes are ignored
@@ -434,10 +462,11 @@ its ingress queue. A read-back is a pull request with target 8, whose word field
 A configuration write and a read-back of the same register are on different buses, so their order is free.
 A read-back that the consumer requests after the sender has received every credit that it spent up to and
 including the write returns the written value. A change of ``EVENT_ENABLE`` reaches the event router within
-four core cycles.
+four core cycles. Writes to one register from both buses at one edge keep push1's data, except that
+``CREDIT_STALL`` clears the union of both.
 
-The configuration registers are reset by the bus reset alone. A core reset alone keeps them, and so does the
-link reset that it causes. The TAP's ``IDCODE`` equals ``ID`` in every revision.
+The configuration registers other than ``BIST_STATUS`` are reset by the bus reset alone. A core reset alone
+keeps them, and so does the link reset that it causes. The TAP's ``IDCODE`` equals ``ID`` in every revision.
 
 Credit stalls
 -------------
@@ -448,15 +477,12 @@ requests partition k and is not granted a credit. A head requests partition k wh
 k that is not being discarded after a core reset, while the link reset is released. Both causes of a refusal
 count: partition k's count is zero, or the count is 1 and the other bus takes the credit.
 
-Bit k is armed only after the first credit of partition k has returned to the top's counter since the last
-link reset. Until then every head for partition k waits for the partition's initial grant of
-``FILL_ENTRIES`` credits, and that wait sets no bit. The arming flags are cleared by the link reset, so a
-bus reset, a core reset and a link reset each disarm every partition until its next credit returns.
+Bit k is armed by the first credit of partition k's grant after the last link reset. The wait for that credit
+sets no bit. A head refused later in the grant sets it.
 
 A configuration write to address 3 clears each bit whose data bit is 1, at the edge at which the beat leaves
-the head of its ingress queue. Writes from both buses at one edge clear the union of their data. A read-back
-samples the register in the cycle at whose end its request leaves the head of the pull request queue. The
-following table gives the outcomes at one bus edge E.
+the head of its ingress queue. A read-back samples the register in the cycle at whose end its request leaves
+the head of the pull request queue. The following table gives the outcomes at one bus edge E.
 
 .. table:: Set, clear and read-back of CREDIT_STALL bit k at bus edge E
 
@@ -467,7 +493,7 @@ following table gives the outcomes at one bus edge E.
    write with data bit k = 1                    0                             value before E
    refusal and write with data bit k = 1        1 (the stall is not lost)     value before E
    writes from both buses                       cleared on the union of data  value before E
-   refusal before the first returned credit     unchanged                     value before E
+   refusal before the first credit of the grant unchanged                     value before E
    bus reset asserted                           0                             no read-back is accepted
    ============================================ ============================= ===========================
 
@@ -491,7 +517,7 @@ effect at Update-IR, and Test-Logic-Reset selects IDCODE whether it is reached b
    ========= ======= ===================================================================================
    Code      Name    Data register
    ========= ======= ===================================================================================
-   ``0001``  IDCODE  32 bits, 0x0052_4601; selected in Test-Logic-Reset
+   ``0001``  IDCODE  32 bits, 0x1052_4601; selected in Test-Logic-Reset
    ``1000``  MBIST   17 bits: bit 0 start, bits 8:1 done, bits 16:9 fail of partitions 0 to 7
    ``1111``  BYPASS  1 bit; every other code selects it too
    ========= ======= ===================================================================================
@@ -500,8 +526,10 @@ In Capture-DR the MBIST register loads 0 into bit 0 and the partitions' done and
 In Update-DR a 1 in bit 0 starts March C- on all five SRAMs of all eight partitions, if ``test_mode`` is 1 and
 ``scan_en`` is 0; otherwise the start is ignored. The start crosses into ``core_clk``, and the BIST sequencer
 pulses ``mbist_start`` of every partition. Done and fail cross back into ``tck`` and into ``bus_clk`` for
-``BIST_STATUS``. A run of the partition takes about 2,600 core cycles. While it runs, the engine ports of that
-partition must be idle and their read data is undefined.
+``BIST_STATUS``. Every capture from the Update-DR that starts a run until the run ends reads done and fail as
+0, and a capture that reads a partition's done bit as 1 reads its final fail bit. A run of the partition takes
+about 2,600 core cycles. While it runs, the engine ports of that partition must be idle and their read data is
+undefined.
 
 Scan
 ====

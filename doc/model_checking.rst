@@ -145,7 +145,8 @@ findings``, which pass when the counterexample is still found. Each has a bench 
 Decisions and omissions
 -----------------------
 
-The models had to decide the points below, which the interface specification does not state:
+The models had to decide the points below, where the interface specification states nothing or the models
+depart from the design:
 
 * the top can still present pull beats and credits for up to 7 bus cycles after ``bus_rst_n`` falls, and a
   sender or consumer in reset ignores them;
@@ -154,10 +155,12 @@ The models had to decide the points below, which the interface specification doe
 * the bus side of the fill path samples the idle level and the freed count at one edge, its idle
   synchronizer reads "not idle" during the link reset, and it takes the freed count as its baseline when
   the grant starts;
-* an entry is freed at the edge of its last drain write, and a read sampled at that edge reads the copy;
+* the model frees an entry at the edge of its last drain write, one core edge before the design (Interface
+  Specification, Push credit return), and a read sampled at that edge reads the copy;
 * the copies and the bank start at 0, although the interface leaves them undefined after reset;
-* the consumer times out a request only once the request is really lost. The interface gives no bound for
-  the time-out, and a consumer that reuses the tag of a request that was only slow receives two beats
+* the consumer times out a request exactly when the request is lost, where a real consumer waits longer
+  than the interface's bound on a pull that is not lost (Interface Specification, Pulls and the
+  write-transfer file). A consumer that reuses the tag of a request that was only slow receives two beats
   with that tag.
 
 The models leave out the following: a second partition and the head-of-line blocking between partitions on

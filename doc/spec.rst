@@ -208,9 +208,10 @@ partitions drain, 3 x 0.167 x 1.5 = 0.75 beat per bus cycle for both buses, or 0
 each bus.
 
 The peak workload is therefore defined as follows. Both push buses run full, and each spreads its beats evenly
-over all eight partitions. Every engine reads two operands and writes back one result every core cycle, with at
-most two thirds of each port's reads on the read-transfer file. The pull bus drains. This workload produces the
-throughput figures of section `Verification and sign-off`_ and the activity for the power runs.
+over all eight partitions. Every engine reads two operands and writes back one result every core cycle, with
+each port reading the read-transfer file in two of every three cycles, in a fixed pattern. The pull bus
+drains. This workload produces the throughput figures of section `Verification and sign-off`_ and the
+activity for the power runs.
 
 Fill-buffer sizing
 ------------------
@@ -253,9 +254,10 @@ scheme.
 Every credit link between the top and a partition restarts from zero on a reset of either clock domain. The
 top derives one link reset from both resets and sends it through the bus reset pipeline, so the top's end of
 each link and the partition's end are reset and released at the same bus edge. Beats, requests and credits in
-flight on a link are dropped at once, and the full grant after reset restores the count. No port accepts a transfer while the logic behind it is in reset. What a reset of
-each domain alone keeps and clears is given in the Okushiri-RF Interface Specification, sections "Credit links"
-and "Resets".
+flight on a link are dropped, and the full grant after reset restores the count. Only the beats that the
+partition has already sampled may still be written, within a few core cycles. No port accepts a transfer while
+the logic behind it is in reset. What a reset of each domain alone keeps and clears is given in the Okushiri-RF
+Interface Specification, sections "Credit links" and "Resets".
 
 Top
 ===
@@ -664,43 +666,20 @@ Revision 1 of the top
 Chip bring-up needs to see which partitions hold the push buses back for want of credits. Revision 1 of the
 top adds the configuration register ``CREDIT_STALL`` (address 3) for this, and raises the version field of
 ``ID`` and of the TAP's ``IDCODE`` to 1 (0x1052_4601). The register, its set and clear rules and the order
-of a read against a set or a clear are given in the interface specification, section Credit stalls. The
-partition and every port of both levels are unchanged.
+of a read against a set or a clear are given in the interface specification, section Credit stalls. No port
+of either level changes.
 
 A stall is taken from the push spine's requests and grants, so it covers both a zero count and a contest
 lost at a count of 1. Each partition has an arming flag beside its credit counter, cleared by the link reset
-and set by the partition's first returned credit, so that the initial credit load after any reset sets no
-bit. The flags and the register bits are on ``bus_clk`` in the spine's west column, so no clock crossing is
+and set by the first credit of the partition's grant, so that the wait for the first credit after any reset sets
+no bit. The flags and the register bits are on ``bus_clk`` in the spine's west column, so no clock crossing is
 added.
 
-Revision 1 is built as a functional ECO on the routed top of release 1.3, which stays buildable as it is.
-The RTL and bench changes are patches that make applies to copies of the release's sources. The patched RTL
-is synthesized by the release's synthesis script and settings, and that netlist is the reference of the ECO
-for equivalence. Both syntheses are compared register by register: the changed registers' input cones are
-copied from the patched synthesis into the release's final database, reusing every release net that they
-prove equal to, and the new registers become scan flip-flops on the ``bus_clk`` chain, clocked from their
-chain neighbour's clock leaf. The comparison of the two syntheses sets the ECO's size, given in the
-following table.
+Revision 1 is built by the flow from its RTL at both levels, as every later release is. Release 1.3 and the
+functional ECO that first built revision 1 on its routed top are kept as the README lists them.
 
-.. table:: Comparison of the release and patched syntheses
-
-   ============================================ ========= ===========================================
-   Item                                         Count     Registers
-   ============================================ ========= ===========================================
-   registers unchanged                          6,561
-   registers with a changed input               18        pull reply storage bits 7:0 of both entries,
-                                                          pull output register bit 28, TAP data
-                                                          register bit 28
-   new registers                                16        ``credit_stall[7:0]``, ``armed[7:0]``
-   cone cells copied from the patched synthesis 174
-   release nets reused by the cones             138
-   release cells left without a load            88
-   ============================================ ========= ===========================================
-
-The plan expected the pull reply's bit-28 flip-flops to return with the revision field. They do not. Of the
-reply bits above 15 only an ID read sets any, so the synthesis stores bit 17 of each reply entry and derives
-the ID's other high bits from it. In revision 1, bit 28 of the pull output register takes its value from
-that stored bit as well.
+Of the pull reply bits above 15 only an ID read sets any, so the synthesis stores bit 17 of each reply entry
+and derives the ID's other high bits from it, bit 28 among them.
 
 Verification and sign-off
 =========================
@@ -744,5 +723,6 @@ The following figures are estimates and are replaced as the flow measures them:
 * the sheet resistance of M8 and M9 and the pad size of 20 um
 
 The peak workload places *r* exactly at the drain limit of two thirds, so the fill buffers have no sustained
-margin and absorb only the short-term variation of the read pattern. If ``push_beats_per_bus_cycle`` falls
-below its bound, the read share of the workload on the read-transfer file is the first figure to review.
+margin, and the read pattern must be regular. The same share of reads at random moves about 0.97 beat per bus
+cycle. If ``push_beats_per_bus_cycle`` falls below its bound, the read share of the workload on the
+read-transfer file is the first figure to review.
