@@ -9,7 +9,8 @@ BUILD        := build
 
 export TMPDIR := /tmp
 
-.PHONY: help test test-function test-flow test-early test-sram-reads test-sram-reads-bad model xcheck xcheck-bad \
+.PHONY: help test test-function test-flow test-early test-sram-reads test-sram-reads-bad test-bist-order \
+  test-bist-order-bad model xcheck xcheck-bad \
   signoff clean
 
 help:
@@ -90,6 +91,47 @@ test-sram-reads-bad:
 	@echo "test-sram-reads-bad: fails as expected ($$(grep -m1 -o 'bank B read enable 1.*' $(SRAM_READS)/bad/workload.log))"
 
 # -----------------------------------------------------------------------------
+# BIST status order: the cluster bench with a checker bound to the sequencer
+# -----------------------------------------------------------------------------
+
+BIST_ORDER      := $(BUILD)/bist_order
+BIST_ORDER_RUNS := "+test=mbist" "+test=mbist_fault +mbist_fault=u_part5.u_rtf_b.u_ram"
+TOP_RTL          = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rf_cluster.json"))["files"]))')
+BIST_ORDER_TB   := macros/fakeregfile_64x64.sv macros/fakeram7_256x32.sv tb/scan/scan_cells.sv \
+  tb/cluster/rf_cluster_bist_order.sv tb/model/rf_model_pkg.sv tb/cluster/rf_cluster_bench_pkg.sv tb/cluster/rf_cluster_tb.sv
+BIST_ORDER_BAD  := $(BIST_ORDER)/bad/mbist_seq.sv
+
+# $(1): build folder, $(2): RTL files
+define bist_order_bench
+	@mkdir -p $(1)
+	verilator --binary --timing -j $(HALF_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --x-initial unique --x-assign unique --top-module rf_cluster_tb -Itb/cluster -Itb/model --Mdir $(1) -o bench \
+	  $(2) $(BIST_ORDER_TB) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+test-bist-order:
+	$(call bist_order_bench,$(BIST_ORDER)/good,$(TOP_RTL))
+	@for run in $(BIST_ORDER_RUNS); do \
+	  log=$(BIST_ORDER)/good/$$(echo $$run | tr -d '+ ').log; \
+	  $(BIST_ORDER)/good/bench $$run +period_ns=1 > $$log 2>&1; \
+	  grep -q "^BENCH PASS" $$log && grep -q "^BIST ORDER PASS" $$log && ! grep -q "BIST ORDER FAIL" $$log || \
+	    { grep -h "FAIL" $$log | head -5; echo "test-bist-order: $$run failed"; exit 1; }; \
+	  echo "$$run: $$(grep -h "^BIST ORDER PASS" $$log)"; \
+	done
+
+# Done registered with fail at one edge, as the partitions set them
+test-bist-order-bad:
+	@mkdir -p $(dir $(BIST_ORDER_BAD))
+	sed 's/done_masked & done_d1 & done_d2/done_masked/' rtl/cluster/mbist_seq.sv > $(BIST_ORDER_BAD)
+	! cmp -s rtl/cluster/mbist_seq.sv $(BIST_ORDER_BAD)
+	$(call bist_order_bench,$(BIST_ORDER)/bad,$(subst rtl/cluster/mbist_seq.sv,$(BIST_ORDER_BAD),$(TOP_RTL)))
+	-$(BIST_ORDER)/bad/bench +test=mbist_fault +mbist_fault=u_part5.u_rtf_b.u_ram +period_ns=1 > $(BIST_ORDER)/bad/mbist_fault.log 2>&1
+	grep -q "BIST ORDER FAIL partition 5" $(BIST_ORDER)/bad/mbist_fault.log
+	! grep -q "^BIST ORDER PASS" $(BIST_ORDER)/bad/mbist_fault.log
+	@echo "test-bist-order-bad: fails as expected ($$(grep -m1 -o 'BIST ORDER FAIL partition 5.*' $(BIST_ORDER)/bad/mbist_fault.log))"
+
+# -----------------------------------------------------------------------------
 # Models and own simulations
 # -----------------------------------------------------------------------------
 
@@ -125,6 +167,8 @@ lane-top:
 	$(MAKE) --no-print-directory xcheck-bad
 	$(MAKE) --no-print-directory test-sram-reads
 	$(MAKE) --no-print-directory test-sram-reads-bad
+	$(MAKE) --no-print-directory test-bist-order
+	$(MAKE) --no-print-directory test-bist-order-bad
 
 # -----------------------------------------------------------------------------
 # Early sign-off: constraints and taps of the placed partition and of the
@@ -161,7 +205,7 @@ RELEASE_OUT          := $(BUILD)/release
 RELEASE_PART_CHECKS := signoff_rf_part release_rf_part scan_flush
 RELEASE_TOP_CHECKS  := signoff_rf_cluster release_rf_cluster flat_timing insertion gate vt_share flat_ir \
   utilization handoff_check clock_reports
-RELEASE_RTL_CHECKS  := sram_reads xcheck
+RELEASE_RTL_CHECKS  := sram_reads bist_order xcheck
 RELEASE_CHECK_NAMES := $(RELEASE_PART_CHECKS) $(RELEASE_TOP_CHECKS) $(RELEASE_RTL_CHECKS)
 
 RELEASE_CHECK_signoff_rf_cluster = $(SIGNOFF) run signoff/rf_cluster.toml -j $(RELEASE_TOP_THREADS) --record
@@ -181,6 +225,7 @@ RELEASE_CHECK_utilization   = $(MAKE) --no-print-directory utilization utilizati
 RELEASE_CHECK_handoff_check = $(MAKE) --no-print-directory handoff-check handoff-check-bad
 RELEASE_CHECK_clock_reports = $(MAKE) --no-print-directory clock-report-bad rf_cluster-clock-report-bad
 RELEASE_CHECK_sram_reads    = $(MAKE) --no-print-directory test-sram-reads test-sram-reads-bad
+RELEASE_CHECK_bist_order    = $(MAKE) --no-print-directory test-bist-order test-bist-order-bad
 RELEASE_CHECK_xcheck        = $(MAKE) --no-print-directory xcheck xcheck-bad
 
 # Builds, as prerequisites that stop the checks behind them when they fail
