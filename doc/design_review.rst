@@ -243,9 +243,9 @@ records, and are numbered H1 to H6. A row stays open until the release run that 
 Functional ECO 1 review
 =======================
 
-Revision 1 of the top (the credit stall register and the revision field) is made as a functional ECO on the
-routed top of release 1.3. Its plan was read against the built release before any ECO work, and the findings
-are numbered E1 to E5.
+Revision 1 of the top (the credit stall register and the revision field) was planned as a functional ECO on
+the routed top of release 1.3, and is now built by the flow from its RTL. Its plan was read against the built
+release before any ECO work, and the findings are numbered E1 to E5.
 
 .. list-table:: Findings of the ECO review
    :header-rows: 1
@@ -265,7 +265,7 @@ are numbered E1 to E5.
      - Each new flip-flop takes the leaf net that clocks its neighbour in the scan chain, and only a leaf that
        feeds clock pins alone and stays below the largest leaf fanout of the chain. Tap nets are not touched.
      - ECO stage report (new sinks, their leaves and fanouts); hold at FF in the ECO's sign-off and flat timing
-     - open
+     - not needed: revision 1 is built by the flow from its RTL (run mends_build)
    * - E2
      - medium
      - The top's synthesis numbers its flip-flops and nets, so a register map by instance or net name pairs the
@@ -276,7 +276,7 @@ are numbered E1 to E5.
        twice.
      - ``make eco1-compare-bad`` (a renamed register, a register with two names); sign-off equivalence of the
        ECO netlist with the changed synthesis
-     - open
+     - closed: the comparison stopped on both bad cases (run eco1_first, commit fc6351b)
    * - E3
      - medium
      - After a bus, core or link reset, beats wait at a push head for the partition's initial credits for ten
@@ -285,7 +285,7 @@ are numbered E1 to E5.
        bit is set only while armed.
      - cluster bench cases for each reset alone in mid-traffic, with a push and a configuration read in the
        first cycle after it
-     - open
+     - closed: the credit_stall case passes in the sign-off bench (run mends_build)
    * - E4
      - low
      - With a count of 1 and both heads requesting one partition, one bus is held back for want of a credit
@@ -293,7 +293,7 @@ are numbered E1 to E5.
      - A bit is set when a head requests partition k and is not granted, which covers a zero count and a lost
        contest.
      - cluster bench case with both buses pushing to one partition at a count of 1
-     - open
+     - closed: the credit_stall case passes in the sign-off bench (run mends_build)
    * - E5
      - low
      - Bit 28 of every configuration read is 0 in release 1.3, so the ECO was budgeted as 8 flip-flops and
@@ -301,4 +301,4 @@ are numbered E1 to E5.
      - The ECO's goals are set from the comparison of the two syntheses, not from an estimate.
      - ECO run record (registers and cells added, removed and resized) and the goals of the ECO's sign-off
        configuration
-     - open
+     - not needed: revision 1 is built by the flow from its RTL (run mends_build)

@@ -13,17 +13,18 @@ test access port and the memory BIST sequencer.
 *rf_cluster routed (run column_leaves, 461.9 x 232.2 um): eight partitions of 103.0 x 96.1 um, the north
 row mirrored, the spine between the rows, the clock trunks' repeaters (red) from the southwest corner.*
 
-Release 1.3 (commit 561618e) is the signed-off release: run release_repeat, one `make signoff` at commit
-873fcb6, ended with RELEASE PASS. Both levels give SIGNOFF PASS recorded and with the release bars, and flat
-timing, flat IR, the gate-level runs and every own check pass with their bad cases. The top is built on the partition's final
-views, and each level's clock balance comes from its own clock-tree stage, with no clock edit in any ECO.
-The commit that marks each release is given in [runs/releases.rst](runs/releases.rst).
+The present RTL is revision 1 of the top (the credit stall register and ID 0x1052_4601) with mends of the
+partition's reset release and of the BIST status crossing. It is not signed off: the partition is built to
+its hand-off views from an empty build folder (run mends_build, flow of commit 61ff1e1), and the top's build
+and every sign-off run and own check of both levels are still to run. Release 1.3 (commit 561618e, run
+release_repeat, RELEASE PASS) is the last signed-off release; its RTL is revision 0 without the mends. The
+commit that marks each release is given in [runs/releases.rst](runs/releases.rst).
 
 ## Targets and measured results
 
 "Sign-off" is the `signoff` command's whole run of that level, and other figures come from the project's own
-checks. Every figure below comes from run release_repeat, one `make signoff` at commit 873fcb6, and a row
-names any other run that it rests on. Run release_stages at commit 85c57a9, on the same databases, gave every
+checks. The table gives release 1.3 and not the present RTL. Every figure below comes from run
+release_repeat, one `make signoff` at commit 873fcb6, and a row names any other run that it rests on. Run release_stages at commit 85c57a9, on the same databases, gave every
 figure the same. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
@@ -61,9 +62,10 @@ Closed:
 
 - Specification, interface specification, integration notes and review table in `doc/`, and the Murphi
   models (`make model`).
-- RTL of both levels at full size, frozen at commit 81af2af, with self-checking benches of both levels on one
+- RTL of both levels at full size, frozen at commit 81af2af and changed since by revision 1 of the top and
+  the mends of commit 61ff1e1, with self-checking benches of both levels on one
   reference model, the four-state reset run and the SRAM read check.
-- Both levels of the present flow signed off with the release bars, flat timing, insertion and skew in all
+- Release 1.3 (revision 0) signed off at both levels with the release bars, flat timing, insertion and skew in all
   9 sessions, flat IR, memory BIST and all 18 scan chains on the final netlists, and `make handoff` with its
   check: release 1.3, one `make signoff` with RELEASE PASS in 116 minutes (run release_repeat).
 - The top's stages read the partition's hand-off views of its final database, and the top's hold margins
@@ -82,14 +84,18 @@ Open:
   buffers, which the router lays on M4 with 8.5 to 12.4 fF (run column_leaves, section 4).
 - The SRAM views are the kit's estimates, and drc is judged on the command's sample of windows (the
   integration notes say what this leaves to the chip).
-- Revision 1 of the top (functional ECO 1, the credit stall register and ID version 1) is built on release
-  1.3's final top but not signed off, and release 1.4 is not marked. The comparison of the two syntheses,
-  the ECO stage, its route and the final database run (run eco1_first). The first sign-off run of
-  `rf_cluster_eco1` passed equivalence with the patched synthesis, rtl, slack in every mode and corner, drc,
-  lvs and crossings, and failed on the bench (the bench patch came later), the frozen exceptions (now
-  generated from the stage's report), 13 M6 spacing misses beside the clock trunks (the new nets are now
-  routed on M2 to M5, routed clean, not yet signed off) and the goals. The ECO's own checks and the release
-  run from an empty build folder have not run on the present database.
+- The present RTL (revision 1 and the mends) is not signed off. The partition's final database of run
+  mends_build reads setup +21.7 ps at SS and hold +3.6 ps at FF in its own stage report, and the partition's
+  outline is now a setting frozen at the RTL freeze's 102.978 x 96.12 um. The top's build, both levels'
+  sign-off runs with the release bars, flat timing, insertion, flat IR (now with the Specification's
+  0.40 ohm/sq on M8 and M9), the gate-level runs and the hand-off check are still to run, by one
+  `make signoff`.
+- A BIST start that the sequencer ignores (`test_mode` 0) leaves the status as it was, which no bench case
+  checks yet.
+- Functional ECO 1 built revision 1 on release 1.3's routed top (run eco1_first) and was not signed off.
+  Revision 1 is now built from the RTL, so the ECO's scripts (`flow/eco.mk`, `flow/rf_cluster_eco1/`), its
+  patches (`eco/`) and its sign-off configuration (`signoff/rf_cluster_eco1.toml`) are outside the build and
+  CI. They run at commit fc6351b.
 
 ## Tools
 
@@ -102,22 +108,21 @@ at `$FLOW_HOME/platforms/asap7`, used where it lies. `make model` needs Rumur (D
 `make test` is the test command, and CI runs it through `.ci/run`. It runs four lanes side by side: each
 level's `signoff run --only lock,design,bench,coverage,mutants`, the partition flow through placement with its
 floorplan check, its bad cases and `signoff run --early`, and the top's early run with the four-state reset
-run and the SRAM read check, each with its failing case. The main targets are listed below.
+run, the SRAM read check and the BIST status order check, each with its failing case. The main targets are
+listed below.
 
 | Command | What it does |
 |---|---|
 | `make synth floorplan pdn place cts grt route eco final views` | partition stages, each with a checkpoint database in `build/rf_part/`, and its hand-off views |
 | `make rf_cluster-route`, `rf_cluster-eco`, `rf_cluster-final` | top stages in `build/rf_cluster/`, timing the partitions by the partition's hand-off views (`RFC_PART_VIEWS`) |
 | `make handoff`, `make handoff-check` | GDS and views of both levels from their final databases, and their check |
-| `make eco1-final`, `make eco1-compare-bad` | the top's functional ECO 1 on release 1.3's final top in `build/rf_cluster_eco1/`, and the comparison's bad cases |
-| `make signoff ECOS=` | release 1.3 alone: both levels to GDS and their checks, without the ECO |
-| `make signoff` | both levels to GDS, then each level's sign-off run (recorded in `runs/signoff.csv`) followed by its run with the release bars, and every own check with its bad case, side by side (`RELEASE_JOBS`), ending with RELEASE PASS or the failed checks |
+| `make signoff` | the partition to GDS, then the top's build beside the partition's sign-off runs, then the top's sign-off runs and the flat and own checks with their bad cases; each level's sign-off run is recorded in `runs/signoff.csv` and followed by its run with the release bars; builds and checks share `RELEASE_JOBS` slots, ending with RELEASE PASS or the failed checks |
 | `make signoff-release` | both sign-off runs with the release bars alone |
 | `make flat-timing`, `make flat-ir` | flat timing through both levels in every mode and corner, and static IR drop at 1.25 times peak power with IR maps |
 | `make gate-bist`, `make gate-scan` | memory BIST through the TAP and scan flush on the final netlists |
 | `make rf_cluster-insertion` | core_clk insertion and skew from the corner pin at SS |
 | `make check-floorplan`, `make utilization`, `make vt-share DATABASE=...` | floorplan and scan targets, utilization and channels, SLVT share |
-| `make xcheck`, `make test-sram-reads` | four-state reset run of the cluster, and the SRAM read check |
+| `make xcheck`, `make test-sram-reads`, `make test-bist-order` | four-state reset run of the cluster, the SRAM read check, and the check that each BIST done bit rises two core cycles after its fail bit |
 | `make model` | the Murphi models (outside CI) |
 
 Each own check has a `-bad` twin that must fail on a bad input. `build/` holds every generated file, and a
