@@ -6,8 +6,8 @@ Four faults were found in the RTL against the documents, and the IR runs took M8
 the Specification (Bumps and top grid). The mends change the partition and the top, so both levels are
 built again by the flow from an empty build folder, with revision 1 of the top (``CREDIT_STALL``, ``ID`` and
 ``IDCODE`` 0x1052_4601) now in the RTL itself. The run was made on a new machine of 15 cores (AMD EPYC) with
-an empty build folder, at the flow of commit 61ff1e1. The partition was built to its hand-off views; the top
-was still in its flow when this record was written, and neither level has been through sign-off yet.
+an empty build folder, at the flow of commit 61ff1e1. Both levels were built to their hand-off views. Neither
+has been through a whole sign-off run with the release bars yet.
 
 1. Faults and mends
 ===================
@@ -132,10 +132,34 @@ flat hold at FF is the figure to watch when the flat checks run.
    :width: 480
    :alt: rf_part routed, run mends_build
 
-5. Not yet run
+5. Top build
+============
+
+The top was built on the partition's hand-off views, from synthesis to its hand-off, in 45 minutes: global
+route 631 s, detailed route 1,027 s (passes 13,691, 1,470, 843, 52 and 0), ECO 547 s. The final database's
+stage report (``reports/8_final_timing.txt``, extracted parasitics) and clock report:
+
+.. code-block:: text
+
+    routed       SS core_clk  setup endpoints   1517  WNS     113.6 ps
+    routed       SS bus_clk   setup endpoints  14065  WNS      25.5 ps
+    routed       FF core_clk  hold  endpoints   1517  WNS      12.9 ps
+    routed       FF bus_clk   hold  endpoints  14065  WNS      10.6 ps
+    routed       FF tck       hold  endpoints     64  WNS      13.6 ps
+    core_clk late   331.2 to  338.6, spread   7.4
+
+Against release 1.3 (run release_repeat, +77.2 ps at SS in sign-off) the top's bus_clk setup is lower, at
++25.5 ps in the flow's own report.
+
+.. image:: img/rf_cluster_mends_build.png
+   :width: 640
+   :alt: rf_cluster routed, run mends_build
+
+6. Not yet run
 ==============
 
-The top was in its flow (detailed route) when this record was written. Sign-off of either level, flat
-timing, insertion, flat IR with the Specification's M8 and M9 resistance, the gate-level runs and the hand-off
-check have not run on these databases. They are made by one ``make signoff``, which now builds the top beside
-the partition's sign-off runs.
+A sign-off run of each level (without the release bars and not recorded) was started on these databases
+when this record was written, and its result is not part of it. Sign-off with the release bars, flat timing,
+insertion, flat IR with the Specification's M8 and M9 resistance, the gate-level runs and the hand-off check
+have not run on these databases. They are made by one ``make signoff``, which now builds the top beside the
+partition's sign-off runs.

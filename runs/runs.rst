@@ -390,12 +390,12 @@ changed. The runs of each release are marked with it in the following table.
      - partition 3,821.0, top 5,084.6 (sign-off)
    * - mends_build
      - 61ff1e1
-     - rf_part (top in flow)
-     - partition to hand-off views from an empty build folder, with revision 1 and the reset and BIST status
+     - both
+     - both levels to hand-off views from an empty build folder, with revision 1 and the reset and BIST status
        mends; not signed off
-     - +21.7 / +609.8 (final report, SS)
+     - partition +21.7 / +609.8, top +113.6 / +25.5 (final reports, SS)
      - 0
-     - +24.8 SS, +3.6 FF (final report)
+     - partition +3.6 FF, top +10.6 FF (final reports)
      - not read
-     - route clean at pass 9, ECO route clean at pass 5
-     - 3,856 (5,261 with macros, flow report)
+     - partition route clean at pass 9 and ECO route at pass 5; top route clean at pass 5
+     - partition 3,856 (5,261 with macros, flow report)

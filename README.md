@@ -14,9 +14,9 @@ test access port and the memory BIST sequencer.
 row mirrored, the spine between the rows, the clock trunks' repeaters (red) from the southwest corner.*
 
 The present RTL is revision 1 of the top (the credit stall register and ID 0x1052_4601) with mends of the
-partition's reset release and of the BIST status crossing. It is not signed off: the partition is built to
-its hand-off views from an empty build folder (run mends_build, flow of commit 61ff1e1), and the top's build
-and every sign-off run and own check of both levels are still to run. Release 1.3 (commit 561618e, run
+partition's reset release and of the BIST status crossing. It is not signed off: both levels are built to
+their hand-off views from an empty build folder (run mends_build, flow of commit 61ff1e1), and the sign-off
+runs with the release bars and the own checks of both levels are still to run. Release 1.3 (commit 561618e, run
 release_repeat, RELEASE PASS) is the last signed-off release; its RTL is revision 0 without the mends. The
 commit that marks each release is given in [runs/releases.rst](runs/releases.rst).
 
@@ -84,10 +84,10 @@ Open:
   buffers, which the router lays on M4 with 8.5 to 12.4 fF (run column_leaves, section 4).
 - The SRAM views are the kit's estimates, and drc is judged on the command's sample of windows (the
   integration notes say what this leaves to the chip).
-- The present RTL (revision 1 and the mends) is not signed off. The partition's final database of run
-  mends_build reads setup +21.7 ps at SS and hold +3.6 ps at FF in its own stage report, and the partition's
-  outline is now a setting frozen at the RTL freeze's 102.978 x 96.12 um. The top's build, both levels'
-  sign-off runs with the release bars, flat timing, insertion, flat IR (now with the Specification's
+- The present RTL (revision 1 and the mends) is not signed off. The final databases of run mends_build read,
+  in the flow's own stage reports, setup +21.7 ps (partition) and +25.5 ps (top, bus_clk) at SS and hold
+  +3.6 ps and +10.6 ps at FF. The partition's outline is now a setting frozen at the RTL freeze's 102.978 x
+  96.12 um. Both levels' sign-off runs with the release bars, flat timing, insertion, flat IR (now with the Specification's
   0.40 ohm/sq on M8 and M9), the gate-level runs and the hand-off check are still to run, by one
   `make signoff`.
 - A BIST start that the sequencer ignores (`test_mode` 0) leaves the status as it was, which no bench case
