@@ -155,11 +155,46 @@ Against release 1.3 (run release_repeat, +77.2 ps at SS in sign-off) the top's b
    :width: 640
    :alt: rf_cluster routed, run mends_build
 
-6. Not yet run
+6. Sign-off runs on these databases
+===================================
+
+A sign-off run of each level, without the release bars and not recorded, was made on these databases, each in
+a folder of its own. The partition's:
+
+.. code-block:: text
+
+    signoff run signoff/rf_part.toml -j 4 --out build/signoff/rf_part_mends
+    FAIL  record       18 of 19 items passed, 0 s
+            fail wire_length_um: 2.1599e+05, recorded as 2.1164e+05 (within 4.23e+03)
+    SIGNOFF FAIL rf_part (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    figures: synth_cells=24237 die_area_um2=9898.2 cell_area_um2=3821.6 wire_length_um=2.1599e+05
+             power_mw=38.975 setup_slack_ns=0.021687 hold_slack_ns=0.007235 timed_endpoints=27243
+
+Every check of the design passes, drc, lvs, slack in every mode and corner, IR, bench, coverage and mutants
+among them. The one failure compares the new partition with the figures that release 1.3 recorded in
+``runs/signoff.csv``: its wire is 2.1% longer than release 1.3's, outside the record's 2% band. That record is
+written again by the recorded run of ``make signoff``, whose run with the release bars then compares with it.
+
+The top's run (``-j 8``, ``build/signoff/rf_cluster_mends``) had passed 25 checks when this record was
+written, lvs, slack, clocks, crossings, bench, coverage, gatesim, power and IR among them (1.13% VDD and
+1.39% VSS, as in release 1.3, since sign-off takes its own 0.40 ohm/sq for M8 and M9). Mutants, drc, levels,
+goals and record were still running. Routing failed on three M6 spacing misses beside the east clock trunks,
+which the detailed router had reported clean:
+
+.. code-block:: text
+
+    FAIL  routing      5 of 6 items passed, 953 s
+    Metal Spacing/M6: _03936_ and bus_clk_east_3 at 224.144 120.800 um
+    Metal Spacing/M6: _03936_ and bus_clk_east_3 at 224.148 120.800 um
+    Metal Spacing/M6: core_clk_east_3 and net8768 at 250.188 111.872 um
+
+The same class of miss, beside the double-width trunks, was met on the first route of functional ECO 1 (run
+eco1_first). Its cause is not proven, and it stands in ``signoff/pending``.
+
+7. Not yet run
 ==============
 
-A sign-off run of each level (without the release bars and not recorded) was started on these databases
-when this record was written, and its result is not part of it. Sign-off with the release bars, flat timing,
-insertion, flat IR with the Specification's M8 and M9 resistance, the gate-level runs and the hand-off check
-have not run on these databases. They are made by one ``make signoff``, which now builds the top beside the
-partition's sign-off runs.
+Sign-off with the release bars on a new record, flat timing, insertion, flat IR with the Specification's M8
+and M9 resistance, the gate-level runs and the hand-off check have not run on these databases. They are made
+by one ``make signoff``, which now builds the top beside the partition's sign-off runs.

@@ -90,6 +90,10 @@ Open:
   96.12 um. Both levels' sign-off runs with the release bars, flat timing, insertion, flat IR (now with the Specification's
   0.40 ohm/sq on M8 and M9), the gate-level runs and the hand-off check are still to run, by one
   `make signoff`.
+- Sign-off runs on the databases of run mends_build, without the release bars: the partition passes every
+  check of the design (28) and fails only the comparison with release 1.3's record (wire 2.1% longer); the
+  top fails routing on three M6 spacing misses beside the east clock trunks, which the detailed router
+  reported clean (listed in `signoff/pending`), and its drc, mutants and goals had not ended.
 - A BIST start that the sequencer ignores (`test_mode` 0) leaves the status as it was, which no bench case
   checks yet.
 - Functional ECO 1 built revision 1 on release 1.3's routed top (run eco1_first) and was not signed off.
