@@ -27,10 +27,16 @@ set trunk_layers  {north M7 east M6}
 # The rule widens only the trunk's own layers. Double width on every layer
 # left Rect Only violations where the wide wire meets the repeaters' pins and
 # vias on M2 to M5, and the deck forbids an M6 or M7 width that is an even
-# multiple of the minimum, so the trunk is three times as wide.
+# multiple of the minimum, so the trunk is three times as wide. A wire wider
+# than 0.033 um on M6 or M7 needs 0.072 um to its neighbours in the deck's
+# spacing table; the detailed router keeps a rule net the rule's own spacing
+# from others and does not raise it to the table's, so the rule gives the
+# table's figure. Twice the minimum (0.064 um) let signal wires on the second
+# track beside a trunk, which the router took as clean and sign-off's
+# spacing check did not.
 set trunk_ndr     clock_trunk
 set trunk_width   {M6 *3 M7 *3}
-set trunk_spacing {M6 *2 M7 *2}
+set trunk_spacing {M6 0.072 M7 0.072}
 
 #              clock     x_north y_east
 set trunks {
