@@ -511,7 +511,11 @@ all 40 SRAMs at Update-DR. The start is ignored in any other mode. A run takes a
 (2,565 in the gate-level run of ``make gate-bist``, run flat_checks, on the netlists of the previous outline),
 during which the engine ports must be idle. Capture-DR of the MBIST register then gives the done and fail bits
 of each partition, and the same bits can be read on the pull bus from the configuration register
-``BIST_STATUS`` (target 8, register 2: bits 7:0 done, bits 15:8 fail).
+``BIST_STATUS`` (target 8, register 2: bits 7:0 done, bits 15:8 fail). The tester may stop ``tck`` low in
+Run-Test/Idle after the start and read ``BIST_STATUS`` on the pull bus. Captures read the status from the
+fourth ``tck`` edge after the edge that leaves the start's Update-DR, however long ``tck`` stopped in between,
+and read done and fail as 0 before it: after a stop right behind the start, one Run-Test/Idle cycle before
+Select-DR lets the first capture read the result.
 
 On the final netlists of the release (run release_stages, ``make gate-bist gate-scan``), the BIST started
 through the TAP tests all 40 SRAMs in 2,565 core cycles; its status, read through the TAP 2,700 core cycles

@@ -527,7 +527,10 @@ In Update-DR a 1 in bit 0 starts March C- on all five SRAMs of all eight partiti
 ``scan_en`` is 0; otherwise the start is ignored. The start crosses into ``core_clk``, and the BIST sequencer
 pulses ``mbist_start`` of every partition. Done and fail cross back into ``tck`` and into ``bus_clk`` for
 ``BIST_STATUS``. Every capture from the Update-DR that starts a run until the run ends reads done and fail as
-0, and a capture that reads a partition's done bit as 1 reads its final fail bit. A run of the partition takes
+0, and a capture that reads a partition's done bit as 1 reads its final fail bit. ``tck`` may stop low in
+Run-Test/Idle after the start: the run's result reaches ``BIST_STATUS`` without it, and captures read the
+status from the fourth ``tck`` edge after the edge that leaves the start's Update-DR, however long ``tck``
+stopped in between; captures at the first three edges read done and fail as 0. A run of the partition takes
 about 2,600 core cycles. While it runs, the engine ports of that partition must be idle and their read data is
 undefined.
 

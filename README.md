@@ -94,8 +94,6 @@ Open:
   check of the design (28) and fails only the comparison with release 1.3's record (wire 2.1% longer); the
   top fails routing on three M6 spacing misses beside the east clock trunks, which the detailed router
   reported clean (listed in `signoff/pending`), and its drc, mutants and goals had not ended.
-- A BIST start that the sequencer ignores (`test_mode` 0) leaves the status as it was, which no bench case
-  checks yet.
 - Functional ECO 1 built revision 1 on release 1.3's routed top (run eco1_first) and was not signed off.
   Revision 1 is now built from the RTL, so the ECO's scripts (`flow/eco.mk`, `flow/rf_cluster_eco1/`), its
   patches (`eco/`) and its sign-off configuration (`signoff/rf_cluster_eco1.toml`) are outside the build and
