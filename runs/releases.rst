@@ -66,6 +66,21 @@ that commit is given with the run.
        flat hold +7.3 ps at FF; partition setup +22.1 ps, top setup +77.2 ps at SS.
      - The top's columns differ by 7.3 ps routed, from their feed nets on M4. The SRAM views are the kit's
        estimates, and drc is judged on the command's sample of windows.
+   * - 1.4
+     - a4cf2e5
+     - mends_release (made at commit c664d80), on the partition of run mends_build
+     - Revision 1 of the top (``CREDIT_STALL``, ID 0x1052_4601) built from its RTL at both levels, with the
+       mends of the partition's reset release, of the BIST status crossing (done two core cycles after fail)
+       and of its mask (five core cycles from the start, so that ``tck`` may stop), the crossing reasons of
+       the BIST status and ``trst_n``, M8 and M9 at 0.40 ohm/sq in the IR runs, the partition's outline kept
+       as a setting, and the top's trunk rule at 0.072 um spacing. One ``make signoff`` gives RELEASE PASS in
+       64 minutes, SIGNOFF PASS at both levels recorded (28 and 29 checks) and with the release bars (29 and
+       30). Flat skew 86.4 ps and insertion 548.4 ps at SS, flat hold +7.2 ps at FF, flat IR 2.00% (VSS,
+       worse solve); partition setup +21.7 ps, top +117.5 ps at SS.
+     - The top's columns differ by 7.0 ps at their partition pins. Captures of the MBIST register up to the
+       third ``tck`` edge after a start read not done. The SRAM views are the kit's estimates, and drc is
+       judged on the command's sample of windows. Functional ECO 1 was not signed off; its scripts run at
+       commit fc6351b.
 
 Run release_stages, one ``make signoff`` at commit 85c57a9 on the same databases as release 1.3, ended
 RELEASE FAIL on the top's recorded sign-off run alone, whose mutants check could not start a bench (``Text
@@ -74,6 +89,12 @@ next invocation, run release_repeat, which passed whole with every figure the sa
 
 Source of the figures
 =====================
+
+Release 1.4 (commit a4cf2e5) records run mends_release, one ``make signoff`` at commit c664d80 in a working
+tree equal to that commit. ``make handoff`` found every stage of both levels up to date by the content of
+their inputs, so the run used the partition that the flow of commit 61ff1e1 built from an empty build folder
+(run mends_build), and the top that the flow of commit b4d3c84 built from synthesis on the partition's
+final views (run mends_release). The README gives this run's figures.
 
 Release 1.3 (commit 561618e) records run release_repeat, one ``make signoff`` at commit 873fcb6 in a
 working tree equal to that commit. Commit 873fcb6 changed only records and documents after commit 85c57a9, and ``make handoff``

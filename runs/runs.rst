@@ -6,7 +6,7 @@ Each row is one run of the flow that decided something. Slack is the worst setup
 with 5% derates; hold is the worst hold slack (SS) where the run reached a clock tree. Overflow is the global
 router's, and the DRC count is the detailed router's. Area is the standard-cell area without macros. A
 release is the commit that records its runs. Release 1.0 is commit 73e0aed, release 1.1 is commit 1cda3ca,
-release 1.2 is commit 15d5958 and release 1.3 is commit 561618e, and the document Releases says what each
+release 1.2 is commit 15d5958, release 1.3 is commit 561618e and release 1.4 is commit a4cf2e5, and the document Releases says what each
 changed. The runs of each release are marked with it in the following table.
 
 .. list-table:: Runs
@@ -399,3 +399,15 @@ changed. The runs of each release are marked with it in the following table.
      - not read
      - partition route clean at pass 9 and ECO route at pass 5; top route clean at pass 5
      - partition 3,856 (5,261 with macros, flow report)
+   * - mends_release (release 1.4, commit a4cf2e5)
+     - c664d80
+     - both
+     - the top rebuilt from synthesis with the BIST status mask mend and the trunk rule's 0.072 um spacing
+       (flow of commit b4d3c84), then one ``make signoff``: RELEASE PASS in 64 minutes, both levels SIGNOFF
+       PASS recorded and with the release bars, every own check passes with its bad cases
+     - +21.7 partition, +117.5 top (sign-off, SS); flat +21.7 SS
+     - 0
+     - +7.2 partition, +10.2 top (sign-off, FF); flat +7.2 FF, skew 86.4 SS, insertion 548.4 SS
+     - 0
+     - top route clean at pass 5 and ECO route at pass 4; sign-off routing and drc pass at both levels
+     - partition 3,821.6, top 5,119.6 (sign-off)
