@@ -285,7 +285,7 @@ release before any ECO work, and the findings are numbered E1 to E5.
        bit is set only while armed.
      - cluster bench cases for each reset alone in mid-traffic, with a push and a configuration read in the
        first cycle after it
-     - closed: the credit_stall case passes in the sign-off bench (run mends_build)
+     - closed: the credit_stall case passes in the sign-off bench (release 1.4, run mends_release)
    * - E4
      - low
      - With a count of 1 and both heads requesting one partition, one bus is held back for want of a credit
@@ -293,7 +293,7 @@ release before any ECO work, and the findings are numbered E1 to E5.
      - A bit is set when a head requests partition k and is not granted, which covers a zero count and a lost
        contest.
      - cluster bench case with both buses pushing to one partition at a count of 1
-     - closed: the credit_stall case passes in the sign-off bench (run mends_build)
+     - closed: the credit_stall case passes in the sign-off bench (release 1.4, run mends_release)
    * - E5
      - low
      - Bit 28 of every configuration read is 0 in release 1.3, so the ECO was budgeted as 8 flip-flops and

@@ -130,7 +130,7 @@ built outlines are given in the following table.
                                                                   line ``LEF:`` of ``rf_part``
    partition core                 100.818 x 93.960 um             run rf_part_outline,
                                                                   ``build/rf_part/reports/2_floorplan_outline.txt``
-   partition utilization          51.3% placed, 55.5% routed      run rf_part_outline, placement and sign-off
+   partition utilization          51.3% placed, 55.5% routed      run mends_release, ``make utilization`` and sign-off
    top die                        461.912 x 232.240 um,           run rf_cluster_outline,
                                   107,274 um2                     ``build/rf_cluster/reports/floorplan.txt``
    channels between partitions    9.774, 10.206 and 9.774 um      run rf_cluster_outline, ``make utilization``,
@@ -299,44 +299,45 @@ both levels. The measured figures are given in the following table.
      - Source
    * - ``core_clk`` insertion, corner pin to the latest flip-flop, late
      - 595 ps
-     - 556.5 ps
-     - run release_stages, ``make flat-timing``, column ``late`` of ``build/flat/summary.txt``
+     - 548.4 ps
+     - run mends_release, ``make flat-timing``, column ``late`` of ``build/flat/summary.txt``
    * - ``core_clk`` earliest arrival at a flip-flop, early
      -
-     - 440.6 ps
-     - run release_stages, column ``early`` of ``summary.txt``
+     - 436.6 ps
+     - run mends_release, column ``early`` of ``summary.txt``
    * - ``core_clk`` skew between any two flip-flops of both levels
      - 100 ps
-     - 90.3 ps
-     - run release_stages, column ``skew`` of ``summary.txt``
+     - 86.4 ps
+     - run mends_release, column ``skew`` of ``summary.txt``
    * - ``core_clk`` spread between the eight partition pins, late
      - 20 ps
-     - 7.5 ps (330.4 to 337.9 ps from the corner pin)
-     - run release_stages, on the final stage's SPEF, ``make rf_cluster-insertion``, line ``partition pins``
+     - 7.0 ps (324.3 to 331.3 ps from the corner pin)
+     - run mends_release, on the final stage's SPEF, ``make rf_cluster-insertion``, line ``partition pins``
        of ``build/rf_cluster/reports/clock_insertion.txt``
    * - ``core_clk`` from a partition pin to its flip-flops
      -
-     - 209.8 ps
-     - run release_stages, sign-off figure ``clock_arrival_core_clk_func_SS`` of ``rf_part``
+     - 210.4 ps
+     - run mends_release, sign-off figure ``clock_arrival_core_clk_func_SS`` of ``rf_part``
    * - ``core_clk`` skew between the flip-flops of one partition
      -
-     - 33.3 ps
-     - run release_stages, sign-off figure ``clock_skew`` of ``rf_part``
+     - 29.6 ps
+     - run mends_release, sign-off figure ``clock_skew`` of ``rf_part``
    * - ``bus_clk`` insertion and skew
      - none
-     - 375.2 to 481.2 ps at SS (105.9 ps apart), OpenSTA's latency without derates or credit
-     - run release_stages, ``report_clock_latency`` in ``build/flat/SS_func/core_clk.txt``
+     - 382.8 to 492.2 ps at SS (109.4 ps apart), OpenSTA's latency without derates or credit
+     - run mends_release, ``report_clock_latency`` in ``build/flat/SS_func/core_clk.txt``
 
 The insertion limit is planned as 290 ps from the corner pin to a partition pin, 240 ps inside the partition
 and 65 ps of margin, all estimates at SS with the late derate.
 
-The flat skew is 68.7 ps at FF and 76.4 ps at TT (run release_stages). Both levels' balance comes from
+The flat skew is 69.8 ps at FF and 74.9 ps at TT (run mends_release). Both levels' balance comes from
 their clock-tree stages, and no ECO edits a clock net. The partition's tree feeds each SRAM's clock buffers
 from the tree level whose measured arrival comes nearest the flip-flops' mean (run clock_stage_balance), and
 the top's tree gives each column a driver of its own at the split and each partition pin a leaf buffer of its
-own, so that every leaf net has one sink (run column_leaves). The latest sink is a fill buffer flip-flop of
-``u_part5`` and the earliest a fill entry's gated flip-flop of ``u_part7``; the partition's own core_clk
-sinks spread over 70.1 ps (run capture_hold) and the top's partition pins over 7.5 ps.
+own, so that every leaf net has one sink (run column_leaves). The latest sink is a fill entry's gated
+flip-flop of ``u_part5`` and the earliest a flip-flop of the top's own logic (run mends_release); the
+partition's own core_clk sinks spread over 64.1 ps (run mends_build) and the top's partition pins over
+7.0 ps.
 
 Port timing
 ===========
@@ -508,7 +509,7 @@ Memory BIST
 
 With ``test_mode`` at 1 and ``scan_en`` at 0, a 1 shifted into bit 0 of the MBIST register starts March C- on
 all 40 SRAMs at Update-DR. The start is ignored in any other mode. A run takes about 2,600 core cycles
-(2,565 in the gate-level run of ``make gate-bist``, run flat_checks, on the netlists of the previous outline),
+(2,565 in the gate-level run of ``make gate-bist``, run mends_release),
 during which the engine ports must be idle. Capture-DR of the MBIST register then gives the done and fail bits
 of each partition, and the same bits can be read on the pull bus from the configuration register
 ``BIST_STATUS`` (target 8, register 2: bits 7:0 done, bits 15:8 fail). The tester may stop ``tck`` low in
@@ -517,10 +518,10 @@ fourth ``tck`` edge after the edge that leaves the start's Update-DR, however lo
 and read done and fail as 0 before it: after a stop right behind the start, one Run-Test/Idle cycle before
 Select-DR lets the first capture read the result.
 
-On the final netlists of the release (run release_stages, ``make gate-bist gate-scan``), the BIST started
+On the final netlists of the release (run mends_release, ``make gate-bist gate-scan``), the BIST started
 through the TAP tests all 40 SRAMs in 2,565 core cycles; its status, read through the TAP 2,700 core cycles
 (135 tck cycles) after the start, shows every done bit set and no fail bit. With one SRAM model faulty the same
-run reports its fail bit. All 18 scan chains of the cluster flush (40,083 flip-flops), and a chain with its
+run reports its fail bit. All 18 scan chains of the cluster flush (40,126 flip-flops), and a chain with its
 scan enable held low fails the flush.
 
 Scan chains
@@ -529,23 +530,23 @@ Scan chains
 The block has 18 scan chains from ``scan_in[n]`` to ``scan_out[n]``, each in one clock domain and ordered by
 placement. Their lengths come from the scan stitching of each level (``flow/scripts/place.tcl`` for the partition
 and ``flow/rf_cluster/scan.tcl`` for the top) and are fixed by the frozen netlist. They are given in the
-following table, as the scan flush counted them in run rf_part_place (partition chains) and run flat_checks
-(top chains). Run release_stages flushed all 18 chains on the final netlists, 40,083 flip-flops in all.
+following table, as the scan flush counted them on the final netlists of run mends_release, 40,126
+flip-flops in all.
 
 .. table:: Scan chains
 
    ======================== ============ ============================= ==============
    Chain                    Clock        Flip-flops of                 Length
    ======================== ============ ============================= ==============
-   2k, for k = 0 to 7       ``core_clk`` ``u_part<k>``                 2,686
+   2k, for k = 0 to 7       ``core_clk`` ``u_part<k>``                 2,687
    2k + 1, for k = 0 to 7   ``bus_clk``  ``u_part<k>``                 1,512
-   16                       ``core_clk`` the top's own logic           163
-   17                       ``bus_clk``  the top's own logic           6,336
-   total                                                               40,083
+   16                       ``core_clk`` the top's own logic           182
+   17                       ``bus_clk``  the top's own logic           6,352
+   total                                                               40,126
    ======================== ============ ============================= ==============
 
 The 34 flip-flops of the test access port are on ``tck`` and are kept out of the chains. The longest chain,
-17, needs 6,336 shifts, 63.4 us at 100 MHz. The chain order is given by the hand-off netlists.
+17, needs 6,352 shifts, 63.5 us at 100 MHz. The chain order is given by the hand-off netlists.
 
 Power
 =====
@@ -598,24 +599,24 @@ write back every cycle while both push buses run full and the pull bus drains. T
    ============================================= ============== ===========================================
    Figure                                        Value          Source
    ============================================= ============== ===========================================
-   partition power at the workload               38.9 mW        run release_stages, ``make signoff``,
+   partition power at the workload               39.0 mW        run mends_release, ``make signoff``,
                                                                 ``power_mw`` of ``rf_part`` in
-                                                                ``runs/signoff.csv``
+                                                                ``runs/signoff.csv`` (38.975 mW)
    the partition's macros, of the above          31.3 mW        the same run
-   top's own cells at the workload               12.0 mW        run rf_cluster_outline, ``power_mw`` of
-                                                                ``rf_cluster``
-   block power at the workload                   about 323 mW   the sum 8 x 38.9 + 12.0 mW of the two
-                                                                runs above
-   block peak power                              312.1 mW       run release_stages, ``make flat-ir``, line
+   block power at the workload                   324.0 mW       run mends_release, ``power_mw`` of
+                                                                ``rf_cluster``, each partition counted
+                                                                at its own 38.975 mW
+   top's own cells at the workload               12.2 mW        324.0 less 8 x 38.975 mW
+   block peak power                              314.5 mW       run mends_release, ``make flat-ir``, line
                                                                 ``power`` of ``rf_cluster`` in
-                                                                ``build/ir/flat_ir.txt`` (cells 33.3 mW,
-                                                                partitions 278.8 mW)
-   block peak current at 0.7 V                   446 mA         peak power / 0.7 V
-   peak current per VDD bump, average            19.4 mA        peak current / 23 VDD pads
+                                                                ``build/ir/flat_ir.txt`` (cells 33.2 mW,
+                                                                partitions 281.3 mW)
+   block peak current at 0.7 V                   449 mA         peak power / 0.7 V
+   peak current per VDD bump, average            19.5 mA        peak current / 23 VDD pads
    ============================================= ============== ===========================================
 
-The top's own run counted only the top's cells, so the block's power at the workload is given as the sum of the
-two levels. Run rf_cluster_signoff, on the previous outline with the partitions counted, read 323.1 mW.
+The top's sign-off run counts each partition with the power of the partition's own run, so the top's own
+cells are the difference.
 
 IR drop
 -------
@@ -638,26 +639,26 @@ loads by more than 0.1%. The measured figures are given in the following table.
    ============================================ ========= ================ ==========================================
    Figure                                       Limit     Value            Source
    ============================================ ========= ================ ==========================================
-   partition, VDD, at the workload              0.4%      0.215%           run release_stages, ``make signoff``,
-                                                          (1.50 mV)        check ``ir`` of ``rf_part``
+   partition, VDD, at the workload              0.4%      0.201%           run mends_release, ``make signoff``,
+                                                          (1.41 mV)        check ``ir`` of ``rf_part``
    partition, VSS, at the workload              0.4%      0.207%           the same
                                                           (1.45 mV)
-   top, VDD, at the workload                    2.0%      1.127%           run release_stages, ``make signoff``,
-                                                          (7.89 mV)        check ``ir`` of ``rf_cluster``, at
-                                                                           323.4 mW with the partitions counted
-   top, VSS, at the workload                    2.0%      1.390%           the same
-                                                          (9.73 mV)
-   flat, VDD, at 1.25 x peak, own solve         3.0%      1.22% (8.56 mV)  run release_stages, ``make flat-ir``,
+   top, VDD, at the workload                    2.0%      1.130%           run mends_release, ``make signoff``,
+                                                          (7.91 mV)        check ``ir`` of ``rf_cluster``, at
+                                                                           324.0 mW with the partitions counted
+   top, VSS, at the workload                    2.0%      1.392%           the same
+                                                          (9.75 mV)
+   flat, VDD, at 1.25 x peak, own solve         3.0%      1.22% (8.52 mV)  run mends_release, ``make flat-ir``,
                                                                            ``build/ir/flat_ir.txt``; worst in
                                                                            ``u_part3``
-   flat, VDD, at 1.25 x peak, psm               3.0%      1.67%            the same; worst in ``u_part3``
-                                                          (11.71 mV)
-   flat, VSS, at 1.25 x peak, own solve         3.0%      1.34% (9.37 mV)  the same; worst in ``u_part3``
-   flat, VSS, at 1.25 x peak, psm               3.0%      1.91%            the same; worst in ``u_part3`` and
-                                                          (13.35 mV)       ``u_part7``
-   IR maps of both levels                                 committed        ``runs/img/ir_release_stages_<level>_<rail>.png``,
+   flat, VDD, at 1.25 x peak, psm               3.0%      1.73%            the same; worst in ``u_part3``
+                                                          (12.08 mV)
+   flat, VSS, at 1.25 x peak, own solve         3.0%      1.41% (9.88 mV)  the same; worst in ``u_part3``
+   flat, VSS, at 1.25 x peak, psm               3.0%      2.00%            the same; worst in ``u_part3`` and
+                                                          (13.99 mV)       ``u_part7``
+   IR maps of both levels                                 committed        ``runs/img/ir_mends_release_<level>_<rail>.png``,
                                                                            from ``build/ir/img/`` of run
-                                                                           release_stages
+                                                                           mends_release
    ============================================ ========= ================ ==========================================
 
 The maps show the own solve.
@@ -676,12 +677,11 @@ Open items
 ==========
 
 Both levels give SIGNOFF PASS, recorded and with the release bars, on their final databases, and flat
-timing passes in every mode and corner (run release_repeat, one ``make signoff`` with RELEASE PASS, and run
-release_stages before it on the same databases). The top was built on the partition's hand-off views, and
+timing passes in every mode and corner (run mends_release, one ``make signoff`` with RELEASE PASS). The top was built on the partition's hand-off views, and
 each level's clock balance comes from its clock-tree stage, with no clock edit in either ECO. The items that are open for
 integration are the following:
 
-* The top's columns differ by 7.3 ps at their partition pins, from the nets between each column's driver at
+* The top's columns differ by 7.0 ps at their partition pins, from the nets between each column's driver at
   the split and its leaf buffers, which the router lays on M4 (run column_leaves). A chip that reroutes the
   block's clock nets should measure the partition pins again (``make rf_cluster-insertion``).
 * The shift constraints hold ``scan_en`` at 1, where OpenSTA passes no rising clock through the kit's clock
@@ -689,4 +689,6 @@ integration are the following:
   gates untimed. The flow's reports and flat timing set the gates' SE pins unknown in shift before the SDC is
   read, and a report fails when any register clock pin misses its clock edge (run shift_timing). A chip-level
   run must do the same.
+* Captures of the MBIST register up to the third ``tck`` edge after the edge that leaves a start's
+  Update-DR read done and fail as 0, however long ``tck`` stopped in between (section `Memory BIST`_).
 * The SRAM views and powers are estimates, and the SRAM layout is not part of the GDS (section `SRAM views`_).

@@ -16,14 +16,18 @@ Every port, register and transfer rule is given in the Okushiri-RF Interface Spe
 here. Figures marked as estimates rest on assumed cell areas, powers or delays, or on the typical-only SRAM
 views, and are replaced by measured figures as the flow produces them.
 
-The RTL is frozen at commit 81af2af, the last commit that changed its logic. The routed partition and the
-top's runs after it called for no change of the logic: the partition's sign-off run proves its final netlist
+The RTL was frozen at commit 81af2af. Its logic changed since by revision 1 of the top (section Revision 1
+of the top) and by the mends of the partition's reset release and of the BIST status crossing (commits
+5ab7e39 and 61ff1e1) and of the BIST status mask (commit b4d3c84); release 1.4 signs that RTL off at both levels (run
+mends_release), with 24,237 synthesized cells in the partition and 30,542 in the top. Up to revision 1, the
+routed partition and the top's runs after the freeze called for no change of the logic: the partition's sign-off run proves its final netlist
 equal to the RTL and passes the bench, gate simulation, 90% coverage and the mutant bars (run rf_part_final).
 Commits de053b2 and 7028612 changed only the RTL's assertions, which the top's gate simulation fired on
 power-up values (run rf_cluster_signoff): each now waits for its reset to be held 12 cycles. Synthesis reads
 the assertions as before, and both levels' synthesized netlists are byte-identical to the frozen ones. At the
 freeze the partition's synthesized cells and its macros fill 52.0% of its core, the figure that sizes the
-outline, and 51.3% once placed. The channels between partitions measure 9.774 to 10.206 um against at most
+outline, which the partition keeps since as a setting; with the mends they fill 52.1%, and 51.3% once placed
+(run mends_release). The channels between partitions measure 9.774 to 10.206 um against at most
 12 um. Both are read by ``make utilization``.
 
 Levels, clocks and modes
